@@ -81,11 +81,13 @@ workload            sustained traffic of changing code mixes, frames of 2,000 to
 ml53                blocks using every LL, ML and OF code at the largest table logs,    Latency budget, Admission
                     and a close offered 300 sequences after a large block; then LL,
                     ML and OF limits 6, 9 and 5 and a mark 60 sequences after a large
-                    block, which waits for stage B
+                    block, which waits for stage B; a frame with LL codes above 35,
+                    ML codes above 52 and reserved bits set, counted as 35 and 52
 close_together      16 short frames back to back, and a mark 1 and 10 sequences after   Admission, Split decision
                     a priced chunk, both during the pricing and after the split         against a close
 chunk_edges         frame ends 1, 20 and 100 sequences after a chunk end, during a      Block counts at a close
-                    first-chunk write, a pricing and a fold; seq_ready never falls
+                    first-chunk write, a pricing and a fold, and on the last cycles
+                    of a first-chunk write and of a fold; seq_ready never falls
 repeat              new, repeat, repeat; a repeat candidate in a frame's first block;   Mode choice, Mode costs,
                     predefined twice, then new and repeat; three pairs of one-block     Repeat_Mode
                     frames (500, 800 and 1,100 sequences) whose LL counts lie one
@@ -94,10 +96,12 @@ repeat              new, repeat, repeat; a repeat candidate in a frame's first b
 rle                 single-symbol streams, one-sequence frames and blocks with no beat  Mode choice
 lowprob             5,601 sequences with ML codes 0 to 29 186 times and 30 to 50 once   Normalization, Correction
                     (the pass loop), many low-probability symbols, the smallest
-                    limits; seven blocks of exact counts, one to seven dominant codes
-                    per stream and every other code rare, at limits 6/6/5, 7/7/6 and
-                    8/8/7, so that every stream takes the pass loop for 8 to 47
-                    passes and the number of symbols a pass reduces changes on the way
+                    limits; two blocks whose three descriptions contend for the
+                    transform memory's write port; seven blocks of exact counts, one
+                    to seven dominant codes per stream and every other code rare, at
+                    limits 6/6/5, 7/7/6 and 8/8/7, so that every stream takes the
+                    pass loop for 8 to 47 passes and the number of symbols a pass
+                    reduces changes on the way
 backpressure        desc_ready and tbl_ready held low for 2,500 cycles each, then       Descriptor and table stream
                     random back-pressure, while sequences keep coming                   back-pressure
 resets              core reset and ring reset alone in mid-traffic after a ring write,  Resets, configuration
