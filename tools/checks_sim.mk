@@ -1,0 +1,163 @@
+# PROJECT CHECKS IN THE EVENT SIMULATOR (poppy)
+# Scan shift through every chain of a stitched netlist, and the short four-state reset simulation
+# of the RTL and of gate netlists. Run from the repository root:
+#
+#   make -f tools/checks_sim.mk check-scan-flush [SCAN_NETLIST=build/flow/6_scan_chains.v]
+#   make -f tools/checks_sim.mk check-scan-flush-ci
+#   make -f tools/checks_sim.mk check-scan-flush-selftest
+#   make -f tools/checks_sim.mk check-reset-x [RESET_NETLIST=build/flow/1_synth.v]
+#   make -f tools/checks_sim.mk check-reset-x-selftest
+#
+# Every result goes to build/checks_sim/; the netlists and the kit are only read. Each target ends
+# with a line CHECK <name> PASS|FAIL and fails when the check can't run (missing netlist, compile
+# error, simulator crash, time-out). poppy runs with at most CHECKS_THREADS threads.
+
+SIM_CHECKS_DIR ?= build/checks_sim
+CHECKS_THREADS ?= 4
+CHECKS_TIMEOUT ?= 1800
+SCAN_NETLIST ?= build/flow/final/fse_table_stage.v
+SCAN_NETLIST_CI ?= build/flow/6_scan_chains.v
+RESET_NETLIST ?= build/flow/final/fse_table_stage.v
+SELFTEST_CHAIN ?= 7
+SELFTEST_POSITION ?= 1000
+
+CHECKS_SIM = timeout $(CHECKS_TIMEOUT) poppy sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) --timescale 1ns/1ps
+# Gate netlists run from X with zero-delay cell models: specify paths and timing checks off.
+CHECKS_GATE_OPTIONS = -nospecify
+
+# CELL MODELS
+# The kit ships RVT models only. Run-time copies are made for each threshold voltage, with the
+# user-defined primitives taken out of every copy and kept once in primitives.v (the kit's files
+# repeat them). The kit's clock-gate model (a UDP latch) serves the netlists: this simulator is
+# four-state and takes UDPs, and tb/models/ICGx1_ASAP7_75t_L.v exists only for Verilator's sake;
+# both give the same results in both checks. dff.v is left out, it repeats the flop models.
+KIT_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_CELL_FILES = $(addprefix $(KIT_CELLS)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                   asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+CELL_DIR = $(SIM_CHECKS_DIR)/cells
+CELL_MODELS = $(CELL_DIR)/primitives.v $(CELL_DIR)/cells_L.v $(CELL_DIR)/cells_R.v $(CELL_DIR)/cells_SL.v
+MACRO_MODELS = tb/models/fakeregfile_64x64.v tb/models/fakeram_256x64.v tb/models/fakeram7_256x34.v
+GATE_MODELS = $(CELL_MODELS) $(MACRO_MODELS)
+TRACE = python3 checks/trace_chains.py
+TRACE_LIB = --lib $(CELL_DIR)/cells_R.v $(MACRO_MODELS)
+
+# Work folder of a netlist: its path with / as _
+work_of = $(SIM_CHECKS_DIR)/$(1)/$(subst /,_,$(basename $(2)))
+
+.PHONY: check-scan-flush check-scan-flush-ci check-scan-flush-selftest \
+        check-reset-x check-reset-x-rtl check-reset-x-gates check-reset-x-selftest check-cell-models
+.DELETE_ON_ERROR:
+
+check-scan-flush: check-cell-models
+	@$(call scan_flush_run,$(SCAN_NETLIST),$(call work_of,scan_flush,$(SCAN_NETLIST)))
+
+check-scan-flush-ci: check-cell-models
+	@$(call scan_flush_run,$(SCAN_NETLIST_CI),$(call work_of,scan_flush,$(SCAN_NETLIST_CI)))
+
+check-cell-models: $(CELL_MODELS)
+
+$(CELL_DIR)/primitives.v: $(KIT_CELL_FILES)
+	@mkdir -p $(@D)
+	awk '/^primitive/{keep=1} keep{print} /^endprimitive/{keep=0}' $(KIT_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v > $@
+	@test $$(grep -c '^primitive' $@) -gt 0 || { echo "CHECK cell_models FAIL no primitives in the kit's models"; exit 1; }
+
+$(CELL_DIR)/cells_%.v: $(KIT_CELL_FILES)
+	@mkdir -p $(@D)
+	cat $(KIT_CELL_FILES) | awk '/^primitive/{skip=1} !skip{print} /^endprimitive/{skip=0}' \
+	  | sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+	@test $$(grep -c '^module' $@) -gt 200 || { echo "CHECK cell_models FAIL too few cell models in $@"; exit 1; }
+
+# CHECK 1: SCAN SHIFT THROUGH EVERY CHAIN
+# $(1) netlist, $(2) work folder. The chain trace writes chains.svh, which the bench includes.
+define scan_flush_run
+mkdir -p $(2); rm -f $(2)/chains.svh $(2)/trace.log $(2)/sim.log; \
+if [ ! -s $(1) ]; then echo "CHECK scan_flush FAIL no netlist $(1)"; exit 1; fi; \
+start=$$(date +%s); \
+$(TRACE) $(1) $(TRACE_LIB) --svh $(2)/chains.svh --map $(2)/chain_map.txt > $(2)/trace.log 2>&1; code=$$?; \
+grep -E '^(chain|BROKEN|TRACE)' $(2)/trace.log | head -40; \
+if [ $$code -ne 0 ] || ! grep -q '^TRACE PASS' $(2)/trace.log || [ ! -s $(2)/chains.svh ]; then \
+  echo "CHECK scan_flush FAIL $(1): chain trace: $$(grep -m1 'TRACE FAIL' $(2)/trace.log || tail -1 $(2)/trace.log)"; exit 1; fi; \
+traced=$$(date +%s); \
+$(CHECKS_SIM) $(CHECKS_GATE_OPTIONS) +incdir+$(2) checks/scan_flush_tb.sv $(GATE_MODELS) $(1) \
+  --top scan_flush_tb > $(2)/sim.log 2>&1; code=$$?; \
+grep -E '^chain|^CHECK' $(2)/sim.log; \
+finish=$$(date +%s); \
+if [ $$code -eq 124 ]; then echo "CHECK scan_flush FAIL $(1): simulation timed out after $(CHECKS_TIMEOUT) s"; exit 1; fi; \
+if [ $$code -eq 0 ] && grep -q '^CHECK scan_flush PASS' $(2)/sim.log && ! grep -q '^CHECK scan_flush FAIL' $(2)/sim.log; then \
+  echo "CHECK scan_flush PASS $(1): $$(grep -c '^chain' $(2)/trace.log) chains, trace $$((traced - start)) s, simulation $$((finish - traced)) s"; \
+else \
+  echo "CHECK scan_flush FAIL $(1): simulator exit $$code: $$(grep -m1 -E '^CHECK scan_flush FAIL|[Ee]rror' $(2)/sim.log || tail -1 $(2)/sim.log)"; exit 1; \
+fi
+endef
+
+# Self-test: two damaged copies of the netlist, one flop of chain SELFTEST_CHAIN each. The check
+# must fail on both, each for its own reason: the trace must report the cut scan input, and the
+# shift simulation must report the flop whose scan enable is tied low, on that chain alone.
+SCAN_SELFTEST = $(SIM_CHECKS_DIR)/scan_flush_selftest
+
+check-scan-flush-selftest: check-cell-models
+	@mkdir -p $(SCAN_SELFTEST)
+	@( $(call scan_flush_run,$(SCAN_NETLIST),$(SCAN_SELFTEST)/good) ) > $(SCAN_SELFTEST)/good.log 2>&1 || \
+	  { tail -3 $(SCAN_SELFTEST)/good.log; echo "CHECK scan_flush_selftest FAIL the check fails on the good netlist"; exit 1; }
+	@for kind in cut scan_enable; do \
+	  python3 tests/cases/cut_scan_chain.py $(SCAN_NETLIST) $(SCAN_SELFTEST)/good/chain_map.txt $(SCAN_SELFTEST)/$$kind.v \
+	    --kind $$kind --chain $(SELFTEST_CHAIN) --position $(SELFTEST_POSITION) > $(SCAN_SELFTEST)/$$kind.damage || \
+	    { echo "CHECK scan_flush_selftest FAIL cannot write the $$kind netlist"; exit 1; }; \
+	  cat $(SCAN_SELFTEST)/$$kind.damage; \
+	done
+	@flop=$$(sed -n 's/.* flop //p' $(SCAN_SELFTEST)/cut.damage); \
+	if ( $(call scan_flush_run,$(SCAN_SELFTEST)/cut.v,$(SCAN_SELFTEST)/cut) ) > $(SCAN_SELFTEST)/cut.log 2>&1; then \
+	  echo "CHECK scan_flush_selftest FAIL the check passed a cut chain"; exit 1; fi; \
+	if grep -qF "BROKEN scan input of flop $$flop is driven by constant" $(SCAN_SELFTEST)/cut.log; then \
+	  grep -m1 -F "BROKEN scan input of flop" $(SCAN_SELFTEST)/cut.log; grep '^CHECK' $(SCAN_SELFTEST)/cut.log; \
+	else tail -5 $(SCAN_SELFTEST)/cut.log; echo "CHECK scan_flush_selftest FAIL the cut chain failed for another reason"; exit 1; fi
+	@if ( $(call scan_flush_run,$(SCAN_SELFTEST)/scan_enable.v,$(SCAN_SELFTEST)/scan_enable) ) > $(SCAN_SELFTEST)/scan_enable.log 2>&1; then \
+	  echo "CHECK scan_flush_selftest FAIL the check passed a flop that does not shift"; exit 1; fi; \
+	if grep -q '^TRACE PASS' $(SCAN_SELFTEST)/scan_enable.log && \
+	   grep -q '^CHECK scan_flush FAIL 1 of [0-9]* chains: chain $(SELFTEST_CHAIN)$$' $(SCAN_SELFTEST)/scan_enable.log; then \
+	  grep -E '^chain +$(SELFTEST_CHAIN) .*compared|^CHECK' $(SCAN_SELFTEST)/scan_enable.log; \
+	else tail -5 $(SCAN_SELFTEST)/scan_enable.log; echo "CHECK scan_flush_selftest FAIL the scan enable fault failed for another reason"; exit 1; fi
+	@echo "CHECK scan_flush_selftest PASS the check caught the cut chain and the flop that does not shift, on chain $(SELFTEST_CHAIN)"
+
+# CHECK 2: SHORT FOUR-STATE RESET SIMULATION
+# $(1) label, $(2) work folder, $(3) sources and options. The scan outputs are counted as test
+# data: outside shift mode they show the last flop of each chain, a data register without reset.
+define reset_x_run
+mkdir -p $(2); rm -f $(2)/sim.log; \
+start=$$(date +%s); \
+$(CHECKS_SIM) $(3) checks/reset_x_tb.sv --top reset_x_tb > $(2)/sim.log 2>&1; code=$$?; \
+finish=$$(date +%s); \
+grep -E '^control|^data|^CHECK' $(2)/sim.log | grep -Ev ' unknown +0$$'; \
+if [ $$code -eq 124 ]; then echo "CHECK reset_x FAIL $(1): simulation timed out after $(CHECKS_TIMEOUT) s"; exit 1; fi; \
+if [ $$code -eq 0 ] && grep -q '^CHECK reset_x PASS' $(2)/sim.log && ! grep -q '^CHECK reset_x FAIL' $(2)/sim.log; then \
+  echo "CHECK reset_x PASS $(1): control outputs known after reset, $$((finish - start)) s"; \
+else \
+  echo "CHECK reset_x FAIL $(1): simulator exit $$code: $$(grep -m1 -E '^CHECK reset_x FAIL|[Ee]rror' $(2)/sim.log || tail -1 $(2)/sim.log)"; exit 1; \
+fi
+endef
+
+
+check-reset-x: check-reset-x-rtl check-reset-x-gates
+
+check-reset-x-rtl:
+	@$(call reset_x_run,rtl,$(SIM_CHECKS_DIR)/reset_x/rtl,tb/models/*.v -f rtl/files.f)
+
+check-reset-x-gates: check-cell-models
+	@if [ ! -s $(RESET_NETLIST) ]; then echo "CHECK reset_x FAIL no netlist $(RESET_NETLIST)"; exit 1; fi
+	@$(call reset_x_run,$(RESET_NETLIST),$(call work_of,reset_x,$(RESET_NETLIST)),$(CHECKS_GATE_OPTIONS) $(GATE_MODELS) $(RESET_NETLIST))
+
+# Self-test: the RTL with the reset of the streamer's beat-done flags (behind tbl_valid) removed.
+# The check must fail, naming tbl_valid as unknown.
+RESET_SELFTEST = $(SIM_CHECKS_DIR)/reset_x_selftest
+
+check-reset-x-selftest:
+	@mkdir -p $(RESET_SELFTEST)
+	@python3 tests/cases/drop_tbl_valid_reset.py rtl/files.f $(RESET_SELFTEST)/rtl || \
+	  { echo "CHECK reset_x_selftest FAIL cannot write the damaged RTL"; exit 1; }
+	@if ( $(call reset_x_run,damaged rtl,$(RESET_SELFTEST),tb/models/*.v -f $(RESET_SELFTEST)/rtl/files.f) ) > $(RESET_SELFTEST)/check.log 2>&1; then \
+	  echo "CHECK reset_x_selftest FAIL the check passed the RTL without the reset"; exit 1; fi; \
+	if grep -q '^control tbl_valid .*unknown *[1-9]' $(RESET_SELFTEST)/check.log && \
+	   grep -q '^CHECK reset_x FAIL damaged rtl: .*unknown or wrong:.* tbl_valid' $(RESET_SELFTEST)/check.log; then \
+	  grep -E '^control tbl_valid|^CHECK' $(RESET_SELFTEST)/check.log; \
+	  echo "CHECK reset_x_selftest PASS the check named tbl_valid unknown without its reset"; \
+	else tail -5 $(RESET_SELFTEST)/check.log; echo "CHECK reset_x_selftest FAIL the damaged RTL failed for another reason"; exit 1; fi
