@@ -1,6 +1,8 @@
 include tools/tools.mk
 -include tb/bench.mk model/model.mk
 include ci.mk
+include checks/checks.mk
+include tools/checks_sim.mk
 
 TOP = fse_table_stage
 FLOW_DIR = build/flow
@@ -25,7 +27,7 @@ export FLOW_HOME FLOW_DIR MEMORY_LIST
 export NETLIST = $(FLOW_DIR)/1_synth.v
 
 .PHONY: all setup synth floorplan pdn scan place chains detail timing cts groute route eco final gds views picture \
-        ci-flow check-floorplan check-floorplan-selftest equivalence clean-flow FORCE
+        ci-flow check-floorplan check-floorplan-selftest equivalence own-checks clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: timing
@@ -150,6 +152,13 @@ equivalence: $(FLOW_DIR)/6_scan_chains.odb
 	$(call equiv_command,$(FLOW_DIR)/6_scan_chains.v,$(FLOW_DIR)/synth/stages,$(FLOW_DIR)/equivalence)
 
 ci-flow: $(FLOW_DIR)/6_scan_chains.odb check-floorplan
+
+# PROJECT CHECKS
+# What sign-off does not measure, each with its self-test on a bad input. OWN_CHECKS=ci runs them on the CI flow's
+# stitched netlist and DEF; OWN_CHECKS=signoff on the routed design. Every check runs; the last line counts them.
+OWN_CHECKS ?= signoff
+own-checks:
+	scripts/own_checks.sh $(OWN_CHECKS)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -5,6 +5,10 @@ ci:
 	scripts/ci.sh
 
 # WHOLE SIGN-OFF
-# Every stage from the committed files to the GDS and the hand-off views, then the sign-off run.
-signoff: gds views check-floorplan
-	signoff run signoff/fse_table_stage.toml -j 8 --out build/signoff/full
+# Every stage from the committed files to the GDS and the hand-off views, then the sign-off run and the project's own
+# checks on the routed design. Both run even when the first fails; the target fails when either does.
+signoff: gds views
+	@status=0; \
+	signoff run signoff/fse_table_stage.toml -j 8 --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS=signoff || status=1; \
+	exit $$status

@@ -56,3 +56,96 @@ Power
 -----
 
 The block's static IR drop is held to 3% of the supply per rail, measured from feed points on its M9 straps, at 2.5 mW for each SRAM macro. The drop in the top's own grid adds to the block's, so the top's share of the budget is what remains of the chip's limit after this figure.
+
+Clock insertion at the port registers
+-------------------------------------
+
+The top meets each port group at the clock arrival of the registers that capture its inputs (the first register behind every input port) and launch its outputs (the last register before every output port). The figures below are that clock insertion delay, propagated through the block's clock tree with the extracted parasitics, one timing session per corner with the functional-mode constraints. The arrival of a register is midway between its early and late arrival, as the port budgets count it; with the symmetric on-chip variation derates that is the nominal arrival. The spread from the lowest to the highest is the skew of the port registers, whose limit the sign-off run judges.
+
+``ring_*`` counts the ring's data ports, not ``ring_clk`` and ``ring_rst_n``. The reserved bits ``seq_data[23:19]`` are connected to nothing and have no register; ``seq_data[18:17]`` reach ``seq_ready`` combinationally as well as their registers.
+
+Measured on the routed design of run 9, ``build/flow/final/fse_table_stage.def`` with ``build/flow/final/fse_table_stage.spef``, on 2026-12-20. ``checks/port_clocks.tcl`` measures each corner and writes ``build/checks_sta/port_clocks_SS.txt``, ``_FF.txt`` and ``_TT.txt``; ``checks/port_clocks.py table`` writes this section from them (``make port-clocks-table``). ``make check-port-clocks`` measures again and fails when a port has no register, the clock has no propagated tree, or a group's mean is more than 10 ps from the figure here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Clock
+     - Corner
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+   * - ``seq_*`` sequence link
+     - core_clk
+     - SS
+     - 290.0
+     - 294.8
+     - 299.6
+   * - ``seq_*`` sequence link
+     - core_clk
+     - FF
+     - 176.2
+     - 180.2
+     - 182.7
+   * - ``seq_*`` sequence link
+     - core_clk
+     - TT
+     - 218.3
+     - 221.5
+     - 224.9
+   * - ``desc_*`` descriptor
+     - core_clk
+     - SS
+     - 288.8
+     - 295.0
+     - 304.2
+   * - ``desc_*`` descriptor
+     - core_clk
+     - FF
+     - 172.8
+     - 178.5
+     - 187.6
+   * - ``desc_*`` descriptor
+     - core_clk
+     - TT
+     - 214.6
+     - 220.4
+     - 229.3
+   * - ``tbl_*`` table stream
+     - core_clk
+     - SS
+     - 290.1
+     - 297.4
+     - 303.4
+   * - ``tbl_*`` table stream
+     - core_clk
+     - FF
+     - 172.5
+     - 177.7
+     - 183.5
+   * - ``tbl_*`` table stream
+     - core_clk
+     - TT
+     - 215.3
+     - 221.0
+     - 226.6
+   * - ``ring_*`` register ring
+     - ring_clk
+     - SS
+     - 81.4
+     - 82.0
+     - 82.7
+   * - ``ring_*`` register ring
+     - ring_clk
+     - FF
+     - 48.8
+     - 49.4
+     - 49.8
+   * - ``ring_*`` register ring
+     - ring_clk
+     - TT
+     - 60.5
+     - 61.0
+     - 61.5
+
+Registers measured per group: seq 115, desc 72, tbl 526, ring 85.

@@ -36,6 +36,8 @@ scan_in            in    16     both        scan chain inputs (chains 0 to 14 on
 scan_out           out   16     both        scan chain outputs
 =================  ====  =====  ==========  =====================================================
 
+Scan ports. With ``scan_en`` high, each chain shifts one flop per rising edge of its clock (chains 0 to 14 on core_clk, chain 15 on ring_clk, both at 100 MHz in shift mode), from ``scan_in[i]`` to ``scan_out[i]``. The kit's scan flop has only an inverted output, so a bit leaves a chain with an odd number of flops inverted. ``scan_out[i]`` is test data: it shows the state of the last flop of chain i, a data register without reset, so outside shift mode its value is undefined, and it may be unknown after reset. The chains' lengths and order are those of the routed netlist; the integration notes say how to read them.
+
 Sequence link
 -------------
 
@@ -135,7 +137,7 @@ Each reset acts on its own clock domain and leaves the other domain running.
 
 Core reset. Let E0 be the first rising edge of ``core_clk`` at which ``core_rst_n`` is sampled low, and E1 the first later edge at which it is sampled high. ``seq_ready``, ``desc_valid`` and ``tbl_valid`` fall just after edge E0 + 1 and stay low until just after edge E1 + 1, so no sequence, descriptor or beat is transferred at edges E0 + 2 to E1 + 1. A transfer at edge E0 + 1 or earlier completes as usual, and its block is then lost with the rest of the core's state. ``seq_ready`` rises just after edge E1 + 1 while nothing refuses, so a sequence offered then is taken at edge E1 + 2. After a core reset the core has no open block, no block in its pipeline, no table in effect for Repeat_Mode, all counters at zero, and the default configuration, until the ring side offers its configuration again (this happens without any ring access, a few ring_clk cycles after E1).
 
-Ring reset. While ``ring_rst_n`` is low, and for two ring_clk edges after it rises, ``ring_out_valid`` is low, and words arriving at ``ring_in`` are dropped. The configuration registers return to their defaults, and the ring side offers the default configuration to the core, which applies it at the next block boundary. The core keeps running throughout.
+Ring reset. Let R0 be the first rising edge of ``ring_clk`` at which ``ring_rst_n`` is sampled low, and R1 the first later edge at which it is sampled high. ``ring_out_valid`` falls just after edge R0 + 1 and stays low until just after edge R1 + 2 at the earliest; words arriving at ``ring_in`` at edges R0 + 1 to R1 + 1 are dropped, and a word at edge R1 + 2 is passed on as usual. The configuration registers return to their defaults, and the ring side offers the default configuration to the core, which applies it at the next block boundary. The core keeps running throughout.
 
 Register ring
 -------------

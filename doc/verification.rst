@@ -124,7 +124,48 @@ A run ends with a watchdog after 120,000 core cycles. Runs take ``+seed=N`` (def
 Running
 -------
 
-``make bench`` builds the bench in ``build/tb/`` with Verilator and runs every run, closing with a line ``N passed, M failed``. ``make bench-NAME`` runs one, and ``make bench-sim`` runs them all in the event simulator, four-state. Logs are kept in ``build/tb/``. At commit 6ab67b4 all twelve runs pass in both, and the sign-off mutant check catches 28 of the 30 mutants drawn over all modules and 20 of the 20 in control logic. The two survivors are a stuck "core reset seen" level, which only makes the ring side offer the same word again, and a description packer started for a stream with no table, which writes an area that the block never streams; neither changes what the interface document lets a bench observe.
+``make bench`` builds the bench in ``build/tb/`` with Verilator and runs every run, closing with a line ``N passed, M failed``. ``make bench-NAME`` runs one, and ``make bench-sim`` runs them all in the event simulator, four-state. Logs are kept in ``build/tb/``. At commit 6ab67b4 all twelve runs pass in both. At commit 08297db the twelve runs take 15.8 s together in Verilator, reach 100% of the RTL's lines (1,974) and branches (902) in sign-off's coverage check, and the mutant check catches 28 of the 30 mutants drawn over all modules and 20 of the 20 in control logic. CI runs the coverage and mutant checks from RTL freeze on.
+
+The two surviving mutants, and why no test at the ports catches them:
+
+* ``u_cfg_core.seen`` stuck at 1 keeps the ring side's pending flag set, so it offers its configuration word to the core again after every handshake. Every copy is the registers' current value, so each block still runs with the configuration it would have had. The only effect is that a write arriving during such a repeat offer waits for one more four-phase round trip, 5 to 7 ring_clk cycles. The interface document bounds no delay from a ring write to the core; it says only that a word is applied at the next block boundary.
+* ``build[0]`` stuck at 1 in the start of the LL description packer starts it for a block whose LL stream has no table. Its words go to the LL description area of that block's own buffer, which that block never streams, and the next block that uses the buffer with an LL table writes its own description there first. The stray packer ends about 43 cycles after stage B starts, and the next handover to stage B comes at least 69 cycles after the previous one, so it cannot end a later block's packing. What remains is a few cycles of write-port use in blocks with no LL table, where no timing rule of the interface can see it.
+
+Project checks
+--------------
+
+What sign-off does not measure, the project checks with its own scripts (``make own-checks``; ``OWN_CHECKS=ci`` on the CI flow's stitched netlist and DEF, ``OWN_CHECKS=signoff`` on the routed design). Each has a self-test that must see it fail on a bad input written by ``tests/cases/``.
+
+==========================  ====================================================================  =================================
+Check                       What it does                                                          Self-test
+==========================  ====================================================================  =================================
+scan shift                  ``checks/trace_chains.py`` traces each chain of the netlist from      one chain cut at flop 1000 of chain
+                            ``scan_in[i]`` to ``scan_out[i]`` through buffers and inverters,      7 (the trace fails), and that
+                            with its length and polarity; ``checks/scan_flush_tb.sv`` shifts      flop's scan enable tied low (the
+                            7,290 cycles of random data and a 0011 pattern into all 16 chains     simulation fails on chain 7 alone)
+                            at 100 MHz and compares every bit out, unknowns failing
+four-state reset            ``checks/reset_x_tb.sv`` drives every input to a known value,         the streamer without the reset of
+                            applies both resets and runs 600 core cycles; ``seq_ready``,          its beat flags: ``tbl_valid``
+                            ``desc_valid``, ``tbl_valid``, ``tbl_last`` and ``ring_out_valid``    unknown
+                            must be known at every edge from the times the interface document
+                            gives, and low where it holds them low; data outputs and the scan
+                            outputs (test data, defined only in shift mode) are counted, and a
+                            data output may not be unknown while its valid is high. It runs on
+                            the RTL and on a gate netlist with the kit's cell models
+SLVT share                  ``checks/slvt_share.py`` counts the netlist's cells by threshold      3 of 10 cells SLVT; a cell of no
+                            voltage and fails above 28% SLVT; tap, filler and decap cells and     known flavour
+                            macros are counted apart
+floorplan and scan          ``flow/check_floorplan.tcl`` holds the placed design to the outline,  ``seq_valid`` moved to the north
+                            the 54% utilization, pin sides and order, macro places and            edge
+                            orientation, routing layers and the 16 chains
+clock insertion at the      ``checks/port_clocks.tcl`` measures, one corner a session, the        the stitched design before the
+port registers              propagated clock arrival at the first register behind every input    clock tree
+                            and the last before every output, by port group; it fails on an
+                            unregistered port, a clock with no tree, or a group mean more than
+                            10 ps from the table in the integration notes
+==========================  ====================================================================  =================================
+
+The first reset simulation of the routed netlist judged the scan outputs as control outputs and failed: each shows the last flop of its chain, a data register without reset (for chain 0, ``u_stage_b.u_streamer.slot_data[137]``), which stays unknown while the block is idle. The interface document now defines the scan outputs as test data, valid in shift mode only, where the scan shift check compares every bit; the reset simulation counts them and does not judge them. Skew at the port registers is not among these checks: sign-off's clocks check measures it.
 
 Readings of the specification
 -----------------------------
@@ -144,5 +185,5 @@ Not checked
 * Whether a chunk that prices as a split is folded because of admission. The bench demands a split only with the pipeline empty.
 * The pricing window. A closing sequence within 256 sequences of a chunk end may come before or after the split decision, and both outcomes are accepted.
 * Counter values during traffic are checked against the bench's own counts over the last 240 cycles, not exactly. SEQ_HI is only seen at zero.
-* Scan. scan_en and test_mode are held at zero.
+* Scan in the testbench. scan_en and test_mode are held at zero there; the project's scan shift check flushes the chains of the stitched and routed netlists.
 * The order of beats inside the streamer and the state memories' port conflict are seen only as the stream's content.

@@ -15,18 +15,19 @@ step() {
 }
 
 # FUNCTION LANE
-# The model, then the sign-off checks of the RTL and the bench, with six cores.
+# The model, then the sign-off checks of the RTL and the bench, coverage and mutants, with six cores.
 (
   step model make model-check
   step model_fault make model-fault
-  step signoff_function signoff run signoff/fse_table_stage.toml -j 6 --only "${SIGNOFF_ONLY:-lock,design,bench,mutants}" --out build/signoff/ci_function
+  step signoff_function signoff run signoff/fse_table_stage.toml -j 6 --only "${SIGNOFF_ONLY:-lock,design,bench,coverage,mutants}" --out build/signoff/ci_function
 ) &
 function_lane=$!
 
 # LAYOUT LANE
-# The flow through global placement and scan stitching, with its checks, on eight threads.
+# The flow through global placement and scan stitching, with its checks, on eight threads, then the project's own
+# checks on its netlist and DEF, each with its self-test.
 step flow make ci-flow
-step floorplan_selftest make check-floorplan-selftest
+step own_checks make own-checks OWN_CHECKS=ci
 step equivalence make equivalence
 step signoff_early signoff run signoff/fse_table_stage.toml -j 8 --early build/flow/6_scan_chains.def --out build/signoff/ci_early
 
@@ -34,7 +35,7 @@ wait "$function_lane"
 
 passed=0
 failed=0
-for name in model model_fault signoff_function flow floorplan_selftest equivalence signoff_early; do
+for name in model model_fault signoff_function flow own_checks equivalence signoff_early; do
   result=$(cat "build/ci/$name.result" 2>/dev/null || echo fail)
   echo "=== $name: $result"
   if [ "$result" = pass ]; then

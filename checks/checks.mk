@@ -1,0 +1,66 @@
+# PROJECT CHECKS ON THE ROUTED DESIGN
+# Included from the Makefile, which gives FLOW_DIR, FINAL, MEMORY_LIST and FLOW_HOME.
+# Everything these checks write goes to build/checks_sta/; none of them touches the flow's results.
+
+STA_CHECKS_DIR = build/checks_sta
+# Static timing uses at most four threads, beside any flow or sign-off run on the machine.
+CHECKS_THREADS ?= 4
+PORT_CLOCK_CORNERS = SS FF TT
+PORT_CLOCK_RESULTS = $(foreach corner,$(PORT_CLOCK_CORNERS),$(STA_CHECKS_DIR)/port_clocks_$(corner).txt)
+
+.PHONY: check-slvt check-slvt-selftest check-port-clocks check-port-clocks-selftest port-clocks-table
+
+# SLVT SHARE
+# At most 28% of the standard logic cells are SLVT; physical-only cells and macros are counted apart.
+SLVT_NETLIST ?= $(FINAL).v
+check-slvt:
+	python3 checks/slvt_share.py --memories $(MEMORY_LIST) $(SLVT_NETLIST)
+
+# Passes only when the check fails on a hand-written netlist with 3 of 10 cells SLVT, and on one with a cell of no
+# known flavour.
+check-slvt-selftest:
+	@mkdir -p $(STA_CHECKS_DIR)
+	@if python3 checks/slvt_share.py tests/cases/slvt_share_over.v > $(STA_CHECKS_DIR)/slvt_selftest_over.log 2>&1; then \
+	  cat $(STA_CHECKS_DIR)/slvt_selftest_over.log; echo "slvt check passed 3 of 10 cells SLVT"; exit 1; fi
+	@grep -q "^CHECK slvt_share FAIL .*above the limit" $(STA_CHECKS_DIR)/slvt_selftest_over.log || \
+	  (cat $(STA_CHECKS_DIR)/slvt_selftest_over.log; echo "slvt check failed for another reason than the share"; exit 1)
+	@grep "^CHECK" $(STA_CHECKS_DIR)/slvt_selftest_over.log
+	@if python3 checks/slvt_share.py tests/cases/slvt_unknown_cell.v > $(STA_CHECKS_DIR)/slvt_selftest_unknown.log 2>&1; then \
+	  cat $(STA_CHECKS_DIR)/slvt_selftest_unknown.log; echo "slvt check passed a cell of no flavour"; exit 1; fi
+	@grep -q "^CHECK slvt_share FAIL .*unparsed" $(STA_CHECKS_DIR)/slvt_selftest_unknown.log || \
+	  (cat $(STA_CHECKS_DIR)/slvt_selftest_unknown.log; echo "slvt check failed for another reason than the unknown cell"; exit 1)
+	@grep "^CHECK" $(STA_CHECKS_DIR)/slvt_selftest_unknown.log
+	@echo "slvt check caught the SLVT share above 28% and the cell of no flavour"
+
+# CLOCK INSERTION AT THE PORT REGISTERS
+# One timing session per corner on the routed DEF and SPEF, one after the other, then the judgment over all three
+# against the table in doc/integration.rst. Every corner runs even when one fails, and the judgment fails then.
+define port_clock_session
+CHECK_DEF=$(1) CHECK_SPEF=$(2) CHECK_CORNER=$(3) CHECK_OUT=$(4) \
+  openroad -exit -no_splash -threads $(CHECKS_THREADS) checks/port_clocks.tcl > $(5) 2>&1
+endef
+
+check-port-clocks:
+	@mkdir -p $(STA_CHECKS_DIR)
+	@for corner in $(PORT_CLOCK_CORNERS); do \
+	  $(call port_clock_session,$(FINAL).def,$(FINAL).spef,$$corner,$(STA_CHECKS_DIR)/port_clocks_$$corner.txt,$(STA_CHECKS_DIR)/port_clocks_$$corner.log); \
+	  grep -E "^(CHECK|ERROR|GROUP)" $(STA_CHECKS_DIR)/port_clocks_$$corner.log || tail -5 $(STA_CHECKS_DIR)/port_clocks_$$corner.log; \
+	done
+	python3 checks/port_clocks.py judge --doc doc/integration.rst $(PORT_CLOCK_RESULTS)
+
+# The section of doc/integration.rst, from the results of the last check-port-clocks; name the run with LAYOUT.
+LAYOUT ?= the current layout
+port-clocks-table:
+	@python3 checks/port_clocks.py table --layout "$(LAYOUT)" $(PORT_CLOCK_RESULTS)
+
+# Passes only when the check fails on the stitched design before the clock tree (the last DEF of the CI flow), for the missing tree.
+PORT_CLOCKS_SELFTEST_DEF ?= $(FLOW_DIR)/6_scan_chains.def
+check-port-clocks-selftest:
+	@mkdir -p $(STA_CHECKS_DIR)
+	@if $(call port_clock_session,$(PORT_CLOCKS_SELFTEST_DEF),none,SS,$(STA_CHECKS_DIR)/port_clocks_selftest.txt,$(STA_CHECKS_DIR)/port_clocks_selftest.log); then \
+	  grep -E "^(CHECK|GROUP)" $(STA_CHECKS_DIR)/port_clocks_selftest.log; echo "port clock check passed a design without a clock tree"; exit 1; fi
+	@grep -E "^ERROR .*(no clock tree|not propagated)" $(STA_CHECKS_DIR)/port_clocks_selftest.log || \
+	  (grep -E "^(CHECK|ERROR)" $(STA_CHECKS_DIR)/port_clocks_selftest.log || tail -20 $(STA_CHECKS_DIR)/port_clocks_selftest.log; \
+	   echo "port clock check failed for another reason than the missing tree"; exit 1)
+	@grep "^CHECK" $(STA_CHECKS_DIR)/port_clocks_selftest.log
+	@echo "port clock check caught the design without a clock tree"

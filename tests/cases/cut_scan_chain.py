@@ -1,0 +1,59 @@
+#!/usr/bin/env python3
+"""Write a copy of a stitched netlist with one scan flop damaged, for the scan shift check's self-test.
+
+The flop is the one at POSITION of CHAIN in the chain map that checks/trace_chains.py wrote
+for the good netlist. Two kinds of damage:
+
+  cut          its scan input (SI) is tied to 1'b0: the chain is cut there, which the
+               chain trace must report;
+  scan_enable  its scan enable (SE) is tied to 1'b0: the chain still looks whole, but the
+               flop captures its functional input while shifting, which only the shift
+               simulation can see.
+
+Prints one line: DAMAGED <kind> chain <c> position <p> flop <name>.
+"""
+
+import argparse
+import re
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("netlist")
+    parser.add_argument("chain_map")
+    parser.add_argument("output")
+    parser.add_argument("--kind", choices=("cut", "scan_enable"), required=True)
+    parser.add_argument("--chain", type=int, default=7)
+    parser.add_argument("--position", type=int, default=1000)
+    args = parser.parse_args()
+
+    flop = None
+    with open(args.chain_map) as handle:
+        for line in handle:
+            chain, position, name = line.split(" ", 2)
+            if int(chain) == args.chain and int(position) == args.position:
+                flop = name.strip()
+                break
+    if flop is None:
+        sys.exit(f"no flop at chain {args.chain} position {args.position} in {args.chain_map}")
+
+    with open(args.netlist) as handle:
+        text = handle.read()
+    # The instance: cell name, instance name, then its connections up to the semicolon.
+    found = re.search(r"\n\s*SDF\w+\s+" + re.escape(flop) + r"\s*\(", text)
+    if not found:
+        sys.exit(f"instance {flop} not found in {args.netlist}")
+    end = text.index(";", found.end())
+    block = text[found.end():end]
+    pin = "SI" if args.kind == "cut" else "SE"
+    damaged, count = re.subn(r"\." + pin + r"\s*\([^()]*\)", "." + pin + "(1'b0)", block)
+    if count != 1:
+        sys.exit(f"pin {pin} of {flop} found {count} times")
+    with open(args.output, "w") as handle:
+        handle.write(text[:found.end()] + damaged + text[end:])
+    print(f"DAMAGED {args.kind} chain {args.chain} position {args.position} flop {flop}")
+
+
+if __name__ == "__main__":
+    main()
