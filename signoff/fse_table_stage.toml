@@ -8,25 +8,41 @@ synth = "build/flow/1_synth.v"
 def = "build/flow/final/fse_table_stage.def"
 gds = "build/flow/final/fse_table_stage.gds"
 
-# Bump-like feed points: a 16 um pad on an M9 strap every 43.2 um across and 50 um up for each rail, VSS
-# offset from VDD by half a pitch, with three points along the strap under each pad.
+# Bump-like feed points: a 16 um pad every 43.2 um across and 50 um up for each rail, VSS offset from VDD by
+# 10.8 um across and 25 um up; each pad joins every M9 strap of its net beneath it, with three points along each.
+# Written by flow/power_sources.py from the final DEF (python3 flow/power_sources.py build/flow/final/fse_table_stage.def).
 [power]
 sources.VDD = [
-  ["M9", 12.9, 24.0], ["M9", 12.9, 30.0], ["M9", 12.9, 36.0], ["M9", 12.9, 74.0], ["M9", 12.9, 80.0], ["M9", 12.9, 86.0],
-  ["M9", 12.9, 124.0], ["M9", 12.9, 130.0], ["M9", 12.9, 136.0], ["M9", 12.9, 174.0], ["M9", 12.9, 180.0], ["M9", 12.9, 186.0],
-  ["M9", 12.9, 224.0], ["M9", 12.9, 230.0], ["M9", 12.9, 236.0], ["M9", 12.9, 274.0], ["M9", 12.9, 280.0], ["M9", 12.9, 286.0],
-  ["M9", 56.1, 24.0], ["M9", 56.1, 30.0], ["M9", 56.1, 36.0], ["M9", 56.1, 74.0], ["M9", 56.1, 80.0], ["M9", 56.1, 86.0],
-  ["M9", 56.1, 124.0], ["M9", 56.1, 130.0], ["M9", 56.1, 136.0], ["M9", 56.1, 174.0], ["M9", 56.1, 180.0], ["M9", 56.1, 186.0],
-  ["M9", 56.1, 224.0], ["M9", 56.1, 230.0], ["M9", 56.1, 236.0], ["M9", 56.1, 274.0], ["M9", 56.1, 280.0], ["M9", 56.1, 286.0],
-  ["M9", 99.3, 24.0], ["M9", 99.3, 30.0], ["M9", 99.3, 36.0], ["M9", 99.3, 74.0], ["M9", 99.3, 80.0], ["M9", 99.3, 86.0],
-  ["M9", 99.3, 124.0], ["M9", 99.3, 130.0], ["M9", 99.3, 136.0], ["M9", 99.3, 174.0], ["M9", 99.3, 180.0], ["M9", 99.3, 186.0],
-  ["M9", 99.3, 224.0], ["M9", 99.3, 230.0], ["M9", 99.3, 236.0], ["M9", 99.3, 274.0], ["M9", 99.3, 280.0], ["M9", 99.3, 286.0],
-  ["M9", 142.5, 24.0], ["M9", 142.5, 30.0], ["M9", 142.5, 36.0], ["M9", 142.5, 74.0], ["M9", 142.5, 80.0], ["M9", 142.5, 86.0],
-  ["M9", 142.5, 124.0], ["M9", 142.5, 130.0], ["M9", 142.5, 136.0], ["M9", 142.5, 174.0], ["M9", 142.5, 180.0], ["M9", 142.5, 186.0],
-  ["M9", 142.5, 224.0], ["M9", 142.5, 230.0], ["M9", 142.5, 236.0], ["M9", 142.5, 274.0], ["M9", 142.5, 280.0], ["M9", 142.5, 286.0],
-  ["M9", 185.7, 24.0], ["M9", 185.7, 30.0], ["M9", 185.7, 36.0], ["M9", 185.7, 74.0], ["M9", 185.7, 80.0], ["M9", 185.7, 86.0],
-  ["M9", 185.7, 124.0], ["M9", 185.7, 130.0], ["M9", 185.7, 136.0], ["M9", 185.7, 174.0], ["M9", 185.7, 180.0], ["M9", 185.7, 186.0],
-  ["M9", 185.7, 224.0], ["M9", 185.7, 230.0], ["M9", 185.7, 236.0], ["M9", 185.7, 274.0], ["M9", 185.7, 280.0], ["M9", 185.7, 286.0],
+  ["M9", 7.5, 24.0], ["M9", 7.5, 30.0], ["M9", 7.5, 36.0], ["M9", 18.3, 24.0], ["M9", 18.3, 30.0], ["M9", 18.3, 36.0],
+  ["M9", 7.5, 74.0], ["M9", 7.5, 80.0], ["M9", 7.5, 86.0], ["M9", 18.3, 74.0], ["M9", 18.3, 80.0], ["M9", 18.3, 86.0],
+  ["M9", 7.5, 124.0], ["M9", 7.5, 130.0], ["M9", 7.5, 136.0], ["M9", 18.3, 124.0], ["M9", 18.3, 130.0], ["M9", 18.3, 136.0],
+  ["M9", 7.5, 174.0], ["M9", 7.5, 180.0], ["M9", 7.5, 186.0], ["M9", 18.3, 174.0], ["M9", 18.3, 180.0], ["M9", 18.3, 186.0],
+  ["M9", 7.5, 224.0], ["M9", 7.5, 230.0], ["M9", 7.5, 236.0], ["M9", 18.3, 224.0], ["M9", 18.3, 230.0], ["M9", 18.3, 236.0],
+  ["M9", 7.5, 274.0], ["M9", 7.5, 280.0], ["M9", 7.5, 286.0], ["M9", 18.3, 274.0], ["M9", 18.3, 280.0], ["M9", 18.3, 286.0],
+  ["M9", 50.7, 24.0], ["M9", 50.7, 30.0], ["M9", 50.7, 36.0], ["M9", 61.5, 24.0], ["M9", 61.5, 30.0], ["M9", 61.5, 36.0],
+  ["M9", 50.7, 74.0], ["M9", 50.7, 80.0], ["M9", 50.7, 86.0], ["M9", 61.5, 74.0], ["M9", 61.5, 80.0], ["M9", 61.5, 86.0],
+  ["M9", 50.7, 124.0], ["M9", 50.7, 130.0], ["M9", 50.7, 136.0], ["M9", 61.5, 124.0], ["M9", 61.5, 130.0], ["M9", 61.5, 136.0],
+  ["M9", 50.7, 174.0], ["M9", 50.7, 180.0], ["M9", 50.7, 186.0], ["M9", 61.5, 174.0], ["M9", 61.5, 180.0], ["M9", 61.5, 186.0],
+  ["M9", 50.7, 224.0], ["M9", 50.7, 230.0], ["M9", 50.7, 236.0], ["M9", 61.5, 224.0], ["M9", 61.5, 230.0], ["M9", 61.5, 236.0],
+  ["M9", 50.7, 274.0], ["M9", 50.7, 280.0], ["M9", 50.7, 286.0], ["M9", 61.5, 274.0], ["M9", 61.5, 280.0], ["M9", 61.5, 286.0],
+  ["M9", 93.9, 24.0], ["M9", 93.9, 30.0], ["M9", 93.9, 36.0], ["M9", 104.7, 24.0], ["M9", 104.7, 30.0], ["M9", 104.7, 36.0],
+  ["M9", 93.9, 74.0], ["M9", 93.9, 80.0], ["M9", 93.9, 86.0], ["M9", 104.7, 74.0], ["M9", 104.7, 80.0], ["M9", 104.7, 86.0],
+  ["M9", 93.9, 124.0], ["M9", 93.9, 130.0], ["M9", 93.9, 136.0], ["M9", 104.7, 124.0], ["M9", 104.7, 130.0], ["M9", 104.7, 136.0],
+  ["M9", 93.9, 174.0], ["M9", 93.9, 180.0], ["M9", 93.9, 186.0], ["M9", 104.7, 174.0], ["M9", 104.7, 180.0], ["M9", 104.7, 186.0],
+  ["M9", 93.9, 224.0], ["M9", 93.9, 230.0], ["M9", 93.9, 236.0], ["M9", 104.7, 224.0], ["M9", 104.7, 230.0], ["M9", 104.7, 236.0],
+  ["M9", 93.9, 274.0], ["M9", 93.9, 280.0], ["M9", 93.9, 286.0], ["M9", 104.7, 274.0], ["M9", 104.7, 280.0], ["M9", 104.7, 286.0],
+  ["M9", 137.1, 24.0], ["M9", 137.1, 30.0], ["M9", 137.1, 36.0], ["M9", 147.9, 24.0], ["M9", 147.9, 30.0], ["M9", 147.9, 36.0],
+  ["M9", 137.1, 74.0], ["M9", 137.1, 80.0], ["M9", 137.1, 86.0], ["M9", 147.9, 74.0], ["M9", 147.9, 80.0], ["M9", 147.9, 86.0],
+  ["M9", 137.1, 124.0], ["M9", 137.1, 130.0], ["M9", 137.1, 136.0], ["M9", 147.9, 124.0], ["M9", 147.9, 130.0], ["M9", 147.9, 136.0],
+  ["M9", 137.1, 174.0], ["M9", 137.1, 180.0], ["M9", 137.1, 186.0], ["M9", 147.9, 174.0], ["M9", 147.9, 180.0], ["M9", 147.9, 186.0],
+  ["M9", 137.1, 224.0], ["M9", 137.1, 230.0], ["M9", 137.1, 236.0], ["M9", 147.9, 224.0], ["M9", 147.9, 230.0], ["M9", 147.9, 236.0],
+  ["M9", 137.1, 274.0], ["M9", 137.1, 280.0], ["M9", 137.1, 286.0], ["M9", 147.9, 274.0], ["M9", 147.9, 280.0], ["M9", 147.9, 286.0],
+  ["M9", 180.3, 24.0], ["M9", 180.3, 30.0], ["M9", 180.3, 36.0], ["M9", 191.1, 24.0], ["M9", 191.1, 30.0], ["M9", 191.1, 36.0],
+  ["M9", 180.3, 74.0], ["M9", 180.3, 80.0], ["M9", 180.3, 86.0], ["M9", 191.1, 74.0], ["M9", 191.1, 80.0], ["M9", 191.1, 86.0],
+  ["M9", 180.3, 124.0], ["M9", 180.3, 130.0], ["M9", 180.3, 136.0], ["M9", 191.1, 124.0], ["M9", 191.1, 130.0], ["M9", 191.1, 136.0],
+  ["M9", 180.3, 174.0], ["M9", 180.3, 180.0], ["M9", 180.3, 186.0], ["M9", 191.1, 174.0], ["M9", 191.1, 180.0], ["M9", 191.1, 186.0],
+  ["M9", 180.3, 224.0], ["M9", 180.3, 230.0], ["M9", 180.3, 236.0], ["M9", 191.1, 224.0], ["M9", 191.1, 230.0], ["M9", 191.1, 236.0],
+  ["M9", 180.3, 274.0], ["M9", 180.3, 280.0], ["M9", 180.3, 286.0], ["M9", 191.1, 274.0], ["M9", 191.1, 280.0], ["M9", 191.1, 286.0],
 ]
 sources.VSS = [
   ["M9", 23.7, 49.0], ["M9", 23.7, 55.0], ["M9", 23.7, 61.0], ["M9", 23.7, 99.0], ["M9", 23.7, 105.0], ["M9", 23.7, 111.0],
@@ -39,9 +55,6 @@ sources.VSS = [
   ["M9", 110.1, 249.0], ["M9", 110.1, 255.0], ["M9", 110.1, 261.0], ["M9", 153.3, 49.0], ["M9", 153.3, 55.0], ["M9", 153.3, 61.0],
   ["M9", 153.3, 99.0], ["M9", 153.3, 105.0], ["M9", 153.3, 111.0], ["M9", 153.3, 149.0], ["M9", 153.3, 155.0], ["M9", 153.3, 161.0],
   ["M9", 153.3, 199.0], ["M9", 153.3, 205.0], ["M9", 153.3, 211.0], ["M9", 153.3, 249.0], ["M9", 153.3, 255.0], ["M9", 153.3, 261.0],
-  ["M9", 196.5, 49.0], ["M9", 196.5, 55.0], ["M9", 196.5, 61.0], ["M9", 196.5, 99.0], ["M9", 196.5, 105.0], ["M9", 196.5, 111.0],
-  ["M9", 196.5, 149.0], ["M9", 196.5, 155.0], ["M9", 196.5, 161.0], ["M9", 196.5, 199.0], ["M9", 196.5, 205.0], ["M9", 196.5, 211.0],
-  ["M9", 196.5, 249.0], ["M9", 196.5, 255.0], ["M9", 196.5, 261.0],
 ]
 
 [[mode]]
