@@ -285,7 +285,7 @@ On the RTL, stage A takes 77 cycles with one correction step and 102 at 52 passe
 Floorplan
 ---------
 
-The outline is a rectangle 1.5 times as tall as it is wide, with the long edge to the west, at 54% starting utilization counted as cells, taps and macros over the core. The core area is (cell area + 5,664 um2 of macros) / 0.54, with the cell area from the first placed netlist. The flow scripts and the run records give the figures.
+The outline is a rectangle 1.5 times as tall as it is wide, with the long edge to the west, at 54% starting utilization counted as cells, taps and macros over the core. The core area is (cell area + 5,666 um2 of macros) / 0.54, with the cell area from the first placed netlist. The flow scripts and the run records give the figures.
 
 * The west edge carries, from north to south, the sequence link, the descriptor and the table stream, on M4 and M6. Ring, clocks, resets, engine_id and scan pins are on the north edge on M5 and M7.
 * The three histogram macros stand in a column in the north-west, their pins facing west towards the intake and chunk counters.
@@ -316,3 +316,10 @@ total                           138,604        11 of them SRAM macros
 ==============================  =============  ==========================================================
 
 The sign-off size check counts every cell but buffers and ties against 1.5 times the locked plan of 100,000, so the 138,000 cells fit it. The assembly arrays are the largest single cost. A design with fewer cells would need a build that writes the state memories directly, which no lane count from 4 to 8 allows, because the position-order build scatters its writes.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d933fec: the files under ``rtl/`` as that commit holds them are what runs 9 and 10 lay out and sign off. A later RTL change needs a reason from a report, a review or a failing test, and the run record of its layout names that reason. One such change is planned: the fix of the mark that follows a split (design review, second review, case 5), which the bench run ``mark_after_split`` measures.
+
+The outline is fixed with the RTL. The die and the core are one rectangle, 192.888 um wide and 289.440 um tall (aspect 1.5006, long edge west, 1,072 rows of 0.270 um, 55,830 um2). The frozen netlist fills it to 54% at the start of global placement: 30,071 um2 of cells, taps and macros over the core (24,179 um2 of cells after the scan swap, 5,666 um2 of macros, the rest taps). After the clock tree and timing repair the cells fill 56.4% (run 9). The floorplan script derives this outline from the placed cell area of run 8 and the 54% target, and stops if it would give another one.

@@ -58,8 +58,10 @@ if {[llength $histograms] + [llength $tables] != [llength $macros]} {
 
 # OUTLINE
 # The outline holds the cells of the first placed netlist, taps and macros at 54%.
-# Until that netlist is frozen, the scan flops that the swap adds are counted on top of synthesis.
+# Without a placed area, the scan flops that the swap adds are counted on top of synthesis.
+# The outline is frozen with the RTL (specification, RTL freeze): the die below must come out.
 set placed_cell_area_um2 24179 ;# first placed netlist of the RTL, run 8 in runs/
+set frozen_die_um {192.888 289.440}
 set utilization 0.54
 set aspect 1.5
 
@@ -102,6 +104,9 @@ foreach step {1 2 3} {
 set core_width [expr {$site_width * 4 * round(sqrt($core_area / $aspect) / $site_width / 4)}]
 set core_height [expr {$row_height * 2 * round($core_width * $aspect / $row_height / 2)}]
 puts [format "OUTLINE cells %.0f um2 (scan growth %.0f), macros %.0f um2, core %.2f x %.2f um" $cell_area $scan_growth $macro_area $core_width $core_height]
+if {abs($core_width - [lindex $frozen_die_um 0]) > 0.001 || abs($core_height - [lindex $frozen_die_um 1]) > 0.001} {
+  error [format "the outline would be %.3f x %.3f um, not the frozen %s um" $core_width $core_height $frozen_die_um]
+}
 
 # The core fills the die, so the outline keeps the 1.5 aspect exactly and the west pins sit on the row edge.
 initialize_floorplan -die_area [list 0 0 $core_width $core_height] -core_area [list 0 0 $core_width $core_height] -site asap7sc7p5t
