@@ -7,4 +7,5 @@ run,date,rtl,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,ce
 6,2026-12-20,196d93b and working tree (159274 synthesized cells),GDS; sign-off stopped at 75 min,69.7,0.0,7.5,1,313,171512,26189,49.8,runs/06_first_routed.rst
 7,2026-12-20,404642c (159811 synthesized cells),GDS; sign-off stopped before power and LVS,70.2,0.0,10.4,3,0,171790,26256,49.9,runs/07_grid_vias_ports.rst
 8,2026-12-20,bb6ef86 (138029 synthesized cells),detailed placement,-15.3,-27.5,-9.1,,,144330,24179,46.7,runs/08_entry_gates.rst
-9,2026-12-20,d933fec (138604 synthesized cells),GDS; sign-off timing groups passed,54.1,0.0,9.7,2,0,154743,25573,56.4,runs/09_routed_current_rtl.rst
+9,2026-12-20,d933fec (138604 synthesized cells),GDS; whole sign-off FAIL (IR drop 5.5%),54.1,0.0,9.7,2,0,154743,25573,56.4,runs/09_routed_current_rtl.rst
+10,2026-12-20,d933fec (138604 synthesized cells),GDS; whole sign-off PASS,51.7,0.0,12.5,6,0,154752,25573,56.4,runs/10_grid_pitch_whole_signoff.rst
