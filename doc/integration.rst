@@ -50,7 +50,7 @@ Interface                                Outside the block      Clock
 Test
 ----
 
-The block has 16 scan chains, stitched by location after placement: chains 0 to 14 on ``core_clk`` through ``scan_in[0..14]`` and ``scan_out[0..14]``, and chain 15 on ``ring_clk``. Shift mode holds ``scan_en`` and ``test_mode`` high and runs both clocks at 100 MHz. The scan flip-flops of the kit have an inverting output, so each chain inverts at every stage. Clock gates take ``scan_en`` on their test enable.
+The block has 16 scan chains, stitched by location after placement: chains 0 to 14 on ``core_clk`` through ``scan_in[0..14]`` and ``scan_out[0..14]``, and chain 15 on ``ring_clk``. Shift mode holds ``scan_en`` and ``test_mode`` high and runs both clocks at 100 MHz. The scan flip-flops of the kit have an inverting output, so each chain inverts at every stage. ``checks/trace_chains.py`` traces the chains of a netlist and writes each flop's chain and position (``--map``), which is the chain description for pattern generation. In the routed netlist of run 10, chains 4, 9 and 14 hold 2,230 flops and give their data out as shifted in; the other core chains hold 2,229 and chain 15 holds 215, and these give it out inverted. The project's scan shift check flushes every chain of that netlist at 100 MHz. Clock gates take ``scan_en`` on their test enable.
 
 Power
 -----
@@ -64,7 +64,7 @@ The top meets each port group at the clock arrival of the registers that capture
 
 ``ring_*`` counts the ring's data ports, not ``ring_clk`` and ``ring_rst_n``. The reserved bits ``seq_data[23:19]`` are connected to nothing and have no register; ``seq_data[18:17]`` reach ``seq_ready`` combinationally as well as their registers.
 
-Measured on the routed design of run 9, ``build/flow/final/fse_table_stage.def`` with ``build/flow/final/fse_table_stage.spef``, on 2026-12-20. ``checks/port_clocks.tcl`` measures each corner and writes ``build/checks_sta/port_clocks_SS.txt``, ``_FF.txt`` and ``_TT.txt``; ``checks/port_clocks.py table`` writes this section from them (``make port-clocks-table``). ``make check-port-clocks`` measures again and fails when a port has no register, the clock has no propagated tree, or a group's mean is more than 10 ps from the figure here.
+Measured on the routed design of run 10, ``build/flow/final/fse_table_stage.def`` with ``build/flow/final/fse_table_stage.spef``, on 2026-12-20. ``checks/port_clocks.tcl`` measures each corner and writes ``build/checks_sta/port_clocks_SS.txt``, ``_FF.txt`` and ``_TT.txt``; ``checks/port_clocks.py table`` writes this section from them (``make port-clocks-table``). ``make check-port-clocks`` measures again and fails when a port has no register, the clock has no propagated tree, or a group's mean is more than 10 ps from the figure here.
 
 .. list-table::
    :header-rows: 1
@@ -78,74 +78,74 @@ Measured on the routed design of run 9, ``build/flow/final/fse_table_stage.def``
    * - ``seq_*`` sequence link
      - core_clk
      - SS
-     - 290.0
-     - 294.8
-     - 299.6
+     - 294.0
+     - 298.8
+     - 303.7
    * - ``seq_*`` sequence link
      - core_clk
      - FF
-     - 176.2
-     - 180.2
-     - 182.7
+     - 178.1
+     - 182.3
+     - 184.8
    * - ``seq_*`` sequence link
      - core_clk
      - TT
-     - 218.3
-     - 221.5
-     - 224.9
-   * - ``desc_*`` descriptor
-     - core_clk
-     - SS
-     - 288.8
-     - 295.0
-     - 304.2
-   * - ``desc_*`` descriptor
-     - core_clk
-     - FF
-     - 172.8
-     - 178.5
-     - 187.6
-   * - ``desc_*`` descriptor
-     - core_clk
-     - TT
-     - 214.6
-     - 220.4
-     - 229.3
-   * - ``tbl_*`` table stream
-     - core_clk
-     - SS
-     - 290.1
-     - 297.4
-     - 303.4
-   * - ``tbl_*`` table stream
-     - core_clk
-     - FF
-     - 172.5
-     - 177.7
-     - 183.5
-   * - ``tbl_*`` table stream
-     - core_clk
-     - TT
-     - 215.3
      - 221.0
-     - 226.6
+     - 224.2
+     - 227.7
+   * - ``desc_*`` descriptor
+     - core_clk
+     - SS
+     - 292.5
+     - 298.7
+     - 308.5
+   * - ``desc_*`` descriptor
+     - core_clk
+     - FF
+     - 174.7
+     - 180.6
+     - 190.5
+   * - ``desc_*`` descriptor
+     - core_clk
+     - TT
+     - 217.1
+     - 223.0
+     - 232.7
+   * - ``tbl_*`` table stream
+     - core_clk
+     - SS
+     - 292.9
+     - 300.3
+     - 307.2
+   * - ``tbl_*`` table stream
+     - core_clk
+     - FF
+     - 173.7
+     - 179.2
+     - 186.0
+   * - ``tbl_*`` table stream
+     - core_clk
+     - TT
+     - 217.4
+     - 222.9
+     - 229.8
    * - ``ring_*`` register ring
      - ring_clk
      - SS
-     - 81.4
-     - 82.0
-     - 82.7
+     - 81.6
+     - 82.1
+     - 82.8
    * - ``ring_*`` register ring
      - ring_clk
      - FF
-     - 48.8
+     - 48.9
      - 49.4
-     - 49.8
+     - 49.9
    * - ``ring_*`` register ring
      - ring_clk
      - TT
-     - 60.5
-     - 61.0
-     - 61.5
+     - 60.6
+     - 61.1
+     - 61.6
 
 Registers measured per group: seq 115, desc 72, tbl 526, ring 85.
