@@ -85,6 +85,8 @@ Block counts at a close. When a block closes, the count of each symbol of the cl
 
 A bank that was being priced at the close also belongs to the closing block, and its split decision is dropped. The third bank starts counting the next block in the cycle after the close. The closing block's banks and field stay as they are until stage A has read them.
 
+A merged block (Cancelling a split, below) adds a third term: the whole field of the cancelled split block, for every symbol of the alphabet. That field is complete: a split is decided at the end of a chunk that was priced, pricing starts only when no pass is running, so the split block's first chunk and every fold before the split have been written for all symbols. Its "valid up to" symbol is set to none by the close, because the field now belongs to the next block, but nothing is written into it before the next block's first chunk end, at least 256 sequences and a pricing pass later, while stage A reads it within 90 cycles of the close.
+
 Pricing and splitting
 ---------------------
 
@@ -121,7 +123,31 @@ The table pipeline has three stages, each with one block at a time:
 
 Blocks take the two table buffers in turn. Stage B waits until its buffer has been streamed completely.
 
-Admission. A closing sequence is taken, and a split is made, only when stage A is idle, stage B has at most 184 cycles of work left, and the buffer that the block will use is free or is being streamed with at most 118 read cycles left. With stage A at most 140 cycles and stage B at most 212, this keeps every block within 400 cycles of its close, and the stream can lose up to 66 cycles to the drain of the block being built. Stage A idle also means that the closing block's banks have been read, so the next close always finds a free bank.
+Admission. A closing sequence is taken, and a split is made, only when stage A is idle, stage B has at most 184 cycles of work left, and the buffer that the block will use is free or is being streamed with at most 118 read cycles left. With stage A at most 140 cycles and stage B at most 212, this keeps every block within 400 cycles of its close, and the stream can lose up to 66 cycles to the drain of the block being built. Stage A idle also means that the closing block's banks have been read, so the next close always finds a free bank. From a split decision until the split block has entered stage A and the rule holds again, the split block counts as occupying stage A. The one exception to the rule is a closing sequence that cancels a split (below): it is always taken.
+
+Cancelling a split
+~~~~~~~~~~~~~~~~~~
+
+Let block N be closed by a split decision in cycle s, and block N + 1 be the block that the priced chunk starts. The split stays open from cycle s + 1 until it is confirmed. It is confirmed in the first cycle, after s, of either:
+
+* the admission rule holds (stage A idle, with N handed over to stage B, stage B at most 184 cycles of work left, and the buffer condition), that is the first cycle in which a closing sequence would be taken without a cancel; or
+* stage B has finished block N (tables, transforms and descriptions written, and the previous descriptor taken). Stage B then waits one cycle for the confirmation before it offers N's descriptor.
+
+At most one split is open at a time: a split needs the admission rule, which confirms any open split first.
+
+A closing sequence, of either kind, taken while a split is open cancels it. It is taken in the cycle it is offered, whatever the admission rule says, and with it:
+
+* Blocks N and N + 1 become one block, the merged block, which the closing sequence closes. It holds every sequence of N followed by every sequence of N + 1 up to and including the closing sequence; its sequence count is the sum of both. Its descriptor has ``by_split`` clear and the flags of the closing sequence. No descriptor, table beat or counter event of N leaves the block: N never existed for the encoder.
+* The splitter handles the close as any close by a closing sequence: the counting bank, and a bank in a pricing, fold or first-chunk pass, belong to the merged block; a first-chunk write of N + 1 that is still running stops at its symbol, and the field of N + 1 is valid up to there; the open field turns over; the third bank counts the next block from the next cycle. The merged counts are N's whole field plus the closing block's counts (Block counts at a close).
+* Stage A, if it holds N (reading, correcting, choosing modes or waiting to hand over), drops it: it stops its reads, takes no result of N further, and gives no end-of-read signal for N. It then stays busy for 10 cycles, which empties the count pipelines of the normalizers and mode costs, and starts again on the merged block like on any closed block, with the merged total and N's whole field added to every count. If N has not yet entered stage A, the merged block enters in its place.
+* Stage B, if it holds N, drops it in the cycle after the closing sequence: its builders, symbol-transform and description units return to their state after reset, the assembly arrays, state memories and transform memory keep what N wrote, and the buffer turn goes back, so that the merged block takes the buffer that N had. The merged block's build overwrites every word that the stream will read.
+* The stream is not affected. It sends only blocks that stage B has finished, and N was not finished.
+* Repeat_Mode: for a block closed by a split, the write-back of normalized counts and the update of kinds and table logs wait for the confirmation and start in the cycle after it, instead of at the handover. A cancel drops them, so the merged block is priced, and in Repeat_Mode built, against the stored tables from before N.
+* The configuration does not change: no block boundary lies between N and N + 1, and a word that arrived in between is applied after the merged block's close, as after any close by a closing sequence.
+
+A split that is confirmed is final: a closing sequence after it is admitted by the rule, or refused by it while stage B or the stream is too full, as for any block. A split decision that would fall inside an open split cannot be made, because the admission rule fails, so that chunk is folded into N + 1. A core reset during an open split loses N and N + 1, like any block in the pipeline.
+
+The latency of the merged block, from the closing sequence at cycle t, is derived in the latency budget below.
 
 Stage A
 -------
@@ -181,7 +207,7 @@ Mode choice, per stream:
 
 Repeat_Mode. Each stream keeps a kind (none, predefined, RLE or new), its table log, and the normalized counts in the memory word. A block coded with a new table writes its normalized counts and log, and sets the kind to new. Predefined and RLE blocks set the kind, and a repeat block leaves everything as it was. A block closed by a frame end, and a core reset, then set the kind to none, so the first block of a frame never repeats. Because the encoder may send a block raw, which the table stage cannot see, the table stream carries the full tables and description of every FSE table in use, repeated ones included. The encoder can then code a repeat as FSE_Compressed_Mode after a raw block. A repeat block is built from the stored normalized counts.
 
-The write-back of normalized counts starts two cycles after the handover to stage B, one symbol per cycle from 52 down to 0, and has the highest priority on the memory's write port. The next block's pass reads each symbol at least 12 cycles after its write.
+The write-back of normalized counts starts two cycles after the handover to stage B, or for a block closed by a split two cycles after its confirmation, one symbol per cycle from 52 down to 0, and has the highest priority on the memory's write port. The kinds and table logs change in the same cycle as the write-back starts. The next block's pass reads each symbol at least 12 cycles after its write: its close is taken at the earliest in the cycle of the confirmation or the cycle after the handover, and its reads start 12 cycles after stage A takes it. A cancelled split block is never written back.
 
 Stage B
 -------
@@ -282,6 +308,8 @@ Total                                                     294
 
 On the RTL, stage A takes 77 cycles with one correction step and 102 at 52 passes, and stage B takes 205 cycles for tables of 512, 512 and 256 states, so the bench measures 288 cycles for a block with all 53 match-length codes and 386 at worst over all its runs, where a close waited for stage B within the admission rule. The rule allows stage A up to 140 cycles and stage B up to 212. The admission rule needs only stage A to end before stage B is free, at most 184 cycles after the close, so the worst single block takes 2 + 140 + 212 = 354 cycles, and any admitted block at most 2 + 184 + 212 = 398, against the limit of 400.
 
+A merged block closed at cycle t, whose split was decided at s < t, meets the same bound. Its stage A starts at most 2 + 3 + 10 cycles after t (port register, the splitter's settling and stage A's emptying) and lasts at most 140 cycles with the added field, so it ends by t + 155. If N was in stage B, stage B is free from t + 2, and the merged block takes N's buffer, which was free at N's handover: its descriptor is valid by t + 155 + 212 = 367. If N was not yet in stage B, the admission rule held at s, so stage B has finished the block before N by s + 184 and N's buffer has been streamed by then; the merged block enters stage B by max(t + 155, s + 184) and its descriptor is valid by t + 184 + 212 = 396. A split block that is confirmed by stage B waits one cycle for it, within its own budget of 2 + 140 + 212 + 1. The split block itself keeps its bound from its split decision whatever follows it, since nothing that follows can delay it: a cancel removes it, and without a cancel it runs as before.
+
 Floorplan
 ---------
 
@@ -320,6 +348,6 @@ The sign-off size check counts every cell but buffers and ties against 1.5 times
 RTL freeze
 ----------
 
-The RTL is frozen at commit d933fec: the files under ``rtl/`` as that commit holds them are what runs 9 and 10 lay out and sign off. A later RTL change needs a reason from a report, a review or a failing test, and the run record of its layout names that reason. One such change is planned: the fix of the mark that follows a split (design review, second review, case 5), which the bench run ``mark_after_split`` measures.
+The RTL is frozen at commit d933fec: the files under ``rtl/`` as that commit holds them are what runs 9 and 10 lay out and sign off. A later RTL change needs a reason from a report, a review or a failing test, and the run record of its layout names that reason. One such change has been made: the cancel of a split by a closing sequence that follows it while the split block is still in the table pipeline (Cancelling a split). Its reasons are the bench run ``mark_after_split``, which measured 163 cycles with ``seq_ready`` low when a 128 KiB mark followed a split within stage A's time, and the design review (second review, case 5). The same change guards the two reads that could pass the end of a vector (the chunk counters' read select and the description packer's count select), so that the equivalence reference holds no unknown values. The run record of the layout that carries the change names both reasons.
 
 The outline is fixed with the RTL. The die and the core are one rectangle, 192.888 um wide and 289.440 um tall (aspect 1.5006, long edge west, 1,072 rows of 0.270 um, 55,830 um2). The frozen netlist fills it to 54% at the start of global placement: 30,071 um2 of cells, taps and macros over the core (24,179 um2 of cells after the scan swap, 5,666 um2 of macros, the rest taps). After the clock tree and timing repair the cells fill 56.4% (run 9). The floorplan script derives this outline from the placed cell area of run 8 and the 54% target, and stops if it would give another one.
