@@ -26,7 +26,7 @@ From the command line the model reads one ``seq_data`` word in hexadecimal per l
 
 .. code-block:: text
 
-   python3 model/fse_model.py tests/cases/NAME.hex --chunk-size 512 --table-log 0x899
+   python3 model/fse_model.py tests/cases/NAME.hex --chunk-size 512 --table-log 0x899 --cancel-window 80
 
 Self-check
 ----------
@@ -37,13 +37,13 @@ Self-check
 * A decoding table is built from the parsed counts alone. Random symbol streams are FSE-coded with the model's state table and symbol transforms, as the zstd encoder does, and must decode back to the same symbols with every bit used.
 * Normalized counts keep a cell for every used symbol and none for an unused one, and sum to the table size.
 * The cases include a few hundred random distributions, every table log from 5 to 9, many low-probability symbols, the ML correction case (codes 0 to 29 counted 186 times and 30 to 50 once, 5,601 sequences, log 9), the predefined distributions against the decoding tables of RFC 8878 appendix A, RLE blocks and clamped codes.
-* Block workloads check splits (at the penalty threshold, refused, and dropped by a close during pricing), the Repeat_Mode rules, the descriptor fields and the table stream layout. The codes of every block are coded with the tables taken from the beats and must decode back.
+* Block workloads check splits (at the penalty threshold, refused, dropped by a close during pricing, and cancelled by a close while open: at the window's first and last sequence and one after it, with a merged block equal to the block made when the split is refused, and with a chunk end inside the window folded), the Repeat_Mode rules, the descriptor fields and the table stream layout. The codes of every block are coded with the tables taken from the beats and must decode back.
 
 ``make model-fault`` runs the check with ``--inject-fault``, which corrupts entry 0 of every state table, and passes only when the check fails.
 
 What it leaves out
 ------------------
 
-The model has no notion of cycles. It does not model latency, the admission rule (``pipe_accept``), back-pressure on the descriptor and the table stream, resets, the register ring or the configuration handshake. The testbench brings these in through two parameters of ``run_blocks``. ``accept`` tells whether a split can be made at a given chunk end, and ``decision_delay`` gives the number of sequences taken while a chunk is priced, so that a close in that window keeps the chunk in the closing block. A configuration change is given per block, at the block boundary where the core applies it.
+The model has no notion of cycles. It does not model latency, the admission rule (``pipe_accept``), back-pressure on the descriptor and the table stream, resets, the register ring or the configuration handshake. The testbench brings these in through three parameters of ``run_blocks``. ``accept`` tells whether a split can be made at a given chunk end, and ``decision_delay`` gives the number of sequences taken while a chunk is priced, so that a close in that window keeps the chunk in the closing block. ``cancel_window`` gives the number of sequences after a split decision during which the split stays open (a number, or a function of the block index and the decision's sequence index; 0, the default, confirms every split at once). A closing sequence of either kind inside that window cancels the split: the split block and the next one become one block closed by it, with the sum of their counts, the closing sequence's flags and the split block's index. The split block is built only at its confirmation, so a cancelled one never changes the Repeat_Mode state, and a chunk end inside the window is folded, because the admission rule fails while a split is open. A configuration change is given per block, at the block boundary where the core applies it; a split is no boundary, so the block after a split keeps the split block's configuration.
 
 Two points are taken as follows. The first descriptor after a reset has ``block_index`` 0. In the correction, the largest symbol is the one with the largest normalized count before the correction, the lowest on a tie, as the correction rule states.

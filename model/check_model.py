@@ -564,10 +564,10 @@ def workload(rng, length, close_rate, short=False):
     return sequences
 
 
-def check_workload(seed, length, close_rate, config, delay, modes_seen, short=False):
+def check_workload(seed, length, close_rate, config, delay, modes_seen, short=False, window=0):
     rng = random.Random(seed)
     sequences = workload(rng, length, close_rate, short)
-    blocks = model.run_blocks(sequences, config, decision_delay=delay)
+    blocks = model.run_blocks(sequences, config, decision_delay=delay, cancel_window=window)
     check_blocks(blocks, sequences, length)
     for block in blocks:
         modes_seen.update(choice.mode for choice in block.choices)
@@ -576,8 +576,8 @@ def check_workload(seed, length, close_rate, config, delay, modes_seen, short=Fa
 
 # BLOCK SCENARIOS
 
-def block_run(sequences, config=None, delay=0):
-    return model.run_blocks(sequences, config, decision_delay=delay)
+def block_run(sequences, config=None, delay=0, window=0):
+    return model.run_blocks(sequences, config, decision_delay=delay, cancel_window=window)
 
 
 def same(symbols, count, frame_end=False, mark=False):
@@ -611,6 +611,70 @@ def check_split_dropped_by_close():
         blocks = block_run(marked(count), delay=delay)
         found = [(b.seq_count, b.split) for b in blocks]
         expect(found == expected, "close after %d of the second chunk, delay %d: %s" % (count, delay, found))
+
+
+def check_split_cancel():
+    # A split decided after 20 sequences of pricing, open for 60 sequences after its decision: the chunk
+    # ends at sequence 1023, the decision falls on sequence 1043, and a mark at 1044 to 1103 cancels it.
+    def marked(count):
+        return [(0, 0, 0, False, False)] * 512 + same((5, 7, 3), 512 + count, mark=True)
+
+    cases = [(10, [(1034, False)]), (20, [(1044, False)]), (21, [(1045, False)]), (80, [(1104, False)]),
+             (81, [(512, True), (593, False)]), (200, [(512, True), (712, False)])]
+    for count, expected in cases:
+        sequences = marked(count)
+        blocks = block_run(sequences, delay=20, window=60)
+        found = [(b.seq_count, b.split) for b in blocks]
+        expect(found == expected, "close %d after the priced chunk, window 60: %s" % (count, found))
+        check_blocks(blocks, sequences, len(sequences))
+        # Blocks with no close in the window are those of a split confirmed at once.
+        if count > 80:
+            expect([b.descriptor for b in blocks] == [b.descriptor for b in block_run(sequences, delay=20)],
+                   "a confirmed split differs from a split without a window")
+
+    # The merged block holds the closing sequence's flags and the next block index.
+    sequences = same((1, 2, 3), 300, mark=True) + marked(40)[:-1] + [(5, 7, 3, True, True)]
+    blocks = block_run(sequences, delay=20, window=60)
+    fields = [model.unpack_descriptor(b.descriptor) for b in blocks]
+    expect([(f["seq_count"], f["by_frame_end"], f["by_mark"], f["by_split"], f["block_index"]) for f in fields]
+           == [(300, 0, 1, 0, 0), (1064, 1, 1, 0, 1)], "merged block fields: %s" % fields)
+
+
+def check_cancel_keeps_repeat():
+    # The merged block is priced and built against the tables stored before the split block, so it equals
+    # the block made when the split is refused; after a confirmation the next block sees the split block's.
+    rng = random.Random(5)
+    stored = mixed(rng, 700, ([1, 2, 3, 4, 16, 20], list(range(0, 30)), [3, 4, 5, 9, 12, 20, 22]), mark=True)
+    split_block = mixed(rng, 512, ([7, 8, 9], list(range(30, 40)), [0, 1, 2]))
+    following = mixed(rng, 512, ([1, 2, 3, 4, 16, 20], list(range(0, 30)), [3, 4, 5, 9, 12, 20, 22]))
+    for extra, cancelled in ((30, True), (120, False)):
+        tail = mixed(rng, extra, ([1, 2, 3, 4, 16, 20], list(range(0, 30)), [3, 4, 5, 9, 12, 20, 22]), mark=True)
+        sequences = stored + split_block + following + tail
+        blocks = block_run(sequences, delay=10, window=60)
+        refused = model.run_blocks(sequences, accept=lambda block, index: False, decision_delay=10)
+        confirmed = block_run(sequences, delay=10)
+        reference = refused if cancelled else confirmed
+        expect([b.descriptor for b in blocks] == [b.descriptor for b in reference],
+               "%s split: %s against %s" % ("cancelled" if cancelled else "confirmed",
+                                            [b.seq_count for b in blocks], [b.seq_count for b in reference]))
+        expect([b.beats for b in blocks] == [b.beats for b in reference], "table beats of the merged block")
+        check_blocks(blocks, sequences, len(sequences))
+
+
+def check_chunk_end_in_open_split():
+    # With a window longer than a chunk, the next chunk end falls inside the open split: its pricing asks for
+    # a split but the admission rule fails, so it is folded into the block after the split.
+    sequences = ([(0, 0, 0, False, False)] * 256 + [(5, 7, 3, False, False)] * 256 + [(9, 9, 9, False, False)] * 256
+                 + same((5, 7, 3), 100, mark=True))
+    config = model.Config(chunk_size=256)
+    for window, expected in ((400, [(868, False)]), (300, [(256, True), (612, False)])):
+        blocks = block_run(sequences, config, window=window)
+        found = [(b.seq_count, b.split) for b in blocks]
+        expect(found == expected, "window %d: %s" % (window, found))
+        check_blocks(blocks, sequences, len(sequences))
+    # Without a window the third chunk splits again.
+    found = [(b.seq_count, b.split) for b in block_run(sequences, config)]
+    expect(found == [(256, True), (256, True), (356, False)], "no window: %s" % found)
 
 
 def check_repeat_rules():
@@ -766,6 +830,9 @@ def main():
     runner.run("rle and clamp", check_rle_and_clamp)
     runner.run("split blocks", check_split_blocks)
     runner.run("split dropped by close", check_split_dropped_by_close)
+    runner.run("split cancelled by close", check_split_cancel)
+    runner.run("cancel keeps repeat state", check_cancel_keeps_repeat)
+    runner.run("chunk end in open split", check_chunk_end_in_open_split)
     runner.run("repeat rules", check_repeat_rules)
     configs = [model.Config(), model.Config(256, (6, 6, 5), 0), model.Config(384, (7, 9, 6), 200),
                model.Config(512, (9, 6, 8), 20000, False)]
@@ -774,6 +841,9 @@ def main():
         for delay in (0, 40):
             runner.run("workload %d delay %d" % (number, delay), check_workload, 100 + number, 12000, 1 / 3000,
                        config, delay, modes_seen)
+    for number, config in enumerate(configs[:3]):
+        runner.run("workload %d cancel window" % number, check_workload, 300 + number, 12000, 1 / 400,
+                   config, 40, modes_seen, False, 150)
     runner.run("short blocks", check_workload, 200, 4000, 1 / 60, model.Config(), 0, modes_seen, True)
     runner.run("mode coverage", check_coverage, modes_seen)
     runner.run("refused split", check_refused_split)

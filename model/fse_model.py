@@ -496,7 +496,16 @@ def encode_sequence(ll, ml, of, frame_end=False, mark=False):
 
 
 class TableStage:
-    def __init__(self, config=None, accept=None, decision_delay=0):
+    """Blocks of a sequence list, as the table stage closes them.
+
+    accept(block_index, sequence_index) tells whether a split can be made at a decision; decision_delay is
+    the number of sequences taken while a chunk is priced. cancel_window gives, for a split decided when
+    sequence i was taken, the number of sequences after i during which the split stays open: a closing
+    sequence among them cancels the split, and the split block and the next one become one block closed by
+    it. It is an integer or a function of (block_index, sequence_index); 0 confirms every split at once.
+    """
+
+    def __init__(self, config=None, accept=None, decision_delay=0, cancel_window=0):
         if not 0 <= decision_delay < 256:
             raise ValueError("decision delay must be below the smallest chunk")
         if callable(config):
@@ -505,15 +514,22 @@ class TableStage:
             fixed = config or Config()
             self.config_source = lambda block_index: fixed
         self.accept = accept or (lambda block_index, sequence_index: True)
+        if callable(cancel_window):
+            self.cancel_window = cancel_window
+        else:
+            self.cancel_window = lambda block_index, sequence_index: cancel_window
         self.decision_delay = decision_delay
         self.stored = [StoredTable() for _ in STREAMS]
         self.blocks = []
         self.taken = 0
         self.last_close = -1
+        self.open_split = None
         self.open_block(0)
 
-    def open_block(self, first, counts=None, chunks=0):
-        self.config = self.config_source(len(self.blocks)).clamped()
+    def open_block(self, first, counts=None, chunks=0, keep_config=False):
+        # A split is no block boundary: the block it starts keeps the configuration of the split block.
+        if not keep_config:
+            self.config = self.config_source(len(self.blocks)).clamped()
         self.block_first = first
         self.block_counts = counts or empty_counts()
         self.block_chunks = chunks
@@ -522,22 +538,35 @@ class TableStage:
         self.chunk_length = 0
         self.pending = None
 
-    def close(self, last, flags, counts):
-        block = build_block(counts, last - self.block_first + 1, self.config, self.stored, flags,
-                            len(self.blocks), self.block_first)
+    def close(self, last, flags, counts, first=None, config=None):
+        first = self.block_first if first is None else first
+        block = build_block(counts, last - first + 1, config or self.config, self.stored, flags,
+                            len(self.blocks), first)
         self.blocks.append(block)
         return block
+
+    def confirm(self):
+        # The split block is built at its confirmation, against the stored tables as they are then, which
+        # are those before it: no other block can close while its split is open.
+        split = self.open_split
+        self.open_split = None
+        return self.close(split["last"], (False, False, True), split["counts"], split["first"], split["config"])
 
     def resolve(self, index):
         chunk_counts, chunk_start = self.pending
         self.pending = None
         wanted = split_wanted(self.block_counts, chunk_counts, self.config)
-        if (wanted and index - self.last_close >= 256
+        # A split needs the admission rule, which an open split fails.
+        if (wanted and index - self.last_close >= 256 and self.open_split is None
                 and self.accept(len(self.blocks), index)):
             current = (self.chunk_counts, self.chunk_start, self.chunk_length)
-            self.close(chunk_start - 1, (False, False, True), self.block_counts)
+            window = self.cancel_window(len(self.blocks), index)
+            self.open_split = {"first": self.block_first, "last": chunk_start - 1, "counts": self.block_counts,
+                               "config": self.config, "until": index + window}
+            if window <= 0:
+                self.confirm()
             self.last_close = index
-            self.open_block(chunk_start, chunk_counts, 1)
+            self.open_block(chunk_start, chunk_counts, 1, keep_config=True)
             self.chunk_counts, self.chunk_start, self.chunk_length = current
         else:
             add_counts(self.block_counts, chunk_counts)
@@ -546,6 +575,8 @@ class TableStage:
     def take(self, ll, ml, of, frame_end=False, mark=False):
         index = self.taken
         self.taken += 1
+        if self.open_split and index > self.open_split["until"]:
+            self.confirm()
         codes = (min(ll, 35), min(ml, 52), of & 31)
         for stream in STREAMS:
             self.chunk_counts[stream][codes[stream]] += 1
@@ -556,7 +587,13 @@ class TableStage:
             if self.pending:
                 add_counts(counts, self.pending[0])
             add_counts(counts, self.chunk_counts)
-            block = self.close(index, (frame_end, mark, False), counts)
+            first = self.block_first
+            if self.open_split:
+                # Cancel: the split block's counts join the closing block, which starts where it started.
+                add_counts(counts, self.open_split["counts"])
+                first = self.open_split["first"]
+                self.open_split = None
+            block = self.close(index, (frame_end, mark, False), counts, first)
             self.last_close = index
             self.open_block(index + 1)
             return block
@@ -578,14 +615,20 @@ class TableStage:
             self.chunk_length = 0
         return None
 
+    def finish(self):
+        # At the end of the list an open split is confirmed, as it would be once the pipeline moves on.
+        if self.open_split:
+            self.confirm()
+        return self.blocks
 
-def run_blocks(sequences, config=None, accept=None, decision_delay=0):
-    stage = TableStage(config, accept, decision_delay)
+
+def run_blocks(sequences, config=None, accept=None, decision_delay=0, cancel_window=0):
+    stage = TableStage(config, accept, decision_delay, cancel_window)
     for sequence in sequences:
         if isinstance(sequence, int):
             sequence = decode_sequence(sequence)
         stage.take(*sequence)
-    return stage.blocks
+    return stage.finish()
 
 
 # COMMAND LINE
@@ -598,13 +641,16 @@ def main(argv=None):
     parser.add_argument("--split-penalty", type=int, default=1024)
     parser.add_argument("--no-split", action="store_true")
     parser.add_argument("--decision-delay", type=int, default=0)
+    parser.add_argument("--cancel-window", type=int, default=0,
+                        help="sequences after a split decision in which a closing sequence cancels the split")
     arguments = parser.parse_args(argv)
 
     limits = (arguments.table_log & 15, (arguments.table_log >> 4) & 15, (arguments.table_log >> 8) & 15)
     config = Config(arguments.chunk_size, limits, arguments.split_penalty, not arguments.no_split)
     with open(arguments.sequences) as source:
         words = [int(line.split("#")[0], 16) for line in source if line.split("#")[0].strip()]
-    for block in run_blocks(words, config, decision_delay=arguments.decision_delay):
+    for block in run_blocks(words, config, decision_delay=arguments.decision_delay,
+                            cancel_window=arguments.cancel_window):
         print("desc %016x" % block.descriptor)
         for beat, last in block.beats:
             print("beat %032x %d" % (beat, last))
