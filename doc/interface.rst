@@ -107,19 +107,19 @@ A block closes in one of three ways:
 * after a sequence with ``mark_128k``;
 * at the end of a chunk, when the splitter finds that coding the chunk as the start of a new block is cheaper (by_split). A split is only made 256 or more sequences after the previous close, and never without room in the table pipeline (below). A split block holds every sequence up to the end of the chunk before the one priced; the priced chunk starts the next block. A closing sequence that follows soon after a split can cancel it (below); the split block then never leaves the table stage.
 
-Latency. For every block, the descriptor is valid (``desc_valid`` rises) at most 400 core_clk cycles after the closing event, provided that the encoder takes each earlier descriptor and table beat in the cycle it is offered. The closing event is the transfer of the closing sequence, or for a split, the transfer of the last sequence of the chunk that was priced. The bound holds for a merged block too, counted from its closing sequence.
+Latency. For every block, the descriptor is valid (``desc_valid`` rises) at most 400 core_clk cycles after the closing event, provided that the encoder takes each earlier descriptor and table beat in the cycle it is offered. The closing event is the transfer of the closing sequence, or for a split, the split decision. The decision is internal: it follows the pricing of the chunk, at least 55 cycles after the transfer of the chunk's last sequence, so a figure measured from that transfer overstates a split block's latency by the pricing time. The bound holds for a merged block too, counted from its closing sequence.
 
 Where requests meet
 -------------------
 
 Closing sequence against a busy pipeline
-  A closing sequence is refused (``seq_ready`` low in that cycle) unless all three of these hold: stage A of the table pipeline is idle; stage B has at most 184 cycles of work left; and the table buffer that the block will use is free, or is being streamed with at most 118 read cycles left. It is taken in the first cycle in which they hold. The same conditions decide whether a split is made: when they fail at a chunk end whose pricing asks for a split, the chunk is folded into the open block instead, and no sequence is refused.
+  A closing sequence is refused (``seq_ready`` low in that cycle), unless a split is open (Closing sequence after a split), unless all three of these hold: stage A of the table pipeline is idle; stage B has at most 184 cycles of work left; and the table buffer that the block will use is free, or is being streamed with at most 118 read cycles left. It is taken in the first cycle in which they hold. The same conditions decide whether a split is made: when they fail at a chunk end whose pricing asks for a split, the chunk is folded into the open block instead, and no sequence is refused.
 
 Split decision against a close
   A closing sequence that arrives while a chunk is being priced ends the block, and the chunk being priced stays in the closing block. The split decision is then dropped. This includes a closing sequence in the cycle of the split decision: the decision is not made.
 
 Closing sequence after a split
-  A split stays open from the cycle after its decision until it is confirmed, in the first cycle in which a closing sequence would be taken by the rule above, or when stage B has finished the split block, whichever comes first. A closing sequence of either kind offered while a split is open is taken in that cycle, and cancels the split: the split block and the block after it become one block, closed by that sequence, with the sum of their sequence counts, ``by_split`` clear and the closing sequence's flags. The split block sends no descriptor and no table beat, is not counted in BLOCKS or SPLITS, and does not change what Repeat_Mode refers to; ``block_index`` of the merged block follows the previous descriptor's. The merged block's descriptor is valid at most 400 cycles after its closing sequence. Once the split is confirmed, a closing sequence is taken or refused by the rule above. Before the confirmation a closing sequence cancels the split, and a confirmation by the rule means that the rule holds, so a closing sequence that follows a split is refused only after a confirmation by stage B, while the rule still fails on the buffer condition: the stream of an earlier block is still busy, because ``desc_ready`` or ``tbl_ready`` held it back or because the blocks before the split were short enough to fill it.
+  A split stays open from the cycle after its decision until it is confirmed, in the first cycle in which a closing sequence would be taken by the rule above, or when stage B has finished the split block, whichever comes first. A closing sequence of either kind offered while a split is open is taken in that cycle, and cancels the split: the split block and the block after it become one block, closed by that sequence, with the sum of their sequence counts, ``by_split`` clear and the closing sequence's flags. The merged block stays within 128 KiB of source, because the match finder raises ``mark_128k`` within 128 KiB of source since its previous mark or frame start. The split block sends no descriptor and no table beat, is not counted in BLOCKS or SPLITS, and does not change what Repeat_Mode refers to; ``block_index`` of the merged block follows the previous descriptor's. The merged block's descriptor is valid at most 400 cycles after its closing sequence. Once the split is confirmed, a closing sequence is taken or refused by the rule above. Before the confirmation a closing sequence cancels the split, and a confirmation by the rule means that the rule holds, so a closing sequence that follows a split is refused only after a confirmation by stage B, while the rule still fails on the buffer condition: the stream of an earlier block is still busy, because ``desc_ready`` or ``tbl_ready`` held it back or because the blocks before the split were short enough to fill it.
 
 Close during a fold or a first-chunk write
   The closing block still contains exactly its own sequences. The specification describes how the counts are taken (Block counts at a close).

@@ -85,7 +85,7 @@ Block counts at a close. When a block closes, the count of each symbol of the cl
 
 A bank that was being priced at the close also belongs to the closing block, and its split decision is dropped. The third bank starts counting the next block in the cycle after the close. The closing block's banks and field stay as they are until stage A has read them.
 
-A merged block (Cancelling a split, below) adds a third term: the whole field of the cancelled split block, for every symbol of the alphabet. That field is complete: a split is decided at the end of a chunk that was priced, pricing starts only when no pass is running, so the split block's first chunk and every fold before the split have been written for all symbols. Its "valid up to" symbol is set to none by the close, because the field now belongs to the next block, but nothing is written into it before the next block's first chunk end, at least 256 sequences and a pricing pass later, while stage A reads it within 90 cycles of the close.
+A merged block (Cancelling a split, below) adds a third term: the whole field of the cancelled split block, for every symbol of the alphabet. That field is complete: a split is decided at the end of a chunk that was priced, pricing starts only when no pass is running, so the split block's first chunk and every fold before the split have been written for all symbols. The merged block's read therefore takes that field whole for every symbol of the stream's alphabet, regardless of its "valid up to" symbol, which the close sets to none because the field now belongs to the next block; words above the alphabet are never read. Nothing is written into the field before the next block's first chunk end, at least 256 sequences and a pricing pass later, while stage A reads it within 90 cycles of the close.
 
 Pricing and splitting
 ---------------------
@@ -110,7 +110,7 @@ For each stream, with b the block's counts before the chunk (total Tb), c the ch
    separate = cost(b, Tb) + cost(c, Tc)
    merged   = cost(b + c, Tb + Tc)
 
-The sums over the three streams give S_sep and S_merged. The chunk starts a new block when split enable is set, S_sep + 256 * SPLIT_PENALTY < S_merged, at least 256 sequences have been taken since the previous close, and the table pipeline could take a closing sequence at that cycle (the rule in the interface document). Otherwise the chunk is folded. All sums are unsigned and 40 bits wide, so they never overflow.
+The sums over the three streams give S_sep and S_merged. The chunk starts a new block when split enable is set, S_sep + 256 * SPLIT_PENALTY < S_merged, at least 256 sequences have been taken since the previous close, and the admission rule holds at that cycle (stage A idle, stage B and the buffer within their limits; an open split, which lets a closing sequence in without the rule, does not count). Otherwise the chunk is folded. All sums are unsigned and 40 bits wide, so they never overflow.
 
 Table pipeline
 --------------
@@ -131,19 +131,19 @@ Cancelling a split
 Let block N be closed by a split decision in cycle s, and block N + 1 be the block that the priced chunk starts. The split stays open from cycle s + 1 until it is confirmed. It is confirmed in the first cycle, after s, of either:
 
 * the admission rule holds (stage A idle, with N handed over to stage B, stage B at most 184 cycles of work left, and the buffer condition), that is the first cycle in which a closing sequence would be taken without a cancel; or
-* stage B has finished block N (tables, transforms and descriptions written, and the previous descriptor taken). Stage B then waits one cycle for the confirmation before it offers N's descriptor.
+* stage B is ready to end block N (tables, transforms and descriptions written, and the previous descriptor taken). Stage B tells the splitter, whose confirmation reaches it two cycles later, and ends N in that cycle, so N's descriptor is offered two cycles later than without the split open.
 
 At most one split is open at a time: a split needs the admission rule, which confirms any open split first.
 
-A closing sequence, of either kind, taken while a split is open cancels it. It is taken in the cycle it is offered, whatever the admission rule says, and with it:
+A closing sequence, of either kind, taken while a split is open cancels it. It is taken in the cycle it is offered, whatever the admission rule says. Let t be the cycle of its transfer. The cancel takes effect in cycle t + 1 as one event, and with it:
 
 * Blocks N and N + 1 become one block, the merged block, which the closing sequence closes. It holds every sequence of N followed by every sequence of N + 1 up to and including the closing sequence; its sequence count is the sum of both. Its descriptor has ``by_split`` clear and the flags of the closing sequence. No descriptor, table beat or counter event of N leaves the block: N never existed for the encoder.
 * The splitter handles the close as any close by a closing sequence: the counting bank, and a bank in a pricing, fold or first-chunk pass, belong to the merged block; a first-chunk write of N + 1 that is still running stops at its symbol, and the field of N + 1 is valid up to there; the open field turns over; the third bank counts the next block from the next cycle. The merged counts are N's whole field plus the closing block's counts (Block counts at a close).
-* Stage A, if it holds N (reading, correcting, choosing modes or waiting to hand over), drops it: it stops its reads, takes no result of N further, and gives no end-of-read signal for N. It then stays busy for 10 cycles, which empties the count pipelines of the normalizers and mode costs, and starts again on the merged block like on any closed block, with the merged total and N's whole field added to every count. If N has not yet entered stage A, the merged block enters in its place.
-* Stage B, if it holds N, drops it in the cycle after the closing sequence: its builders, symbol-transform and description units return to their state after reset, the assembly arrays, state memories and transform memory keep what N wrote, and the buffer turn goes back, so that the merged block takes the buffer that N had. The merged block's build overwrites every word that the stream will read.
+* Stage A, if it holds N in cycle t + 1 (reading, correcting, choosing modes, waiting to hand over or handing over), drops it at the end of that cycle: it stops its reads, takes no result of N further, gives no end-of-read signal for N, and makes no handover after cycle t + 1. It then stays busy for 10 cycles, which empties the count pipelines of the normalizers and mode costs, and starts again on the merged block like on any closed block, with the merged total and N's whole field added to every count. If N has not yet entered stage A, or is being offered to it in cycle t + 1, the merged block enters in its place.
+* Stage B, if it holds N in cycle t + 1 or takes N over in that cycle, drops it at the end of that cycle: its builders, symbol-transform and description units return to their state after reset, the assembly arrays, state memories and transform memory keep what N wrote, and the buffer turn goes back, so that the merged block takes the buffer that N had. The merged block's build overwrites every word that the stream will read. A block in stage B that is not N (the one before it, whose split, if any, was confirmed before N's split was made) is not touched.
 * The stream is not affected. It sends only blocks that stage B has finished, and N was not finished.
 * Repeat_Mode: for a block closed by a split, the write-back of normalized counts and the update of kinds and table logs wait for the confirmation and start in the cycle after it, instead of at the handover. A cancel drops them, so the merged block is priced, and in Repeat_Mode built, against the stored tables from before N.
-* The configuration does not change: no block boundary lies between N and N + 1, and a word that arrived in between is applied after the merged block's close, as after any close by a closing sequence.
+* The configuration does not change: no block boundary lies between N and N + 1, and a word that arrived in between is applied after the merged block's close, as after any close by a closing sequence. The table-log limits that stage A uses are latched by the splitter at each close, so the merged block uses those of its close, which are N's and N + 1's.
 
 A split that is confirmed is final: a closing sequence after it is admitted by the rule, or refused by it while stage B or the stream is too full, as for any block. A split decision that would fall inside an open split cannot be made, because the admission rule fails, so that chunk is folded into N + 1. A core reset during an open split loses N and N + 1, like any block in the pipeline.
 
@@ -207,7 +207,7 @@ Mode choice, per stream:
 
 Repeat_Mode. Each stream keeps a kind (none, predefined, RLE or new), its table log, and the normalized counts in the memory word. A block coded with a new table writes its normalized counts and log, and sets the kind to new. Predefined and RLE blocks set the kind, and a repeat block leaves everything as it was. A block closed by a frame end, and a core reset, then set the kind to none, so the first block of a frame never repeats. Because the encoder may send a block raw, which the table stage cannot see, the table stream carries the full tables and description of every FSE table in use, repeated ones included. The encoder can then code a repeat as FSE_Compressed_Mode after a raw block. A repeat block is built from the stored normalized counts.
 
-The write-back of normalized counts starts two cycles after the handover to stage B, or for a block closed by a split two cycles after its confirmation, one symbol per cycle from 52 down to 0, and has the highest priority on the memory's write port. The kinds and table logs change in the same cycle as the write-back starts. The next block's pass reads each symbol at least 12 cycles after its write: its close is taken at the earliest in the cycle of the confirmation or the cycle after the handover, and its reads start 12 cycles after stage A takes it. A cancelled split block is never written back.
+The write-back of normalized counts presents symbol 52 to the memory two cycles after the handover to stage B, or for a block closed by a split three cycles after the cycle in which the split is confirmed, then one symbol per cycle down to 0, and has the highest priority on the memory's write port. The kinds and table logs change one cycle before symbol 52 is presented. The next block's pass reads each symbol at least 12 cycles after its write: that block's closing sequence is taken at the earliest three cycles after the handover, or in the cycle of the confirmation, stage A takes it at least five cycles later, and its reads, in the same symbol order, start 12 cycles after that. A cancelled split block is never written back.
 
 Stage B
 -------
@@ -308,7 +308,7 @@ Total                                                     294
 
 On the RTL, stage A takes 77 cycles with one correction step and 102 at 52 passes, and stage B takes 205 cycles for tables of 512, 512 and 256 states, so the bench measures 288 cycles for a block with all 53 match-length codes and 386 at worst over all its runs, where a close waited for stage B within the admission rule. The rule allows stage A up to 140 cycles and stage B up to 212. The admission rule needs only stage A to end before stage B is free, at most 184 cycles after the close, so the worst single block takes 2 + 140 + 212 = 354 cycles, and any admitted block at most 2 + 184 + 212 = 398, against the limit of 400.
 
-A merged block closed at cycle t, whose split was decided at s < t, meets the same bound. Its stage A starts at most 2 + 3 + 10 cycles after t (port register, the splitter's settling and stage A's emptying) and lasts at most 140 cycles with the added field, so it ends by t + 155. If N was in stage B, stage B is free from t + 2, and the merged block takes N's buffer, which was free at N's handover: its descriptor is valid by t + 155 + 212 = 367. If N was not yet in stage B, the admission rule held at s, so stage B has finished the block before N by s + 184 and N's buffer has been streamed by then; the merged block enters stage B by max(t + 155, s + 184) and its descriptor is valid by t + 184 + 212 = 396. A split block that is confirmed by stage B waits one cycle for it, within its own budget of 2 + 140 + 212 + 1. The split block itself keeps its bound from its split decision whatever follows it, since nothing that follows can delay it: a cancel removes it, and without a cancel it runs as before.
+A merged block closed at cycle t, whose split was decided at s < t, meets the same bound. Its stage A starts at most 2 + 3 + 10 cycles after t (port register, the splitter's settling and stage A's emptying) and lasts at most 140 cycles with the added field, so it ends by t + 155. If N was in stage B, stage B is free from t + 2, and the merged block takes N's buffer, which was free at N's handover: its descriptor is valid by t + 155 + 212 = 367. If N was not yet in stage B, the admission rule held at s, so stage B has finished the block before N by s + 184 and N's buffer has been streamed by then; the merged block enters stage B by max(t + 155, s + 184) and its descriptor is valid by t + 184 + 212 = 396. A split block counts from its split decision, which is its close; no port register lies in front of it, and the splitter hands it to stage A three cycles later. At the decision the admission rule held, so its stage B starts by s + 184 and ends by s + 184 + 212 = s + 396; a confirmation by stage B adds two cycles, s + 398. Nothing that follows a split block delays it further: a cancel removes it, and without a cancel it runs as before.
 
 Floorplan
 ---------
