@@ -55,9 +55,7 @@ puts $job "verilog_design1_top: $top"
 puts $job "verilog_design2_top: $top"
 puts $job "liberty_files: \[[join [lmap file $libraries {string cat ' $file '}] {, }]\]"
 puts $job "mode: replace"
-# The reference's findings name x from reads that can pass the end of a vector, which the design never
-# makes, so an x of the reference may take any value that serves.
-puts $job "golden_x: dont_care"
+# The reference holds no x: the symbol selects read padded vectors, so golden_x keeps its strict default.
 puts $job "coarse_cells: true"
 puts $job "clock: \[core_clk, ring_clk\]"
 puts $job "control_rule: off"
