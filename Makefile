@@ -60,7 +60,7 @@ $(eval $(call stamp,eco,$(ROUTE_COMMON) flow/eco.tcl $(FLOW_DIR)/10_route.odb,$(
 $(eval $(call stamp,final,$(ROUTE_COMMON) flow/final.tcl $(FLOW_DIR)/11_eco.odb,$(FLOW_DIR)/11_eco.odb))
 $(eval $(call stamp,gds,Makefile flow/gds.py $(FINAL).def $(GDS_LEFS) $(GDS_CELLS),$(FINAL).def))
 $(eval $(call stamp,views,$(FLOW_COMMON) flow/views.tcl $(FUNC_SDC) constraints/common.sdc $(FINAL).odb,$(FINAL).odb))
-$(eval $(call stamp,picture,flow/layout_picture.tcl $(FINAL).def,$(FINAL).def))
+$(eval $(call stamp,picture,flow/layout_picture.py $(FINAL).def,$(FINAL).def))
 
 # STAGES
 setup: $(MEMORY_LIST)
@@ -125,8 +125,9 @@ $(FINAL)_SS.lib: $(FLOW_DIR)/views.inputs
 	CORNER=SS $(call pnr_command,flow/views.tcl,$(FLOW_DIR)/logs/14_views_SS.log) > /dev/null 2>&1 || (tail -30 $(FLOW_DIR)/logs/14_views_SS.log; exit 1)
 
 # The picture is committed as a generated file.
+PICTURE_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(wildcard $(FLOW_DIR)/memories/lef/*.lef)
 doc/layout.png: $(FLOW_DIR)/picture.inputs
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL).def openroad -exit -no_splash flow/layout_picture.tcl > $(FLOW_DIR)/logs/15_picture.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/15_picture.log; exit 1)
+	python3 flow/layout_picture.py $(FINAL).def $@ $(PICTURE_LEFS)
 
 $(FLOW_DIR)/reports/timing_func.rpt: $(FLOW_DIR)/timing.inputs
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
