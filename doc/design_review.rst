@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and later by a second reading of the plan. Each row is a failing case that they showed, with its fix in the specification and the run that covers it. Bench runs are named by their ``+test`` value.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, later by a second reading of the plan, and a change after the RTL freeze by a third review. Each row is a failing case that they showed, with its fix in the specification and the run that covers it. Bench runs are named by their ``+test`` value.
 
 First review
 ------------
@@ -118,3 +118,50 @@ Second review
      - serious
      - A "core reset seen" level, set by the core reset and cleared by a completed transfer, is synchronized to ring_clk and makes the ring side offer its word again.
      - ``resets``
+
+Third review
+------------
+
+The cancel of a split by a closing sequence (specification, Cancelling a split; interface document, Closing sequence after a split) changes the architecture after the RTL freeze, so its text was reviewed before the RTL by a reviewer who had no part in it and had only the requirements and the two documents. The reviewer worked the cases of a close on the split's own cycle, on stage A's last cycle, on the handover cycle and in stage B's first cycles, a close that would itself split, stream back-pressure, a core reset and a ring configuration write inside the window, and a chunk end inside it. The text was then fixed as below, and the RTL written from the fixed text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - A split block counted from the last sequence of its priced chunk, as the interface document had it, misses 400 cycles: the decision comes at least 55 cycles after that sequence, and a block admitted with stage B at 184 cycles of work left ends 396 cycles after the decision, two more when stage B confirms it.
+     - serious
+     - The interface document now counts a split from its decision, as the requirements do, and states that a figure from the chunk's last sequence overstates it by the pricing time. The budget of a split block is s + 184 + 212 + 2 = s + 398.
+     - ``close_to_desc_cycles`` in every run, measured from the chunk's last sequence (an upper bound)
+   * - 2
+     - A close one cycle before or in the cycle of the handover to stage B: neither stage is said to hold the split block, which can pass into stage B after stage B's only drop cycle, so stage B waits for a confirmation that never comes, or a cancelled block's descriptor leaves.
+     - serious
+     - One cancel event in cycle t + 1: stage A drops the block if it holds it or hands it over in that cycle, makes no handover after it, and stage B drops a block that it holds or takes over in that cycle.
+     - ``mark_after_split`` (every distance from the decision, the handover cycle among them)
+   * - 3
+     - The split rule said "could take a closing sequence", which an open split makes true, so a chunk end inside an open split could split again: two open splits and a block late by more than 400 cycles.
+     - minor
+     - The split rule is the admission rule itself; an open split does not count. The interface's busy-pipeline rule names the open split as its one exception.
+     - ``split_pressure``; ``mark_after_split``
+   * - 4
+     - The start of the write-back after a confirmation was given as one and as two cycles later, so the 12-cycle margin to the next block's reads could not be checked.
+     - minor
+     - One start cycle for each case (two cycles after the handover, three after the confirmation) and the margin derived from when the next close can enter stage A.
+     - ``repeat``; ``close_together``
+   * - 5
+     - A ring write that reaches the core inside the window is applied after the merged close, before the merged block's stage A starts, which could then read the new table-log limits.
+     - minor
+     - Stated: the splitter latches the limits at every close, so the merged block uses the limits of its close, which are those of the split block.
+     - ``ring_config``
+   * - 6
+     - The cancelled split block's field has its "valid up to" set to none by the close, and the general rule reads such a field as zero, so a merged block would lose the split block's counts.
+     - minor
+     - Stated: the merged block's read takes that field whole for every symbol of the stream's alphabet.
+     - ``mark_after_split`` (every merged block's tables compared with the model)
+
+Checked and found sound by the reviewer: a close in the split's own cycle (no split is made); a close on the confirming cycle (an ordinary close); a close during the pricing of a chunk that would split; stream back-pressure (no beat or descriptor of a cancelled block can leave); a core reset inside the window; a chunk end inside the window (priced against the new block and folded); the merged block's bound (t + 367 with stage B free, t + 395 otherwise); the chunk banks and both fields after a cancel and after a confirmation; the write-back of the block before the split block; the counters and ``block_index``; the 17-bit counts and the 128 KiB limit of a merged block.
