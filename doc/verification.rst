@@ -43,7 +43,18 @@ closing flags                           by_frame_end and by_mark only from the l
                                         by_split only at a chunk end with a chunk priced as cheaper
                                         apart; no block runs past a closing sequence
 missed split                            a chunk whose pricing asks for a split, ending with the
-                                        pipeline empty and no close in the next 256 sequences, must split
+                                        pipeline empty, must split, unless a closing sequence follows
+                                        within 256 sequences (during the pricing) or within 435 cycles
+                                        (before the split is confirmed: decided within 256 cycles, handed
+                                        to stage B within 3 + 140 and within stage B's 184 of its 212
+                                        cycles 28 + 8 later); the chunk then stays in the closing block
+closing sequence after a split          when the block before was closed by a split, the closing sequence
+                                        of this block is first offered at least 120 cycles after the
+                                        priced chunk's last sequence: the split is decided at least 55
+                                        cycles after it and stage A reads 53 symbols from 12 cycles after
+                                        taking the block, so an earlier closing sequence must be taken at
+                                        once and cancel the split
+configuration after a split             the block after a split uses the split block's configuration
 admission                               at a close, block k - 2 has at most 118 read cycles left to
                                         stream (24 cycles allowed for beats held in the streamer); for a
                                         split, measured 256 cycles after the priced chunk
@@ -53,7 +64,9 @@ admission against stage B               a closing sequence is taken at most 184 
                                         surely in stage B and block k - 2 has at most 94 read cycles
                                         left, unless back-pressure came between
 latency                                 desc_valid at most 400 cycles after the closing event, for every
-                                        block with no back-pressure between its close and its descriptor
+                                        block with no back-pressure between its close and its descriptor;
+                                        for a split, the event is taken 55 cycles after its priced chunk's
+                                        last sequence, the earliest decision
 stream order                            a descriptor waits for the stream of the block two before it
 seq_ready                               low only for a closing sequence or in a core reset
 handshakes                              desc_valid and tbl_valid stay high with stable data until taken
@@ -70,7 +83,7 @@ no block lost                           every taken sequence is reported in a bl
 Runs
 ----
 
-Every run prints ``FIGURE cycles`` and, once it has closed a block, ``FIGURE close_to_desc_cycles`` (the longest close-to-descriptor time among blocks without back-pressure). The last line is ``BENCH PASS`` or ``BENCH FAIL`` with the first failure.
+Every run prints ``FIGURE cycles`` and, once it has closed a block, ``FIGURE close_to_desc_cycles`` (the longest close-to-descriptor time among blocks without back-pressure; a split block counts from 55 cycles after its priced chunk's last sequence, a merged block from its closing sequence). The last line is ``BENCH PASS`` or ``BENCH FAIL`` with the first failure.
 
 ==================  ==================================================================  ==============================
 Run                 What it checks                                                      Specification rule
@@ -112,19 +125,42 @@ resets              core reset and ring reset alone in mid-traffic after a ring 
 ring_config         register reads, writes and clamps during traffic, read-only and     Register ring, Ring write
                     unused addresses, other engines' words, limits taking effect at     against a block boundary
                     the next block, counters during traffic and at rest
-split_pressure      chunk size 256 with the mix changing every chunk, tbl_ready low     Admission
-                    for 3,200 cycles; splits only when admitted, no block lost
-mark_after_split    marks 24 to 128 sequences after split decisions in sustained        Split decision against a close
-                    traffic; prints ``FIGURE mark_after_split_stalls`` and does not
-                    fail on it
+split_pressure      chunk size 256 with the mix changing every chunk, tbl_ready low     Admission, Closing sequence
+                    for 3,200 cycles, where the frame end cancels the split made at     after a split
+                    the start of the held traffic; splits only when admitted, no
+                    block lost
+mark_after_split    chunk size 256; a block of one chunk and a second chunk that        Closing sequence after a
+                    prices as a split, replayed with the same codes, then a closing     split, Cancelling a split,
+                    sequence at a distance d, the cycles from the priced chunk's last   Split decision against a
+                    sequence to its offer. Two sweeps, marks then frame ends, take      close
+                    every d from 56 (the cycle after the earliest split decision)
+                    until 20 distances in a row keep the split. In each sweep the
+                    outcome must change once, from merged block to kept split, and
+                    the last cancel must come before the cycle where a kept split
+                    block's descriptor shows the rule held (3N/8 cycles before it,
+                    N its largest table, 8 cycles allowed). Then four split blocks
+                    of 1,280 sequences (512-state tables, held in stage B past the
+                    handover) 6 to 24 cycles past the mark sweep's last cancel, with
+                    the same checks; a close past that cancel with tbl_ready held
+                    from before the previous block's beats; desc_ready and
+                    tbl_ready held so the split stays open across the next chunk
+                    end, which prices as a split and is folded, and a mark 330
+                    cycles after the priced chunk; desc_ready held inside the open
+                    split; a TABLE_LOG write inside it. Fails on any seq_ready low
+                    outside the held phases. Prints ``FIGURE
+                    mark_after_split_last_cancel`` and ``FIGURE
+                    frame_end_after_split_last_cancel`` (the last d that merged
+                    the blocks) and ``FIGURE mark_after_split_stalls``
 ==================  ==================================================================  ==============================
 
-A run ends with a watchdog after 120,000 core cycles. Runs take ``+seed=N`` (default 1) for another random draw.
+A run ends with a watchdog after 120,000 core cycles, mark_after_split after 240,000. Runs take ``+seed=N`` (default 1) for another random draw.
 
 Running
 -------
 
-``make bench`` builds the bench in ``build/tb/`` with Verilator and runs every run, closing with a line ``N passed, M failed``. ``make bench-NAME`` runs one, and ``make bench-sim`` runs them all in the event simulator, four-state. Logs are kept in ``build/tb/``. At commit 6ab67b4 all twelve runs pass in both. At commit 08297db the twelve runs take 15.8 s together in Verilator, reach 100% of the RTL's lines (1,974) and branches (902) in sign-off's coverage check, and the mutant check catches 28 of the 30 mutants drawn over all modules and 20 of the 20 in control logic. CI runs the coverage and mutant checks from RTL freeze on.
+``make bench`` builds the bench in ``build/tb/`` with the cycle-based simulator and runs every run, closing with a line ``N passed, M failed``. ``make bench-NAME`` runs one, and ``make bench-sim`` runs them all in the event simulator, four-state. Logs are kept in ``build/tb/``. At commit 6ab67b4 all twelve runs pass in both. At commit 08297db the twelve runs take 15.8 s together in the cycle-based simulator, reach 100% of the RTL's lines (1,974) and branches (902) in sign-off's coverage check, and the mutant check catches 28 of the 30 mutants drawn over all modules and 20 of the 20 in control logic. CI runs the coverage and mutant checks from RTL freeze on.
+
+With the split cancel in the RTL (commit 4883b29) and the sweeping mark_after_split, the twelve runs pass in the cycle-based simulator and take 29.8 s together on a machine shared with other jobs (load about 8 on 15 cores), of which mark_after_split takes 17.4 s for 166,260 cycles; they reach 100% of the RTL's lines (2,022) and branches (921) in sign-off's coverage check. Both sweeps cancel up to a distance of 152 cycles and keep the split from 153, and the 1,280-sequence split blocks cancel up to 170 and keep from 176. On the RTL before the cancel, mark_after_split fails: a mark offered 69 cycles after the priced chunk is refused for 84 cycles and then keeps the split, and 4,154 cycles of ``seq_ready`` low are counted outside back-pressure. The event simulator and the mutant check were not rerun on this RTL.
 
 The two surviving mutants, and why no test at the ports catches them:
 
@@ -176,6 +212,8 @@ The bench takes these readings where the documents leave room, and reports a des
 * The correction goes to the symbol with the largest count, the lowest on a tie. A failing table is decoded, and the bench says when it matches a correction given to the lowest symbol with the largest normalized count instead.
 * The first descriptor after a core reset has block_index 0.
 * A read of a written register returns the clamped value, and clamping applies to bits [9:0] of CHUNK_SIZE only. The runs write no value above 1023.
+* A split block's latency counts from its decision, which the ports do not show. The bench counts from 55 cycles after the transfer of the priced chunk's last sequence, the earliest decision the interface document allows, so its figure is never below the true one; on the RTL the decision comes about 68 cycles after that transfer (the last distance at which a close still dropped the pricing before the cancel was added).
+* A split stays open until the cycle of its confirmation, and a closing sequence in that cycle is taken by the rule, not as a cancel ("the first cycle in which a closing sequence would be taken without a cancel"). The bench's bounds keep a margin of several cycles on either side, so this reading changes no check.
 * Stage B ends with the descriptor valid, so "stage B has at most 184 cycles of work left" is read as the descriptor of the previous block being offered at most 184 cycles later. The bench allows 8 cycles either way for the design's own count of the work. Stage B takes at least N/4 cycles to build and N/8 cycles to drain its largest table of N states, so the previous block is taken to be in stage B, and stage A idle, from 3N/8 cycles before its descriptor.
 
 Not checked
@@ -184,6 +222,8 @@ Not checked
 * The internal timing of the table pipeline. The admission rule is checked through the stream of block k - 2, the descriptor of block k - 1 and the latency bound. A close taken with stage A busy shows only as a latency failure.
 * Whether a chunk that prices as a split is folded because of admission. The bench demands a split only with the pipeline empty.
 * The pricing window. A closing sequence within 256 sequences of a chunk end may come before or after the split decision, and both outcomes are accepted.
+* A dropped pricing against a cancelled split. Both give the same merged block, so the ports cannot tell them apart; mark_after_split sweeps from the cycle after the earliest decision so that both are covered.
+* A cancel with the pipeline busy. A split refused at its decision and a split made and then cancelled give the same merged block, and the confirmation can come arbitrarily late while the stream is held, so the cancel rules are checked exactly only with the pipeline empty at the priced chunk end; the held points of mark_after_split check the merged block and leave the choice to coverage.
 * Counter values during traffic are checked against the bench's own counts over the last 240 cycles, not exactly. SEQ_HI is only seen at zero.
 * Scan in the testbench. scan_en and test_mode are held at zero there; the project's scan shift check flushes the chains of the stitched and routed netlists.
 * The order of beats inside the streamer and the state memories' port conflict are seen only as the stream's content.
