@@ -26,7 +26,7 @@ GDS_ALLOW_EMPTY = fake.*
 export FLOW_HOME FLOW_DIR MEMORY_LIST
 export NETLIST = $(FLOW_DIR)/1_synth.v
 
-.PHONY: all setup synth floorplan pdn scan place chains detail timing cts groute route eco final gds views picture \
+.PHONY: all setup synth floorplan pdn scan place chains detail timing cts groute route eco final gds views views-commit picture \
         ci-flow check-floorplan check-floorplan-selftest equivalence own-checks clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -59,7 +59,8 @@ $(eval $(call stamp,route,$(ROUTE_COMMON) flow/detail_route.tcl $(FLOW_DIR)/9_gl
 $(eval $(call stamp,eco,$(ROUTE_COMMON) flow/eco.tcl $(FLOW_DIR)/10_route.odb,$(FLOW_DIR)/10_route.odb))
 $(eval $(call stamp,final,$(ROUTE_COMMON) flow/final.tcl $(FLOW_DIR)/11_eco.odb,$(FLOW_DIR)/11_eco.odb))
 $(eval $(call stamp,gds,Makefile flow/gds.py $(FINAL).def $(GDS_LEFS) $(GDS_CELLS),$(FINAL).def))
-$(eval $(call stamp,views,$(FLOW_COMMON) flow/views.tcl $(FUNC_SDC) constraints/common.sdc $(FINAL).odb,$(FINAL).odb))
+$(eval $(call stamp,views,$(FLOW_COMMON) flow/views.tcl flow/stamp_views.py $(FUNC_SDC) constraints/common.sdc $(FINAL).odb $(FINAL).spef $(FINAL).def,$(FINAL).def))
+$(eval $(call stamp,modes,$(FLOW_COMMON) flow/mode_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC) constraints/common.sdc $(FINAL).odb $(FINAL).spef,$(FINAL).def))
 $(eval $(call stamp,picture,flow/layout_picture.tcl $(FINAL).def,$(FINAL).def))
 
 # STAGES
@@ -87,7 +88,6 @@ route: $(FLOW_DIR)/10_route.odb
 eco: $(FLOW_DIR)/11_eco.odb
 final: $(FINAL).def
 gds: $(FINAL).gds
-views: $(FINAL)_SS.lib
 picture: doc/layout.png
 
 define pnr_stage
@@ -118,11 +118,37 @@ $(FINAL).gds: $(FLOW_DIR)/gds.inputs
 	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd allow_empty="$(GDS_ALLOW_EMPTY)" > $(FLOW_DIR)/logs/13_gds.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/13_gds.log; exit 1)
 	@grep -E "^GDS" $(FLOW_DIR)/logs/13_gds.log
 
+# HAND-OFF VIEWS
+# make views leaves every view for the controller top in build/flow/final: the GDS, the routed netlist (scan stitched)
+# and the SPEF of the final stage, each mode's SDC, the abstract and one Liberty model a corner. The abstract and the
+# models are committed as generated files in views/, which make views-commit refreshes; sign-off's [[rebuilt]]
+# holds them equal to the built ones. They name their layout by the hash of the routed DEF and carry no date.
+VIEW_CORNERS = FF TT SS
+VIEW_FILES = fse_table_stage.lef $(foreach corner,$(VIEW_CORNERS),fse_table_stage_$(corner).lib)
+VIEW_MODES = func shift
+HANDOFF_VIEWS = $(addprefix $(FLOW_DIR)/final/,$(VIEW_FILES))
+MODE_SDCS = $(foreach mode,$(VIEW_MODES),$(FINAL)_$(mode).sdc)
+VIEWS_RAW = $(FLOW_DIR)/final/raw
+
+views: $(FINAL).def $(FINAL).gds $(HANDOFF_VIEWS) $(MODE_SDCS)
+
 # Liberty for each corner in a session of its own, and the LEF abstract with the slow one.
-$(FINAL)_SS.lib: $(FLOW_DIR)/views.inputs
-	CORNER=FF $(call pnr_command,flow/views.tcl,$(FLOW_DIR)/logs/14_views_FF.log) > /dev/null 2>&1 || (tail -30 $(FLOW_DIR)/logs/14_views_FF.log; exit 1)
-	CORNER=TT $(call pnr_command,flow/views.tcl,$(FLOW_DIR)/logs/14_views_TT.log) > /dev/null 2>&1 || (tail -30 $(FLOW_DIR)/logs/14_views_TT.log; exit 1)
-	CORNER=SS $(call pnr_command,flow/views.tcl,$(FLOW_DIR)/logs/14_views_SS.log) > /dev/null 2>&1 || (tail -30 $(FLOW_DIR)/logs/14_views_SS.log; exit 1)
+$(HANDOFF_VIEWS) &: $(FLOW_DIR)/views.inputs
+	@mkdir -p $(VIEWS_RAW)
+	CORNER=FF VIEWS_OUT=$(VIEWS_RAW) $(call pnr_command,flow/views.tcl,$(FLOW_DIR)/logs/14_views_FF.log) > /dev/null 2>&1 || (tail -30 $(FLOW_DIR)/logs/14_views_FF.log; exit 1)
+	CORNER=TT VIEWS_OUT=$(VIEWS_RAW) $(call pnr_command,flow/views.tcl,$(FLOW_DIR)/logs/14_views_TT.log) > /dev/null 2>&1 || (tail -30 $(FLOW_DIR)/logs/14_views_TT.log; exit 1)
+	CORNER=SS VIEWS_OUT=$(VIEWS_RAW) $(call pnr_command,flow/views.tcl,$(FLOW_DIR)/logs/14_views_SS.log) > /dev/null 2>&1 || (tail -30 $(FLOW_DIR)/logs/14_views_SS.log; exit 1)
+	@grep -h "^ABSTRACT" $(FLOW_DIR)/logs/14_views_SS.log
+	python3 flow/stamp_views.py --layout $(FINAL).def --script flow/views.tcl --target "make views" $(VIEWS_RAW) $(FLOW_DIR)/final $(VIEW_FILES)
+
+# Each mode's SDC as the routed block reads it, port budgets resolved against its clock tree.
+$(MODE_SDCS) &: $(FLOW_DIR)/modes.inputs
+	MODE=func $(call pnr_command,flow/mode_sdc.tcl,$(FLOW_DIR)/logs/14_sdc_func.log) > /dev/null 2>&1 || (tail -30 $(FLOW_DIR)/logs/14_sdc_func.log; exit 1)
+	MODE=shift $(call pnr_command,flow/mode_sdc.tcl,$(FLOW_DIR)/logs/14_sdc_shift.log) > /dev/null 2>&1 || (tail -30 $(FLOW_DIR)/logs/14_sdc_shift.log; exit 1)
+
+views-commit: $(HANDOFF_VIEWS)
+	@mkdir -p views
+	cp $(HANDOFF_VIEWS) views/
 
 # The picture is committed as a generated file.
 doc/layout.png: $(FLOW_DIR)/picture.inputs

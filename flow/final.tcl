@@ -24,10 +24,10 @@ foreach library [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $fillers $final/fse_table_stage.v
 
-# PARASITICS AND CONSTRAINTS
-# ASAP7 has one set of extraction rules, so one SPEF serves every corner.
+# PARASITICS
+# ASAP7 has one set of extraction rules, so one SPEF serves every corner. Each mode's SDC for the top is written with
+# the views (flow/mode_sdc.tcl), with these parasitics read first.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final/fse_table_stage.spef
 read_spef $final/fse_table_stage.spef
-write_sdc $final/fse_table_stage_func.sdc
 stage_report 12_final
