@@ -8,6 +8,16 @@ synth = "build/flow/1_synth.v"
 def = "build/flow/final/fse_table_stage.def"
 gds = "build/flow/final/fse_table_stage.gds"
 
+# Hand-off views committed as generated files (make views-commit), each equal to the one that make views builds from
+# the routed layout: the abstract, and the timing model of each corner (SS, TT, FF).
+[[rebuilt]]
+committed = "views/fse_table_stage.lef"
+built = "build/flow/final/fse_table_stage.lef"
+
+[[rebuilt]]
+committed = "views/fse_table_stage_*.lib"
+built = "build/flow/final/fse_table_stage_*.lib"
+
 # Bump-like feed points: a 16 um pad every 43.2 um across and 50 um up for each rail, VSS offset from VDD by
 # 10.8 um across and 25 um up; each pad joins every M9 strap of its net beneath it, with three points along each.
 # Written by flow/power_sources.py from the final DEF (python3 flow/power_sources.py build/flow/final/fse_table_stage.def).
