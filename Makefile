@@ -27,6 +27,7 @@ export FLOW_HOME FLOW_DIR MEMORY_LIST
 export NETLIST = $(FLOW_DIR)/1_synth.v
 
 .PHONY: all setup synth floorplan pdn scan place chains detail timing cts groute route eco final gds views views-commit picture \
+        check-views check-views-selftest \
         ci-flow check-floorplan check-floorplan-selftest equivalence own-checks clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -149,6 +150,19 @@ $(MODE_SDCS) &: $(FLOW_DIR)/modes.inputs
 views-commit: $(HANDOFF_VIEWS)
 	@mkdir -p views
 	cp $(HANDOFF_VIEWS) views/
+
+# The views as the top reads them: pins against flow/pin_order.txt, obstructions and supply pins, and each model's
+# port arcs against the port budgets. The self-test moves one pin of the abstract to another edge.
+READ_VIEWS = python3 flow/read_views.py --pin-order flow/pin_order.txt --limits signoff/fse_table_stage.limits.toml \
+             --config signoff/fse_table_stage.toml
+check-views: $(HANDOFF_VIEWS)
+	$(READ_VIEWS) --lef $(FINAL).lef $(foreach corner,$(VIEW_CORNERS),--lib $(FINAL)_$(corner).lib)
+
+check-views-selftest: $(HANDOFF_VIEWS)
+	python3 tests/cases/move_lef_pin.py $(FINAL).lef $(FLOW_DIR)/moved_pin.lef
+	@if $(READ_VIEWS) --lef $(FLOW_DIR)/moved_pin.lef $(foreach corner,$(VIEW_CORNERS),--lib $(FINAL)_$(corner).lib) > $(FLOW_DIR)/logs/views_selftest.log 2>&1; then \
+	  cat $(FLOW_DIR)/logs/views_selftest.log; echo "views reading passed a pin moved to another edge"; exit 1; \
+	else grep "^FAIL" $(FLOW_DIR)/logs/views_selftest.log; echo "views reading caught the moved pin"; fi
 
 # The picture is committed as a generated file.
 doc/layout.png: $(FLOW_DIR)/picture.inputs

@@ -6,20 +6,23 @@ The table stage is delivered as one hard macro, ``fse_table_stage``, which the c
 Hand-off views
 --------------
 
-===========================  ==========================================  ========================
-View                         Make target                                 Notes
-===========================  ==========================================  ========================
-GDS                          ``make gds``                                macros merged in
-Routed netlist               ``make views``                              Verilog, scan stitched
-Abstract                     ``make views``                              LEF, pins and blockages
-Timing models                ``make views``                              Liberty, one per corner
-Parasitics                   ``make views``                              SPEF of the routed block
-Constraints                  ``constraints/func.sdc``, ``shift.sdc``     block level, in ps
-Pin order                    ``flow/pin_order.txt``                      edge, order and bus direction
-Memory map                   specification, Memory map                   eleven SRAM macros
-===========================  ==========================================  ========================
+==============  ==============================================  ==============================
+View            File (``make views``)                           Notes
+==============  ==============================================  ==============================
+GDS             ``build/flow/final/fse_table_stage.gds``        macros merged in
+Routed netlist  ``build/flow/final/fse_table_stage.v``          Verilog, scan stitched
+Abstract        ``views/fse_table_stage.lef``                   LEF: pins, obstructions,
+                                                                M9 supply pins
+Timing models   ``views/fse_table_stage_SS.lib``, ``_TT``,      Liberty, one per corner
+                ``_FF``
+Parasitics      ``build/flow/final/fse_table_stage.spef``       SPEF of the routed block
+Constraints     ``build/flow/final/fse_table_stage_func.sdc``,  each mode as the routed
+                ``_shift.sdc``                                  block reads it
+Pin order       ``flow/pin_order.txt``                          edge, order and bus direction
+Memory map      specification, Memory map                       eleven SRAM macros
+==============  ==============================================  ==============================
 
-Views are built from committed files and are not kept in the repository. Timing models are written in one session per corner, so that the fast view carries the fast clock-to-output.
+``make views`` builds every view from committed files into ``build/flow/final/``. The abstract and the timing models are also committed in ``views/`` as generated files: ``make views-commit`` copies them there, each names in its first line the script, the make target and the routed layout (the DEF's path and the start of its SHA-256) that it was written from, and sign-off's ``rebuilt`` check holds the committed copies equal to the built ones. The netlist, GDS and SPEF stay in ``build/``. Timing models are written in one session per corner, so that the fast view carries the fast clock-to-output, from the functional-mode SDC without its driving cells. ``make check-views`` reads the views as the top does (``flow/read_views.py``): pins against the pin order, obstructions and supply pins, and each model's port arcs against the port budgets.
 
 Placement at the top
 --------------------
@@ -27,6 +30,8 @@ Placement at the top
 * The west edge carries the sequence link, the descriptor and the table stream, from north to south, in the encoder partition's order, on M4 and M6. Place the block with its west edge facing the encoder partition, and route these nets without a flip of the block, because the order is not symmetric.
 * The north edge carries both clocks, both resets, the ring, ``engine_id``, ``scan_en``, ``test_mode`` and the scan ports, on M5 and M7.
 * Signals use M1 to M7 inside the block. M8 and M9 carry the block's power mesh, and its supply pins are on M9. The top connects VDD and VSS on M9 and must not route signals over the block on M8 or M9.
+* The abstract blocks M1 to M8 over the whole block, and M9 everywhere but on its supply pins: 18 VDD and 18 VSS straps, 1.6 um wide, over the whole height, each net every 10.8 um (VSS from x = 1.3 um, VDD from 6.7 um). The top's M9 straps over the block lie on those pins. Pad is free.
+* The block's grid straps and their vias reach up to 23 nm beyond its north and south edges, and the abstract's obstructions with them: copies stacked north to south need that much room between them besides the spacing rules.
 
 Clocks and resets
 -----------------
