@@ -7,8 +7,8 @@ set final $::env(FLOW_DIR)/final
 read_db $final/fse_table_stage.odb
 set ::clock_tree_built 1
 source flow/rc.tcl
-# ASAP7 has one set of extraction rules, so one SPEF serves every corner; each corner reads it for itself, since a
-# single read of it with several corners loaded leaves the fast corner off.
+# ASAP7 has one set of extraction rules, so one SPEF serves every corner; with several corners loaded, each corner
+# reads it for itself.
 foreach corner $corners {
   read_spef -corner $corner $final/fse_table_stage.spef
 }
