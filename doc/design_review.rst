@@ -111,8 +111,8 @@ Second review
    * - 5
      - A 128 KiB mark soon after a split finds stage A busy and stalls the link.
      - serious
-     - Open. The mark waits until stage A is free, which keeps the latency bound but costs one block its sequence per cycle. Cancelling the split and restarting stage A on the merged counts is the planned fix.
-     - ``mark_after_split`` (163 stall cycles, listed as open)
+     - A closing sequence that follows a split while the split block is still in the table pipeline cancels the split: the two blocks become one, and stage A starts again on the merged counts (specification, Cancelling a split; reviewed as the third review). Until then the mark waited for stage A, 163 stall cycles in the bench.
+     - ``mark_after_split`` (every distance, both kinds of closing sequence: 0 stall cycles)
    * - 6
      - A core reset shorter than a ring_clk period leaves the core on defaults while the ring reads back other values.
      - serious
