@@ -17,10 +17,17 @@ read_spef $::env(FLOW_DIR)/11_eco_before.spef
 set before [stage_report 11_eco_before]
 
 # ECO ROUND
-# Only when the routed design misses setup, hold or an electrical limit: the last violations are mended in place and only their nets are routed again.
+# Only when the routed design misses setup, an electrical limit, or the hold target at FF: the last violations are
+# mended in place and only their nets are routed again. Hold is repaired to 15 ps before routing, and detailed
+# routing takes up to 4 ps of it at FF on short register-to-register and memory-input paths (run 11 in runs/), so
+# the round also mends every hold path below that target.
+set hold_target 15
 set electrical [sta::max_slew_violation_count]
 incr electrical [sta::max_capacitance_violation_count]
 set failing [expr {[dict get $before failing_setup] + [dict get $before failing_hold] + $electrical}]
+if {[dict get $before hold_wns_FF_ps] < $hold_target} {
+  incr failing
+}
 if {$failing} {
   remove_fillers
   set masters {}
@@ -30,7 +37,7 @@ if {$failing} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 5
-  repair_timing -hold -hold_margin 10
+  repair_timing -hold -hold_margin $hold_target
 
   # Cells that the repair left as they were keep their places; new and resized cells are legalized around them.
   set changed {}

@@ -26,9 +26,7 @@ stage_report 9_global_route_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
-# Detailed routing took 3.6 ps of hold at FF from the global-route estimate (15.0 to 11.4 ps on the state-table
-# memories' data inputs, run 11), so hold is repaired to 20 ps here to keep 15 ps after routing.
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose
 global_connect
