@@ -16,6 +16,23 @@ define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The histogram macros draw about 10 mA each from one column. Their supply bars on M4 are 0.096 um wide (5 ohm/um),
+# and the sign-off drop analysis feeds each bar at its middle, so with straps only every 5.4 um the current ran up
+# to 3.5 um along the bar, then along two M5 straps of 3.9 ohm/um to few stacks: the worst drop of both rails was
+# at these macros (run 10 in runs/). Three more M5 strap pairs at 2.7 um over the column, the middle pair astride
+# the bars' middle, give each bar five vias per net and the column three more stacks at each M8 strap of a net.
+set histogram_x {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ne "fakeregfile_64x64"} continue
+  set box [$inst getBBox]
+  lappend histogram_x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+}
+if {[llength [lsort -unique -real $histogram_x]] != 1} {
+  error "the histogram macros do not share one column: centres at $histogram_x"
+}
+set histogram_straps [format %.3f [expr {[lindex $histogram_x 0] - 0.096 - 2.7}]]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset $histogram_straps -number_of_straps 3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 # Each M8 strap sits between the M6 strap pairs, so the stacked vias from M5 pass no strap of the other net.
 # M8 and M9 carry no signal, so each net has a strap every 10.8 um: the M5 straps then reach an M8 strap within
