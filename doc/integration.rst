@@ -69,7 +69,7 @@ The top meets each port group at the clock arrival of the registers that capture
 
 ``ring_*`` counts the ring's data ports, not ``ring_clk`` and ``ring_rst_n``. The reserved bits ``seq_data[23:19]`` are connected to nothing and have no register; ``seq_data[18:17]`` reach ``seq_ready`` combinationally as well as their registers.
 
-Measured on the routed design of run 10, ``build/flow/final/fse_table_stage.def`` with ``build/flow/final/fse_table_stage.spef``, on 2026-12-20. ``checks/port_clocks.tcl`` measures each corner and writes ``build/checks_sta/port_clocks_SS.txt``, ``_FF.txt`` and ``_TT.txt``; ``checks/port_clocks.py table`` writes this section from them (``make port-clocks-table``). ``make check-port-clocks`` measures again and fails when a port has no register, the clock has no propagated tree, or a group's mean is more than 10 ps from the figure here.
+Measured on the routed design of run 15, ``build/flow/final/fse_table_stage.def`` with ``build/flow/final/fse_table_stage.spef``, on 2026-12-21. ``checks/port_clocks.tcl`` measures each corner and writes ``build/checks_sta/port_clocks_SS.txt``, ``_FF.txt`` and ``_TT.txt``; ``checks/port_clocks.py table`` writes this section from them (``make port-clocks-table``). ``make check-port-clocks`` measures again and fails when a port has no register, the clock has no propagated tree, or a group's mean is more than 10 ps from the figure here.
 
 .. list-table::
    :header-rows: 1
@@ -83,74 +83,75 @@ Measured on the routed design of run 10, ``build/flow/final/fse_table_stage.def`
    * - ``seq_*`` sequence link
      - core_clk
      - SS
-     - 294.0
-     - 298.8
-     - 303.7
+     - 282.8
+     - 286.2
+     - 300.4
    * - ``seq_*`` sequence link
      - core_clk
      - FF
-     - 178.1
-     - 182.3
-     - 184.8
+     - 170.5
+     - 174.1
+     - 183.3
    * - ``seq_*`` sequence link
      - core_clk
      - TT
-     - 221.0
-     - 224.2
-     - 227.7
+     - 211.2
+     - 214.6
+     - 223.9
    * - ``desc_*`` descriptor
      - core_clk
      - SS
-     - 292.5
-     - 298.7
-     - 308.5
+     - 282.4
+     - 285.8
+     - 291.1
    * - ``desc_*`` descriptor
      - core_clk
      - FF
-     - 174.7
-     - 180.6
-     - 190.5
+     - 170.3
+     - 174.4
+     - 177.5
    * - ``desc_*`` descriptor
      - core_clk
      - TT
+     - 210.5
+     - 214.4
+     - 218.2
+   * - ``tbl_*`` table stream
+     - core_clk
+     - SS
+     - 286.5
+     - 295.0
+     - 300.5
+   * - ``tbl_*`` table stream
+     - core_clk
+     - FF
+     - 170.1
+     - 173.4
+     - 184.0
+   * - ``tbl_*`` table stream
+     - core_clk
+     - TT
+     - 213.9
      - 217.1
-     - 223.0
-     - 232.7
-   * - ``tbl_*`` table stream
-     - core_clk
-     - SS
-     - 292.9
-     - 300.3
-     - 307.2
-   * - ``tbl_*`` table stream
-     - core_clk
-     - FF
-     - 173.7
-     - 179.2
-     - 186.0
-   * - ``tbl_*`` table stream
-     - core_clk
-     - TT
-     - 217.4
-     - 222.9
-     - 229.8
+     - 225.1
    * - ``ring_*`` register ring
      - ring_clk
      - SS
-     - 81.6
-     - 82.1
-     - 82.8
+     - 82.9
+     - 83.8
+     - 84.8
    * - ``ring_*`` register ring
      - ring_clk
      - FF
-     - 48.9
-     - 49.4
-     - 49.9
+     - 50.0
+     - 51.0
+     - 52.4
    * - ``ring_*`` register ring
      - ring_clk
      - TT
-     - 60.6
-     - 61.1
-     - 61.6
+     - 61.9
+     - 62.8
+     - 64.0
 
-Registers measured per group: seq 115, desc 72, tbl 526, ring 85.
+Registers measured per group: seq 137, desc 73, tbl 526, ring 85.
+

@@ -1,4 +1,4 @@
-# Generated file, do not edit: written by flow/views.tcl (make views) from the routed layout build/flow/final/fse_table_stage.def (sha256 98735183955a2dd6).
+# Generated file, do not edit: written by flow/views.tcl (make views) from the routed layout build/flow/final/fse_table_stage.def (sha256 eeb6e4950bb2add2).
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
