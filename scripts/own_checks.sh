@@ -35,6 +35,8 @@ case "$scope" in
       "slvt_selftest|check-slvt-selftest"
       "port_clocks|check-port-clocks"
       "port_clocks_selftest|check-port-clocks-selftest"
+      "views|check-views"
+      "views_selftest|check-views-selftest"
     )
     ;;
   *)
@@ -52,10 +54,10 @@ for entry in "${checks[@]}"; do
   # shellcheck disable=SC2086
   if make --no-print-directory $target > "$log" 2>&1; then
     passed=$((passed + 1))
-    echo "PASS $name: $(grep -E '^CHECK|caught' "$log" | tail -1)"
+    echo "PASS $name: $(grep -E '^CHECK|caught|^PASS read_views' "$log" | tail -1)"
   else
     failed=$((failed + 1))
-    echo "FAIL $name: $(grep -E '^CHECK .*FAIL|VIOLATION|rror' "$log" | head -1)"
+    echo "FAIL $name: $(grep -E '^CHECK .*FAIL|VIOLATION|rror|^FAIL' "$log" | head -1)"
   fi
 done
 
