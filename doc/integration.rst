@@ -154,4 +154,3 @@ Measured on the routed design of run 15, ``build/flow/final/fse_table_stage.def`
      - 64.0
 
 Registers measured per group: seq 137, desc 73, tbl 526, ring 85.
-
