@@ -1,10 +1,10 @@
-Run 11: more M5 straps over the histogram macros
+Run 14: more M5 straps over the histogram macros
 ================================================
 
 Run 10 passed sign-off's static IR drop check with 2.51% on VDD and 2.87% on VSS against a
 limit of 3%, the worst of both rails at the supply pins of the three histogram macros
 (``fakeregfile_64x64``, ``u_block_ll``, ``u_block_ml`` and ``u_block_of``, one column in the
-north-west). Run 11 changes only the supply grid (``flow/pdn.tcl``) and reruns the flow from the
+north-west). Run 14 changes only the supply grid (``flow/pdn.tcl``) and reruns the flow from the
 grid to the GDS; the RTL (d933fec), the outline (192.888 by 289.440 um) and the feed points of
 ``[power]`` in ``signoff/fse_table_stage.toml`` are those of run 10.
 
@@ -43,7 +43,7 @@ Grid variant                                                VDD         VSS
 run 10's grid (reproduces run 10's sign-off figures)        2.51%       2.87%
 macro grid of its own with M5 straps at 1.35 um             2.31%       3.15%
 one more M5 pair, astride the bars' middle                  1.89%       2.22%
-three more M5 pairs at 2.7 um (taken, run 11)               1.69%       2.08%
+three more M5 pairs at 2.7 um (taken, run 14)               1.69%       2.08%
 five more M5 pairs at 1.35 um                               1.55%       2.03%
 ==========================================================  ==========  ==========
 
@@ -56,7 +56,7 @@ Results
 -------
 
 ==============================  ==================  ==================
-Figure                          Run 10              Run 11
+Figure                          Run 10              Run 14
 ==============================  ==================  ==================
 IR drop, VDD (sign-off)         2.51% (17.6 mV)     1.69% (11.8 mV)
 IR drop, VSS (sign-off)         2.87% (20.1 mV)     2.08% (14.6 mV)
@@ -74,7 +74,7 @@ utilization                     56.4%               56.4%
 signal wire                     0.92 m              0.92 m
 ==============================  ==================  ==================
 
-Sign-off on run 11's layout, IR check alone (``--only ir -j 4``, ``build/signoff/ir_11``, 31 minutes)::
+Sign-off on run 14's layout, IR check alone (``--only ir -j 4``, a folder of its own, 31 minutes)::
 
     PASS  ir           2 of 2 items passed, 1885 s
             note: static, with ideal supplies: VDD at the 180 points of power.sources; VSS at the 60 points of power.sources
@@ -82,8 +82,8 @@ Sign-off on run 11's layout, IR check alone (``--only ir -j 4``, ``build/signoff
     drop/VSS: 2.0821 % (at most 3), 14.6 mV at u_stage_b.u_buffer.u_state_ll_even.u_macro (24.58, 20.784)
     Total power      : 8.55e-02 W
 
-The grid, macros and routing checks also passed on run 11's layout (``build/signoff/layout_11``:
-7, 15 and 6 items), and so did DRC (``build/signoff/drc_11``, 3 of 3 items). The deck ran on 116 of
+The grid, macros and routing checks also passed on run 14's layout (a run of their own:
+7, 15 and 6 items), and so did DRC (3 of 3 items). The deck ran on 116 of
 the die's 580 windows, which took in the new straps between 50 and 80 um and between 160 and
 200 um up the die, over a table macro and over cells, but no window over the histogram macros; the
 markers there lie in the 13 rules that stock blocks break too (57,208 in all, against 56,432 in
