@@ -9,3 +9,7 @@ run,date,rtl,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,ce
 8,2026-12-20,bb6ef86 (138029 synthesized cells),detailed placement,-15.3,-27.5,-9.1,,,144330,24179,46.7,runs/08_entry_gates.rst
 9,2026-12-20,d933fec (138604 synthesized cells),GDS; whole sign-off FAIL (IR drop 5.5%),54.1,0.0,9.7,2,0,154743,25573,56.4,runs/09_routed_current_rtl.rst
 10,2026-12-20,d933fec (138604 synthesized cells),GDS; whole sign-off PASS,51.7,0.0,12.5,6,0,154752,25573,56.4,runs/10_grid_pitch_whole_signoff.rst
+11,2026-12-21,4883b29 (138083 synthesized cells),GDS; sign-off slack and clocks PASS (sign-off figures),84.0,0.0,11.1,6,0,153550,25390,56.0,runs/11_split_cancel_hold.rst
+12,2026-12-21,4883b29 (138083 synthesized cells),GDS; hold margin 20 ps at global route; not kept (flow figures),74.2,0.0,13.1,6,0,160987,25949,57.0,runs/11_split_cancel_hold.rst
+13,2026-12-21,4883b29 (138083 synthesized cells),GDS; ECO hold target 15 ps (flow figures),69.9,0.0,12.8,6,0,156179,25585,56.4,runs/11_split_cancel_hold.rst
+14,2026-12-21,d933fec (138604 synthesized cells),GDS; sign-off IR PASS at 1.69% VDD and 2.08% VSS (flow figures),41.5,0.0,8.0,8,0,154733,25573,56.4,runs/14_macro_supply.rst
