@@ -27,16 +27,32 @@ Memory map      specification, Memory map                       eleven SRAM macr
 Placement at the top
 --------------------
 
-* The west edge carries the sequence link, the descriptor and the table stream, from north to south, in the encoder partition's order, on M4 and M6. Place the block with its west edge facing the encoder partition, and route these nets without a flip of the block, because the order is not symmetric.
-* The north edge carries both clocks, both resets, the ring, ``engine_id``, ``scan_en``, ``test_mode`` and the scan ports, on M5 and M7.
-* Signals use M1 to M7 inside the block. M8 and M9 carry the block's power mesh, and its supply pins are on M9. The top connects VDD and VSS on M9 and must not route signals over the block on M8 or M9.
-* The abstract blocks M1 to M8 over the whole block, and M9 everywhere but on its supply pins: 18 VDD and 18 VSS straps, 1.6 um wide, over the whole height, each net every 10.8 um (VSS from x = 1.3 um, VDD from 6.7 um). The top's M9 straps over the block lie on those pins. Pad is free.
-* The block's grid straps and their vias reach up to 23 nm beyond its north and south edges, and the abstract's obstructions with them: copies stacked north to south need that much room between them besides the spacing rules.
+The block is a rectangle of 192.888 um by 289.440 um (the abstract's SIZE; the die and the core are one rectangle). The controller top places four copies from the one GDS, each in orientation R0 (N), with the west edge facing its engine's encoder partition:
+
+* No flip or rotation is allowed. The west edge carries the sequence link, the descriptor and the table stream in the encoder partition's pin order, north to south; a flip about the x axis would reverse that order, and a flip about the y axis or any rotation would move these pins off the edge that faces the encoder. The M9 supply pins repeat every 10.8 um with VSS 5.4 um west of each VDD strap, so a flip about the y axis would also put each net where the top's grid expects the other.
+* ``engine_id[1:0]`` is the ring address of the copy: tie it to a different constant in each copy, 0 to 3 (engine 0 to 3), with the top's tie cells. The ring compares header bits [12:11] with it (interface document, Register ring). It is a static input: the timing models carry no hold arc for it.
+* The block's grid straps and their vias reach up to 23 nm beyond its north and south edges, and the abstract's obstructions with them (the row rails are centred on the outline's edges). Copies stacked north to south need that much room between them besides the spacing rules.
+
+Pin order and routing over the block
+------------------------------------
+
+``flow/pin_order.txt`` gives every signal pin with its edge and position, and the abstract holds exactly those pins:
+
+* West edge: 223 pins, north to south in the file's order, alternating on M4 and M6: ``seq_*`` (sequence link), ``desc_*`` (descriptor) and ``tbl_*`` (table stream).
+* North edge: 74 pins, west to east in the file's order, alternating on M5 and M7: both clocks, both resets, the ring, ``engine_id``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``.
+* No signal pin lies above M7; the block's signals use M1 to M7.
+
+The abstract blocks M1 to M8 over the whole block, and M9 everywhere except on the block's supply pins. The top routes no signal over the block, and connects VDD and VSS on M9 only, with straps that lie on the block's supply pins (below). The Pad layer is free.
 
 Clocks and resets
 -----------------
 
-``core_clk`` is the buffer fabric's 800 MHz clock. ``ring_clk`` is the register ring's 100 MHz clock and is asynchronous to it. The block's port budgets assume the top delivers each clock with its own tree and counts port timing from the mean clock arrival at the block's registers, which the abstract's timing models include. Each reset is synchronized inside the block, so the top may drive ``core_rst_n`` and ``ring_rst_n`` from any source; each resets only its own domain.
+``core_clk`` is the buffer fabric's 800 MHz clock. ``ring_clk`` is the register ring's 100 MHz clock and is asynchronous to it. The top delivers each clock with its own tree to the north-edge pin. The port budgets count from the mean clock arrival at the block's port registers, which the timing models include as their clock tree paths and which the table at the end of this document gives per corner. The top's clock tree balances its own sinks against that insertion delay.
+
+Each reset is synchronized inside the block, so the top may drive ``core_rst_n`` and ``ring_rst_n`` from any source and assert either alone (interface document, Resets):
+
+* A core reset alone: ``seq_ready``, ``desc_valid`` and ``tbl_valid`` fall just after the second core_clk edge of the reset and stay low until just after the second edge after it ends, so no transfer is made while the core logic is in reset; every block in the pipeline is lost, Repeat_Mode starts with no stored table, and the counters clear. The ring side keeps its registers and offers its configuration word to the core again, which applies it at the next block boundary.
+* A ring reset alone: the configuration registers return to their defaults, words arriving at ``ring_in`` during the reset are dropped, and ``ring_out_valid`` stays low until the second ring_clk edge after the reset ends. The core keeps running and applies the default configuration at its next block boundary.
 
 Port budgets
 ------------
@@ -50,17 +66,47 @@ Interface                                Outside the block      Clock
 ``scan_in``, ``scan_out`` (shift mode)   4.5 ns                 core_clk, ring_clk
 =======================================  =====================  =================
 
-``seq_ready`` depends combinationally on ``seq_data[18:17]`` in the same cycle (interface document, Sequence link). Its budget therefore covers the path from the match finder's flags through the block to the match finder's ready input, and the top must leave that path 1.25 ns less both 450 ps budgets.
+``seq_ready`` depends combinationally on ``seq_data[18:17]`` in the same cycle (interface document, Sequence link). Its budget therefore covers the path from the match finder's flags through the block to the match finder's ready input, and the top must leave that path 1.25 ns less both 450 ps budgets, that is 350 ps, less the clock uncertainty.
+
+The timing models of run 15 (``views/``), read by ``make check-views`` against these budgets from each model's mean clock arrival, give at the slow corner (SS) the worst figures below; every arc meets its budget at SS, TT and FF.
+
+=====================================================  ===============  ================
+Arc (SS)                                               Inside           Margin
+=====================================================  ===============  ================
+``seq_data[17]`` setup to core_clk                     264.1 ps         +208.5 ps
+``seq_data[18]`` to ``seq_ready``, combinational       178.4 ps         +131.6 ps
+``seq_ready`` clock-to-output, max                     652.1 ps         +395.3 ps
+``desc_valid`` clock-to-output, max                    703.2 ps         +294.2 ps
+``tbl_data[96]`` clock-to-output, max                  740.6 ps         +256.8 ps
+``desc_ready``, ``tbl_ready`` setup                    181.1, 189.3 ps  +241.5, +233.3 ps
+``ring_out_valid`` clock-to-output, max                550.7 ps         +4,736.6 ps
+=====================================================  ===============  ================
+
+The clock-to-output figures count from the clock pin, so they include the block's clock insertion (mean 287.4 ps for core_clk at SS in the model). Hold is smallest at FF: ``ring_in_data[14]`` keeps +25.6 ps and ``scan_in[15]`` +19.7 ps against ring_clk, ``seq_data[14]`` +49.1 ps against core_clk, and the combinational ``seq_data[18]`` to ``seq_ready`` path is 94.3 ps. The minimum period inside the block is 1,175.0 ps at SS against 1,250 ps. The models hold the functional mode; shift-mode timing at the top uses the shift-mode SDC (``make views``). Paths into and out of the SRAM macros rest on their typical-only timing views, so those figures are estimates.
 
 Test
 ----
 
-The block has 16 scan chains, stitched by location after placement: chains 0 to 14 on ``core_clk`` through ``scan_in[0..14]`` and ``scan_out[0..14]``, and chain 15 on ``ring_clk``. Shift mode holds ``scan_en`` and ``test_mode`` high and runs both clocks at 100 MHz. The scan flip-flops of the kit have an inverting output, so each chain inverts at every stage. ``checks/trace_chains.py`` traces the chains of a netlist and writes each flop's chain and position (``--map``), which is the chain description for pattern generation. In the routed netlist of run 10, chains 4, 9 and 14 hold 2,230 flops and give their data out as shifted in; the other core chains hold 2,229 and chain 15 holds 215, and these give it out inverted. The project's scan shift check flushes every chain of that netlist at 100 MHz. Clock gates take ``scan_en`` on their test enable.
+The block has 16 scan chains, stitched by location after placement: chains 0 to 14 on ``core_clk`` through ``scan_in[0..14]`` and ``scan_out[0..14]``, and chain 15 on ``ring_clk``. Shift mode holds ``scan_en`` and ``test_mode`` high and runs both clocks at 100 MHz; functional mode holds both low. The scan flip-flops of the kit have only an inverting output, so a chain inverts at every stage, and a bit leaves a chain with an odd number of stages inverted. ``checks/trace_chains.py`` traces the chains of a netlist and writes each flop's chain and position (``--map``), which is the chain description for pattern generation, in the order from ``scan_in`` to ``scan_out``. In the routed netlist of run 15 the even chains 0 to 12 hold 2,231 flops each and give their data out inverted, chains 1 to 13 (odd) and 14 hold 2,232 each and give it out as shifted in, and chain 15 holds 215 and inverts: 33,688 scan flops in all. The project's scan shift check flushes every chain of the routed netlist at 100 MHz and compares every bit. Clock gates take ``scan_en`` on their test enable. ``scan_out`` is test data, valid in shift mode only.
+
+Supply and IR drop
+------------------
+
+The block's supply pins are M9 straps over the whole height: 18 for VDD and 18 for VSS, 1.6 um wide, each net every 10.8 um, VSS from x = 1.3 um and VDD from x = 6.7 um (centres 2.1 um and 7.5 um). Below M9 the block's own grid runs M8 straps at the same places, M6 and M5 straps every 5.4 um (with three more M5 strap pairs at 2.7 um over the column of histogram macros), and M1 and M2 rails.
+
+The block's static IR drop figure assumes these feed points, which the controller top must provide for the figure to hold: bump-like pads 16 um wide, one every 43.2 um across and every 50 um up for each rail, the first VDD pad centred at x = 12.9 um, y = 30 um, and the VSS pads offset from the VDD pads by 10.8 um across and 25 um up. Each pad joins every M9 strap of its net that lies under it, with three feed points 6 um apart along each strap. On the die that gives 180 VDD points (6 columns of pads) and 60 VSS points (4 columns). ``flow/power_sources.py`` writes the points from the final DEF into the sign-off configuration.
+
+With 2.5 mW for each SRAM macro (an estimate from the requirements) and the workload run's activity, the whole sign-off of run 15 measures a static drop of 1.72% on VDD (12.0 mV, at a histogram macro's supply pins) and 2.11% on VSS (14.7 mV, at a state-table macro on the south edge), against the limit of 3% per rail; both figures are estimates, since the macros' power is assumed. The drop in the top's grid, from the bumps to these points, adds to the block's; the block takes that share of the chip's drop limit, and the top keeps its own drop within what remains.
 
 Power
 -----
 
-The block's static IR drop is held to 3% of the supply per rail, measured from feed points on its M9 straps, at 2.5 mW for each SRAM macro. The drop in the top's own grid adds to the block's, so the top's share of the budget is what remains of the chip's limit after this figure.
+On the bench's workload run at the typical corner, run 15's sign-off measures 85.3 mW for the block, with 100% of its pins annotated with activity; glitch power is left out, since the activity comes from a run without cell delays. The macros' share rests on the assumed 2.5 mW each and on their typical-only views, so the figure is an estimate.
+
+Memory map
+----------
+
+The block holds eleven SRAM macros (three 64x64 register files for the block histograms, six 256x64 for the state tables, two 256x34 for the symbol transforms), none of the withdrawn 128x64 shape. The specification (Memory map) gives each instance, its contents and its addressing; the macros are inside the block and the top sees none of them.
 
 Clock insertion at the port registers
 -------------------------------------
