@@ -343,7 +343,7 @@ other logic                     78,518         the assembly arrays' write decode
 total                           138,604        11 of them SRAM macros
 ==============================  =============  ==========================================================
 
-The sign-off size check counts every cell but buffers and ties against 1.5 times the locked plan of 100,000, so the 138,000 cells fit it. The assembly arrays are the largest single cost. A design with fewer cells would need a build that writes the state memories directly, which no lane count from 4 to 8 allows, because the position-order build scatters its writes.
+Synthesis of commit 4883b29, the RTL of release 1.0, gives 138,083 cells with 33,688 flip-flops (run 15), against 138,604 and 33,653 above. The sign-off size check counts every cell but buffers and ties against 1.5 times the locked plan of 100,000, so the 138,000 cells fit it (137,878 counted in run 15). The assembly arrays are the largest single cost. A design with fewer cells would need a build that writes the state memories directly, which no lane count from 4 to 8 allows, because the position-order build scatters its writes.
 
 RTL freeze
 ----------
