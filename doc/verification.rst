@@ -160,7 +160,7 @@ Running
 
 ``make bench`` builds the bench in ``build/tb/`` with the cycle-based simulator and runs every run, closing with a line ``N passed, M failed``. ``make bench-NAME`` runs one, and ``make bench-sim`` runs them all in the event simulator, four-state. Logs are kept in ``build/tb/``. At commit 6ab67b4 all twelve runs pass in both. At commit 08297db the twelve runs take 15.8 s together in the cycle-based simulator, reach 100% of the RTL's lines (1,974) and branches (902) in sign-off's coverage check, and the mutant check catches 28 of the 30 mutants drawn over all modules and 20 of the 20 in control logic. CI runs the coverage and mutant checks from RTL freeze on.
 
-With the split cancel in the RTL (commit 4883b29) and the sweeping mark_after_split, the twelve runs pass in the cycle-based simulator and take 29.8 s together on a machine shared with other jobs (load about 8 on 15 cores), of which mark_after_split takes 17.4 s for 166,260 cycles; they reach 100% of the RTL's lines (2,022) and branches (921) in sign-off's coverage check. Both sweeps cancel up to a distance of 152 cycles and keep the split from 153, and the 1,280-sequence split blocks cancel up to 170 and keep from 176. On the RTL before the cancel, mark_after_split fails: a mark offered 69 cycles after the priced chunk is refused for 84 cycles and then keeps the split, and 4,154 cycles of ``seq_ready`` low are counted outside back-pressure. Sign-off's mutant check on this RTL and bench (runs 13 and 15) catches 28 of 30 drawn mutants over all modules and 20 of 20 in control logic, with the same two survivors as before (below).
+With the split cancel in the RTL (commit 4883b29) and the sweeping mark_after_split, the twelve runs pass in the cycle-based simulator and take 29.8 s together on a machine shared with other jobs (load about 8 on 15 cores), of which mark_after_split takes 17.4 s for 166,260 cycles; they reach 100% of the RTL's lines (2,022) and branches (921) in sign-off's coverage check. Both sweeps cancel up to a distance of 152 cycles and keep the split from 153, and the 1,280-sequence split blocks cancel up to 170 and keep from 176. On the RTL before the cancel, mark_after_split fails: a mark offered 69 cycles after the priced chunk is refused for 84 cycles and then keeps the split, and 4,154 cycles of ``seq_ready`` low are counted outside back-pressure. Sign-off's mutant check on this RTL and bench (runs 13 and 15) catches 28 of 30 drawn mutants over all modules and 20 of 20 in control logic, with the same two survivors as before (below). The twelve runs also pass in the event simulator on this RTL (``make bench-sim``, 30 s).
 
 The two surviving mutants, and why no test at the ports catches them:
 
