@@ -47,6 +47,21 @@ Configuration handshake. The ring side keeps the configuration registers and a r
 
 Counter handshake. The core captures its counters into a held word, raises a request, and the ring side copies the word on the synchronized request and raises its acknowledge. The core starts the next capture when it sees the acknowledge low again.
 
+Clock gating
+~~~~~~~~~~~~
+
+A register group whose bits share one load condition is clocked through its own ``clock_gate``, in place of a hold select on each bit. Release 1.0 gated only the assembly-array entries, the chunk banks and the handover copies; release 1.1 gates every group that the power report of run 16 shows loading in few cycles. The rules below hold for every gate in the core domain. The ring domain has no gates.
+
+* A group is gated only if it is at least 8 bits wide. The gate cell has about the area of one flip-flop and its clock pin about the power of two, so a narrower group saves less area and clock power than its gate costs, and keeps its hold select.
+* The enable is the group's load condition, ORed with the synchronous reset wherever the group has a reset value, so that the core reset reaches every gated register while the group's own load is low. A group without a reset value is loaded only by its load condition.
+* The enable is taken from flip-flops of the same unit through a few levels of logic. It must meet the gate's setup at its early clock, ahead of the registers behind it, so an enable that would be late (a wide compare, a port, a long select) is registered one stage earlier, and the data are delayed with it.
+* A register whose own load condition differs from its group's enable in some cycle keeps a hold select for the difference (its data input is its own value in those cycles), or forms a group of its own.
+* A pipeline's data registers load only while the stage in front holds valid data, and hold otherwise. Their valid bits stay ungated. No consumer reads a data register while its valid bit is low, so the held value is never seen.
+* The test enable of every gate is ``scan_en``. In shift mode every gated register is clocked on every edge, so each chain shifts as a plain shift register. In capture (``scan_en`` low, ``test_mode`` high) each gate follows its functional enable.
+* A cancel of a split (Cancelling a split) restarts stage A on the merged counts. Groups of stage A that load at the start of a block load at that restart too, and groups of stage B that a dropped block had loaded are loaded again by the merged block before they are read.
+
+Each SRAM macro's clock passes a gate in its wrapper, open only in a cycle with an access (``ce_in`` for the single-port macros, ``ren_in`` and ``wen_in`` for the two clocks of the register file). The macro then sees no edge in an idle cycle, which its Liberty view charges as clock power on every edge. The wrapper's read register loads only in the cycle after a read and holds otherwise, because the macro's output changes only at a read. The saving of the macro gates rests on the typical-only Liberty views of the macros and is reported apart, as an estimate.
+
 Sequence intake and chunk counting
 ----------------------------------
 
@@ -345,9 +360,41 @@ total                           138,604        11 of them SRAM macros
 
 Synthesis of commit 4883b29, the RTL of release 1.0, gives 138,083 cells with 33,688 flip-flops (run 15), against 138,604 and 33,653 above. The sign-off size check counts every cell but buffers and ties against 1.5 times the locked plan of 100,000, so the 138,000 cells fit it (137,878 counted in run 15). The assembly arrays are the largest single cost. A design with fewer cells would need a build that writes the state memories directly, which no lane count from 4 to 8 allows, because the position-order build scatters its writes.
 
+Power
+-----
+
+Power is sign-off's figure on the bench's workload run, on the routed netlist with extracted parasitics, at the typical corner and the signed-off period. Each SRAM macro counts with its Liberty view plus the 2.5 mW that the requirements assume. The block is placed four times, so every milliwatt counts four times in the controller's budget. Release 1.0 (run 15, measured in run 16) takes:
+
+===============================  ========  =============================================================
+Group                            mW        Where it goes
+===============================  ========  =============================================================
+SRAM macros                      59.05     27.50 assumed; 31.55 of clock power that the macros' Liberty
+                                           views charge on every edge, with or without an access
+flip-flops                       16.30     15.07 in the 16,070 flip-flops clocked on every edge, 1.24
+                                           in the 17,618 behind the gates of release 1.0
+clock network                    9.20      the tree, about 1,300 leaf buffers
+combinational                    0.72
+total                            85.28     of it 1.46 leakage, counted in each group
+===============================  ========  =============================================================
+
+Release 1.1 gates the register groups that load once per block or per chunk and the pipelines of stage A, stage B and the cost estimator (Clock gating), and the clocks of the SRAM macros. Its targets, against release 1.0:
+
+=======================================  ==============  ===========================================
+Figure                                   Release 1.0     Release 1.1 target
+=======================================  ==============  ===========================================
+workload power at TT                     85.28 mW        76.8 mW or less (10% lower)
+standard-cell power (total less macros)  26.23 mW        21.0 mW or less (20% lower)
+synthesized cells                        138,072         117,300 or less (15% fewer)
+setup at SS, sign-off                    +83.1 ps        +50 ps or more
+hold at FF, sign-off                     +14.3 ps        +12.5 ps or more
+IR drop, each rail                       1.72%, 2.11%    2.7% or less (0.3 points below the limit)
+=======================================  ==============  ===========================================
+
+The macro gates' share of the saving is an estimate, because it rests on the macros' typical-only Liberty views, and the run records give it apart from the standard-cell saving.
+
 RTL freeze
 ----------
 
-The RTL was frozen at commit d933fec: the files under ``rtl/`` as that commit holds them are what runs 9 and 10 lay out and sign off. From run 11 on, the layouts carry the RTL of commit 4883b29, which holds the one change below; release 1.0 is built from it. A later RTL change needs a reason from a report, a review or a failing test, and the run record of its layout names that reason. One such change has been made: the cancel of a split by a closing sequence that follows it while the split block is still in the table pipeline (Cancelling a split). Its reasons are the bench run ``mark_after_split``, which measured 163 cycles with ``seq_ready`` low when a 128 KiB mark followed a split within stage A's time, and the design review (second review, case 5). The same change guards the two reads that could pass the end of a vector (the chunk counters' read select and the description packer's count select), so that the equivalence reference holds no unknown values. The run record of the layout that carries the change names both reasons.
+The RTL was frozen at commit d933fec: the files under ``rtl/`` as that commit holds them are what runs 9 and 10 lay out and sign off. From run 11 on, the layouts carry the RTL of commit 4883b29, which holds the one change below; release 1.0 is built from it. A later RTL change needs a reason from a report, a review or a failing test, and the run record of its layout names that reason. Two such changes have been made. The first is the cancel of a split by a closing sequence that follows it while the split block is still in the table pipeline (Cancelling a split). Its reasons are the bench run ``mark_after_split``, which measured 163 cycles with ``seq_ready`` low when a 128 KiB mark followed a split within stage A's time, and the design review (second review, case 5). The same change guards the two reads that could pass the end of a vector (the chunk counters' read select and the description packer's count select), so that the equivalence reference holds no unknown values. The run record of the layout that carries the change names both reasons. The second is the clock gating of release 1.1 (Clock gating). Its reason is the power and cell report of release 1.0's layout in the run record of run 16, which shows 15.07 mW in the 16,070 flip-flops that are clocked on every edge and 10,678 flip-flops with a hold select; the function, ports, memory map, latencies and outline do not change.
 
 The outline is fixed with the RTL. The die and the core are one rectangle, 192.888 um wide and 289.440 um tall (aspect 1.5006, long edge west, 1,072 rows of 0.270 um, 55,830 um2). The frozen netlist fills it to 54% at the start of global placement: 30,071 um2 of cells, taps and macros over the core (24,179 um2 of cells after the scan swap, 5,666 um2 of macros, the rest taps). After the clock tree and timing repair the cells fill 56.4% (run 9). The floorplan script derives this outline from the placed cell area of run 8 and the 54% target, and stops if it would give another one.

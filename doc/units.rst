@@ -79,3 +79,35 @@ Description packer
 ------------------
 
 ``table_desc`` belongs to the stage A group and is instantiated three times inside stage B: ports clk, rst, start (pulse), log[3:0], max_sym[5:0], norm[582:0] (held while busy), word_valid, word_ready, word[31:0] (four bytes, byte 0 in bits [7:0]), done (pulse after the last word), length[6:0] (bytes, valid from done until the next start).
+
+Clock gates
+-----------
+
+Every gate is a ``clock_gate`` with its test enable on ``scan_en`` and follows the rules of the specification (Clock gating): at least 8 bits behind a gate, the synchronous reset in the enable of every group with a reset value, enables taken from flip-flops of the unit, pipeline data loaded only behind a valid stage. The groups of release 1.1, by unit:
+
+========================  ==============================================  ==================================================
+Unit                      Group                                           Enable
+========================  ==============================================  ==================================================
+chunk_hist                each symbol's 10-bit counter of each bank       the symbol's code counted in that bank, or the
+                                                                          bank's clear (reset included)
+block_hist                read pipeline registers of the fold and the     a fold, a read for pricing or normalization, or a
+                          pricing read                                    write-back in the stage in front
+sram_* wrappers           macro clock                                     an access in this cycle
+sram_* wrappers           read register                                   a read in the cycle before
+cost_est                  each pipeline stage of the chunk, block and     the stage in front valid
+                          merged pricing
+stage_a (normalizer)      each symbol's normalized count                  the count pass writing that symbol, a correction
+                                                                          step on it, or the reset
+stage_a (mode choice)     each pipeline stage of the mode costs           the stage in front valid
+stage_a (divider)         quotient and remainder                          the divider running or starting
+table_build               keys and next-index counters of each symbol     stage B set-up, or a lane of this symbol's
+                                                                          count in this cycle
+table_build               prefix and boundary pipelines of the set-up     the set-up stage in front valid
+table_build               each lane's pipeline stage                      the stage in front valid
+table_build               drain data                                      a drain word read in the cycle before
+symbol_tt                 transform pipeline                              the stage in front valid
+table_desc                bit buffer and output word                      the packer running
+streamer                  each slot's 128-bit data                        a word placed into the slot, or the slot emptied
+========================  ==============================================  ==================================================
+
+The assembly-array entries, the chunk banks' own gates and the handover copies keep the gates of release 1.0. Registers that load every cycle by function (port registers, valid bits, state machines, counters of every cycle) and groups under 8 bits stay on the free-running clock.
