@@ -134,11 +134,20 @@ def table(title, header, rows):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--report", required=True, help="sign-off report.json of the run")
-    parser.add_argument("--instances", required=True, help="sign-off power/instances.tsv of the run")
-    parser.add_argument("--routed", required=True, help="routed netlist that the power was computed on")
+    parser.add_argument("--report", help="sign-off report.json of the run")
+    parser.add_argument("--instances", help="sign-off power/instances.tsv of the run")
+    parser.add_argument("--routed", help="routed netlist that the power was computed on")
     parser.add_argument("--synth", required=True, help="synthesized netlist")
     args = parser.parse_args()
+    power_inputs = [args.report, args.instances, args.routed]
+    if any(power_inputs) and not all(power_inputs):
+        fail("power needs --report, --instances and --routed together")
+    if all(power_inputs):
+        power_tables(args)
+    cell_table(args)
+
+
+def power_tables(args):
 
     try:
         figures = json.load(open(args.report))["figures"]
@@ -190,6 +199,8 @@ def main():
     rows.append(["total", f"{sum(power.values()):.2f}", f"{sum(clock_pins.values()):.2f}"])
     table("Power by unit (mW; flip-flops and gates in their own column)", ["unit", "mW", "of it in flops and gates"], rows)
 
+
+def cell_table(args):
     synth = read_netlist(args.synth)
     synth_unit = attribute(synth)
     kinds = sorted({kind_of(cell) for cell, _ in synth.values()})
