@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, later by a second reading of the plan, and a change after the RTL freeze by a third review. Each row is a failing case that they showed, with its fix in the specification and the run that covers it. Bench runs are named by their ``+test`` value.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, later by a second reading of the plan, a change after the RTL freeze by a third review, and the clock gating of release 1.1 by a fourth. Each row is a failing case that they showed, with its fix in the specification and the run that covers it. Bench runs are named by their ``+test`` value.
 
 First review
 ------------
@@ -165,3 +165,75 @@ The cancel of a split by a closing sequence (specification, Cancelling a split; 
      - ``mark_after_split`` (every merged block's tables compared with the model)
 
 Checked and found sound by the reviewer: a close in the split's own cycle (no split is made); a close on the confirming cycle (an ordinary close); a close during the pricing of a chunk that would split; stream back-pressure (no beat or descriptor of a cancelled block can leave); a core reset inside the window; a chunk end inside the window (priced against the new block and folded); the merged block's bound (t + 367 with stage B free, t + 395 otherwise); the chunk banks and both fields after a cancel and after a confirmation; the write-back of the block before the split block; the counters and ``block_index``; the 17-bit counts and the 128 KiB limit of a merged block.
+
+Fourth review
+-------------
+
+The clock gating of release 1.1 (specification, Clock gating and Power; unit interfaces, Clock gates) changes the clocking after the RTL freeze, so its text was reviewed before the RTL by a reviewer who had no part in it and had only the requirements and the three documents. The reviewer worked a synchronous reset of a gated register with its enable low, the first cycle after each reset, late enables, registers whose load differs from their group's, scan shift and capture, a ring write during a core reset, a split cancel inside the window, the SRAM gates and read registers, and the power arithmetic. The text was fixed as below before the RTL was merged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - A core reset while a streamer slot holds a beat: the slot data had no reset in their enable, so after the reset a short description written into two quarters of the slot leaves old bytes in the other two, where the interface requires zeros.
+     - serious
+     - The first word placed into an empty slot writes all 128 bits, with zeros outside the word, so no clear is needed; the core reset stays in the enable of every group with a reset value.
+     - ``resets`` (core reset in mid-traffic, tables compared after it); ``rle``, ``lowprob`` (short descriptions)
+   * - 2
+     - A pipeline stage held by back-pressure: a description packer whose word waits for the shared transform port kept its gate open while running, so its next word overwrote the waiting one.
+     - serious
+     - A stage loads only when the stage in front is valid and it is empty or its data are taken in this cycle; the packer's enable is running and not waiting.
+     - ``backpressure``; every run with new tables (descriptions compared with the model)
+   * - 3
+     - Enables from another unit (stage A's read and write-back valids into the register file gates, the intake's count into the chunk counters), the stream's ready port, and the reset did not fit the rule that enables come from the unit's own flip-flops.
+     - minor
+     - The rule names the allowed sources (a flip-flop of the unit in front, the synchronized reset) and bars ports; the slot's clear no longer reads the ready port (row 1).
+     - sign-off slack and gating checks at every corner
+   * - 4
+     - The normalized counts' correction enable would be a 53-wide prefix count within a one-cycle loop, which cannot be registered earlier.
+     - minor
+     - During correction the counts' enable is the one-flop level "correction running"; the per-symbol decrement stays in the data path.
+     - ``lowprob`` (correction passes); sign-off slack
+   * - 5
+     - The chunk counters' gates were described both as one gate a counter and as the banks' gates kept, and a bank gate closed at reset would leave stale counts behind an open counter gate.
+     - minor
+     - One structure, stated in the unit interfaces (Clock gates), with the bank's clear and the reset in every enable on the path.
+     - ``chunk_edges``; ``resets``
+   * - 6
+     - The stored counts for Repeat_Mode and the accumulators of the cost pipelines were in no listed group and had no rule for the first input of a pass.
+     - minor
+     - The stored counts keep their gate of release 1.0 (listed); an accumulator loads, not adds, on the first valid input of a pass.
+     - ``repeat``
+   * - 7
+     - Stage B's drop of a cancelled block acts as a reset, but only the core reset was in the enables.
+     - minor
+     - A local clear that acts as a reset is ORed into the enable of every group with a reset value.
+     - ``mark_after_split``
+   * - 8
+     - Groups that load in few cycles (working configuration, counter snapshot, latched limits, handover fields, descriptor register, carried sums) were neither listed as gated nor as kept.
+     - minor
+     - The unit interfaces list each as gated or kept on the free-running clock, with the reason.
+     - (text)
+   * - 9
+     - The 8-bit minimum width was justified by figures that give a break-even of about 3 bits.
+     - minor
+     - The text gives the break-even (about 3 bits) and the reason for 8 (each gate saves at least twice its area, fewer small gated nets for the tree).
+     - (text)
+   * - 10
+     - The targets were rounded up (76.8 mW is 9.94% below 85.28 mW, 21.0 mW is 19.9% below 26.23 mW), the cell base matched none of the stated counts, and the total target rests partly on the macros' estimate.
+     - minor
+     - Targets of 76.75 mW and 20.98 mW; cells as sign-off counts them (138,083 less the 11 macros); the estimate is named.
+     - (text)
+   * - 11
+     - The reason given for loading the read register only after a read (the macro's output changes only at a read) does not hold for every macro model.
+     - minor
+     - The reason is that only a read gives the output a value that a consumer uses.
+     - ``workload`` and every run (SRAM read data compared through the tables)
+
+Checked and found sound by the reviewer: a one-cycle core reset and a reset that starts or ends with a group's load high; groups without a reset value, each loaded before it is read after a reset; the first sequence after a core reset, counted into a cleared bank; a ring reset alone (the ring domain has no gates); scan shift through every gate with ``scan_en`` on the test enables, and capture on the functional enables; the configuration path, which is not gated; a cancel in stage A (the divider and the pass start again) and in stage B (set-up reloads keys and counters); the deferred Repeat_Mode write-back against the next pass; a read followed by a write, a write and a read of the register file in adjacent cycles, the first read after reset, and the drain winning the port; the arithmetic of the power figures.

@@ -52,15 +52,15 @@ Clock gating
 
 A register group whose bits share one load condition is clocked through its own ``clock_gate``, in place of a hold select on each bit. Release 1.0 gated only the assembly-array entries, the chunk banks and the handover copies; release 1.1 gates every group that the power report of run 16 shows loading in few cycles. The rules below hold for every gate in the core domain. The ring domain has no gates.
 
-* A group is gated only if it is at least 8 bits wide. The gate cell has about the area of one flip-flop and its clock pin about the power of two, so a narrower group saves less area and clock power than its gate costs, and keeps its hold select.
-* The enable is the group's load condition, ORed with the synchronous reset wherever the group has a reset value, so that the core reset reaches every gated register while the group's own load is low. A group without a reset value is loaded only by its load condition.
-* The enable is taken from flip-flops of the same unit through a few levels of logic. It must meet the gate's setup at its early clock, ahead of the registers behind it, so an enable that would be late (a wide compare, a port, a long select) is registered one stage earlier, and the data are delayed with it.
+* A group is gated only if it is at least 8 bits wide. A gate has the area of three select cells (0.262 um2 against 0.087 um2 for an AO21) and its clock pin takes 0.3 uW, a third of a flip-flop on the free-running clock (0.94 uW), so it pays for itself from about 3 bits. We take 8 bits so that every gate saves at least twice its own area, and the tree has fewer small gated nets to balance. Narrower groups keep their hold selects.
+* The enable is the group's load condition, ORed with the synchronous reset wherever the group has a reset value, so that the core reset reaches every gated register while the group's own load is low. A local clear that acts as a reset (a bank's clear, stage B's drop of a cancelled block) is ORed in the same way. A group without a reset value is loaded only by its load condition.
+* The enable is taken from flip-flops through a few levels of logic: those of the unit, a signal that leaves a flip-flop of the unit in front (``count_valid`` and ``count_code`` from the intake, ``rd_valid`` and ``wb_valid`` from stage A), and the synchronized core reset. It must meet the gate's setup at its early clock, ahead of the registers behind it. No port enters an enable, and an enable that would be late (a wide compare or a long select) is replaced by a coarser one from a flip-flop, such as "correction running" for the normalized counts, with the finer condition kept in the data path as a select.
 * A register whose own load condition differs from its group's enable in some cycle keeps a hold select for the difference (its data input is its own value in those cycles), or forms a group of its own.
-* A pipeline's data registers load only while the stage in front holds valid data, and hold otherwise. Their valid bits stay ungated. No consumer reads a data register while its valid bit is low, so the held value is never seen.
-* The test enable of every gate is ``scan_en``. In shift mode every gated register is clocked on every edge, so each chain shifts as a plain shift register. In capture (``scan_en`` low, ``test_mode`` high) each gate follows its functional enable.
+* A pipeline stage's data registers load only when the stage in front holds valid data and the stage can move on, that is, it is empty or its data are taken in this cycle. A stage held by back-pressure keeps its data. Valid bits stay ungated. No consumer reads a data register while its valid bit is low, so a held value is never seen. An accumulator loads, not adds, on the first valid input of a pass.
+* The test enable of every gate is ``scan_en``. In shift mode every gated register, and every macro, is clocked on every edge, so each chain shifts as a plain shift register. In capture (``scan_en`` low, ``test_mode`` high) each gate follows its functional enable.
 * A cancel of a split (Cancelling a split) restarts stage A on the merged counts. Groups of stage A that load at the start of a block load at that restart too, and groups of stage B that a dropped block had loaded are loaded again by the merged block before they are read.
 
-Each SRAM macro's clock passes a gate in its wrapper, open only in a cycle with an access (``ce_in`` for the single-port macros, ``ren_in`` and ``wen_in`` for the two clocks of the register file). The macro then sees no edge in an idle cycle, which its Liberty view charges as clock power on every edge. The wrapper's read register loads only in the cycle after a read and holds otherwise, because the macro's output changes only at a read. The saving of the macro gates rests on the typical-only Liberty views of the macros and is reported apart, as an estimate.
+Each SRAM macro's clock passes a gate in its wrapper, open only in a cycle with an access (``ce_in`` for the single-port macros, ``ren_in`` and ``wen_in`` for the two clocks of the register file). The macro then sees no edge in an idle cycle, which its Liberty view charges as clock power on every edge. The wrapper's read register loads only in the cycle after a read and holds otherwise, since only a read gives the macro's output a value that a consumer uses. In the layout each SRAM gate takes its clock one buffer level above the flip-flops' leaf buffers, so that the macro sees the flip-flops' latency. The saving of the macro gates rests on the typical-only Liberty views of the macros and is reported apart, as an estimate.
 
 Sequence intake and chunk counting
 ----------------------------------
@@ -382,15 +382,15 @@ Release 1.1 gates the register groups that load once per block or per chunk and 
 =======================================  ==============  ===========================================
 Figure                                   Release 1.0     Release 1.1 target
 =======================================  ==============  ===========================================
-workload power at TT                     85.28 mW        76.8 mW or less (10% lower)
-standard-cell power (total less macros)  26.23 mW        21.0 mW or less (20% lower)
+workload power at TT                     85.28 mW        76.75 mW or less (10% lower)
+standard-cell power (total less macros)  26.23 mW        20.98 mW or less (20% lower)
 synthesized cells                        138,072         117,300 or less (15% fewer)
 setup at SS, sign-off                    +83.1 ps        +50 ps or more
 hold at FF, sign-off                     +14.3 ps        +12.5 ps or more
 IR drop, each rail                       1.72%, 2.11%    2.7% or less (0.3 points below the limit)
 =======================================  ==============  ===========================================
 
-The macro gates' share of the saving is an estimate, because it rests on the macros' typical-only Liberty views, and the run records give it apart from the standard-cell saving.
+Cells are counted as sign-off's size check counts them, without the 11 macros (138,083 synthesized cells of release 1.0 less the macros). The macro gates' share of the saving is an estimate, because it rests on the macros' typical-only Liberty views, and the run records give it apart from the standard-cell saving. The total power target needs at least 3.3 mW from the macro gates unless the standard cells fall further than their own target, so it rests in part on that estimate.
 
 RTL freeze
 ----------

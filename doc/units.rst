@@ -96,8 +96,9 @@ sram_* wrappers           macro clock                                     an acc
 sram_* wrappers           read register                                   a read in the cycle before
 cost_est                  each pipeline stage of the chunk, block and     the stage in front valid
                           merged pricing
-stage_a (normalizer)      each symbol's normalized count                  the count pass writing that symbol, a correction
-                                                                          step on it, or the reset
+stage_a (normalizer)      each symbol's normalized count                  the count pass writing that symbol, "correction
+                                                                          running" (the decrement is a select), or the reset
+stage_a (normalizer)      each symbol's stored count for Repeat_Mode      the pass reading that symbol (release 1.0's gate)
 stage_a (mode choice)     each pipeline stage of the mode costs           the stage in front valid
 stage_a (divider)         quotient and remainder                          the divider running or starting
 table_build               keys and next-index counters of each symbol     stage B set-up, or a lane of this symbol's
@@ -106,8 +107,9 @@ table_build               prefix and boundary pipelines of the set-up     the se
 table_build               each lane's pipeline stage                      the stage in front valid
 table_build               drain data                                      a drain word read in the cycle before
 symbol_tt                 transform pipeline                              the stage in front valid
-table_desc                bit buffer and output word                      the packer running
-streamer                  each slot's 128-bit data                        a word placed into the slot, or the slot emptied
+table_desc                bit buffer and output word                      the packer running and its word not waiting
+streamer                  each slot's 128-bit data                        a word placed into the slot; the first word of a
+                                                                          beat writes all 128 bits, zeros outside the word
 ========================  ==============================================  ==================================================
 
 The assembly-array entries, the chunk banks' own gates and the handover copies keep the gates of release 1.0. Registers that load every cycle by function (port registers, valid bits, state machines, counters of every cycle) and groups under 8 bits stay on the free-running clock.
