@@ -1,5 +1,5 @@
 # PROJECT CHECKS ON THE ROUTED DESIGN
-# Included from the Makefile, which gives FLOW_DIR, FINAL, MEMORY_LIST and FLOW_HOME.
+# Included from the Makefile, which gives FLOW_DIR, FINAL, MEMORY_LIST, FLOW_HOME and PLATFORM_DIR.
 # Everything these checks write goes to build/checks_sta/; none of them touches the flow's results.
 
 STA_CHECKS_DIR = build/checks_sta
@@ -8,7 +8,8 @@ CHECKS_THREADS ?= 4
 PORT_CLOCK_CORNERS = SS FF TT
 PORT_CLOCK_RESULTS = $(foreach corner,$(PORT_CLOCK_CORNERS),$(STA_CHECKS_DIR)/port_clocks_$(corner).txt)
 
-.PHONY: check-slvt check-slvt-selftest check-port-clocks check-port-clocks-selftest port-clocks-table
+.PHONY: check-slvt check-slvt-selftest check-port-clocks check-port-clocks-selftest port-clocks-table check-outline \
+        check-outline-selftest
 
 # SLVT SHARE
 # At most 28% of the standard logic cells are SLVT; physical-only cells and macros are counted apart.
@@ -64,3 +65,28 @@ check-port-clocks-selftest:
 	   echo "port clock check failed for another reason than the missing tree"; exit 1)
 	@grep "^CHECK" $(STA_CHECKS_DIR)/port_clocks_selftest.log
 	@echo "port clock check caught the design without a clock tree"
+
+# EVERY SHAPE INSIDE THE OUTLINE
+# The special nets and pins of the DEF, the abstract's pins and obstructions and the GDS, against the die of the DEF.
+# OUTLINE_LEF and OUTLINE_GDS may be empty, as on the CI flow's DEF.
+OUTLINE_DEF ?= $(FINAL).def
+OUTLINE_LEF ?= $(FINAL).lef
+OUTLINE_GDS ?= $(FINAL).gds
+OUTLINE = python3 checks/outline.py --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+check-outline:
+	$(OUTLINE) --def $(OUTLINE_DEF) $(if $(OUTLINE_LEF),--lef $(OUTLINE_LEF)) $(if $(OUTLINE_GDS),--gds $(OUTLINE_GDS))
+
+# Passes only when the check fails on a small block whose rails, pins, obstructions and GDS reach beyond its edges
+# (tests/cases/outline_over.*), and finds each of them.
+check-outline-selftest:
+	@mkdir -p $(STA_CHECKS_DIR)
+	@python3 tests/cases/outline_over_gds.py $(STA_CHECKS_DIR)/outline_over.gds
+	@if $(OUTLINE) --def tests/cases/outline_over.def --lef tests/cases/outline_over.lef --gds $(STA_CHECKS_DIR)/outline_over.gds \
+	  > $(STA_CHECKS_DIR)/outline_selftest.log 2>&1; then \
+	  cat $(STA_CHECKS_DIR)/outline_selftest.log; echo "outline check passed shapes beyond the outline"; exit 1; fi
+	@for source in "def special nets M2" "def pins M5" "lef pins M9" "lef obstructions M1" "gds outline_over 20/0"; do \
+	  grep -q "^OUTSIDE $$source:" $(STA_CHECKS_DIR)/outline_selftest.log || \
+	  { cat $(STA_CHECKS_DIR)/outline_selftest.log; echo "outline check missed the $$source beyond the outline"; exit 1; }; \
+	done
+	@grep "^CHECK" $(STA_CHECKS_DIR)/outline_selftest.log
+	@echo "outline check caught the rail, pin, obstruction and GDS shapes beyond the outline"

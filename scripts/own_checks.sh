@@ -2,7 +2,7 @@
 # Runs the project's own checks, each followed by its self-test on a bad input, keeps going after a
 # failure, and prints the totals. A check that cannot run fails.
 #   scripts/own_checks.sh ci       on the CI flow's stitched netlist and DEF (build/flow/6_scan_chains.*)
-#   scripts/own_checks.sh signoff  on the routed design (build/flow/final/)
+#   scripts/own_checks.sh signoff  on the routed design, its abstract and GDS (build/flow/final/)
 set -u
 scope=${1:-signoff}
 mkdir -p build/own_checks
@@ -21,6 +21,8 @@ case "$scope" in
       "slvt|check-slvt SLVT_NETLIST=$netlist"
       "slvt_selftest|check-slvt-selftest"
       "port_clocks_selftest|check-port-clocks-selftest"
+      "outline|check-outline OUTLINE_DEF=build/flow/6_scan_chains.def OUTLINE_LEF= OUTLINE_GDS="
+      "outline_selftest|check-outline-selftest"
     )
     ;;
   signoff)
@@ -37,6 +39,8 @@ case "$scope" in
       "port_clocks_selftest|check-port-clocks-selftest"
       "views|check-views"
       "views_selftest|check-views-selftest"
+      "outline|check-outline"
+      "outline_selftest|check-outline-selftest"
     )
     ;;
   *)
