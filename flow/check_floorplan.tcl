@@ -34,6 +34,13 @@ set aspect [expr {$height / $width}]
 if {abs($aspect - 1.5) > 0.01} {
   violation [format "outline is %.1f x %.1f um, aspect %.3f, not 1.5" $width $height $aspect]
 }
+# The core spans the die from west to east and leaves one row free at the north and south edges, for the rails.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+if {[$core xMin] != [$die xMin] || [$core xMax] != [$die xMax] \
+    || [$core yMin] - [$die yMin] != $row_height || [$die yMax] - [$core yMax] != $row_height} {
+  violation [format "core %.3f %.3f %.3f %.3f um is not the die less one row of %.3f um at the north and south edges" \
+    [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]] [um $row_height]]
+}
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -261,8 +268,8 @@ if {![regexp -- {set_routing_layers -signal M(\d)-M(\d) -clock M(\d)-M(\d)} $tex
   violation "flow/rc.tcl does not keep signal and clock routing within M1 to M7"
 }
 
-puts [format "CHECK outline %.1f x %.1f um, utilization %.1f%%, %d macros, %d pins, %d chains with %d flops" \
-  $width $height $utilization [expr {[llength $histograms] + [llength $tables]}] [llength $listed] 16 $chained]
+puts [format "CHECK outline %.1f x %.1f um, core %.2f to %.2f um, utilization %.1f%%, %d macros, %d pins, %d chains with %d flops" \
+  $width $height [um [$core yMin]] [um [$core yMax]] $utilization [expr {[llength $histograms] + [llength $tables]}] [llength $listed] 16 $chained]
 if {$violations} {
   puts "CHECK $violations violations"
   exit 1

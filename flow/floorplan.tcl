@@ -101,32 +101,57 @@ foreach step {1 2 3} {
   set taps [expr {$rows * (2 + $width / $tap_distance)}]
   set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
 }
-set core_width [expr {$site_width * 4 * round(sqrt($core_area / $aspect) / $site_width / 4)}]
-set core_height [expr {$row_height * 2 * round($core_width * $aspect / $row_height / 2)}]
-puts [format "OUTLINE cells %.0f um2 (scan growth %.0f), macros %.0f um2, core %.2f x %.2f um" $cell_area $scan_growth $macro_area $core_width $core_height]
-if {abs($core_width - [lindex $frozen_die_um 0]) > 0.001 || abs($core_height - [lindex $frozen_die_um 1]) > 0.001} {
-  error [format "the outline would be %.3f x %.3f um, not the frozen %s um" $core_width $core_height $frozen_die_um]
+set die_width [expr {$site_width * 4 * round(sqrt($core_area / $aspect) / $site_width / 4)}]
+set die_height [expr {$row_height * 2 * round($die_width * $aspect / $row_height / 2)}]
+puts [format "OUTLINE cells %.0f um2 (scan growth %.0f), macros %.0f um2, die %.2f x %.2f um" $cell_area $scan_growth $macro_area $die_width $die_height]
+if {abs($die_width - [lindex $frozen_die_um 0]) > 0.001 || abs($die_height - [lindex $frozen_die_um 1]) > 0.001} {
+  error [format "the outline would be %.3f x %.3f um, not the frozen %s um" $die_width $die_height $frozen_die_um]
 }
 
-# The core fills the die, so the outline keeps the 1.5 aspect exactly and the west pins sit on the row edge.
-initialize_floorplan -die_area [list 0 0 $core_width $core_height] -core_area [list 0 0 $core_width $core_height] -site asap7sc7p5t
+# The core spans the die from west to east, so the outline keeps the 1.5 aspect exactly and the west pins sit on the row edge.
+# It leaves one row free at the north and at the south edge: the row rails on the core's edges and their vias to the
+# straps then stay inside the outline. The first row is flipped, so each rail keeps the net it had with the core on the die.
+set core_inset $row_height
+set core_box [list 0 $core_inset $die_width [expr {$die_height - $core_inset}]]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core_box -site asap7sc7p5t -flip_sites asap7sc7p5t
+puts [format "OUTLINE core %s um, %d rows" $core_box [llength [$block getRows]]]
 source $platform/openRoad/make_tracks.tcl
 source flow/rc.tcl
 
+# MACRO PLACEMENT
+# The top histogram macro and the bottom table macros reach over the free rows, where place_macro would refuse them.
+# As place_macro did, the south edge goes onto the 48 nm pitch of the M4 tracks: up, or down where up leaves the die.
+set m4_pitch [expr {round(0.048 * $micron)}]
+proc place_on_tracks {inst x y orientation} {
+  global micron m4_pitch die_height
+  set wanted [expr {round($y * $micron)}]
+  set y [expr {($wanted + $m4_pitch - 1) / $m4_pitch * $m4_pitch}]
+  if {$y + [[$inst getMaster] getHeight] > round($die_height * $micron)} {
+    set y [expr {$wanted / $m4_pitch * $m4_pitch}]
+  }
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $micron)}] $y
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "MACROS %s at %.3f %.3f %.3f %.3f um, %s" [$inst getName] \
+    [expr {double([$box xMin]) / $micron}] [expr {double([$box yMin]) / $micron}] \
+    [expr {double([$box xMax]) / $micron}] [expr {double([$box yMax]) / $micron}] $orientation]
+}
+
 # HISTOGRAM MACROS
-# A column in the north-west, pins facing west. seq_intake and chunk_hist sit between it and the sequence link pins.
+# A column in the north-west from the die's north edge, pins facing west. seq_intake and chunk_hist sit between it and the sequence link pins.
 set histogram_setback 25.056
 set stack_gap 0.5
-set top $core_height
+set top $die_height
 foreach inst $histograms {
   set height [expr {double([[$inst getMaster] getHeight]) / $micron}]
-  place_macro -macro_name [$inst getName] -location [list $histogram_setback [expr {$top - $height}]] -orientation R0
+  place_on_tracks $inst $histogram_setback [expr {$top - $height}] R0
   set top [expr {double([[$inst getBBox] yMin]) / $micron - $stack_gap}]
 }
 set histogram_bottom [expr {$top + $stack_gap}]
 
 # TABLE MACROS
-# Columns in the south-west, from the south edge up and from the west edge east, pins facing east.
+# Columns in the south-west, from the die's south edge up and from the west edge east, pins facing east.
 # The setback leaves a tapped row strip west of the group; each channel holds the wrappers and drain registers.
 set table_setback 16.2
 set channel 18.36
@@ -156,14 +181,14 @@ foreach column $columns {
   set bottom 0.0
   foreach inst $column {
     set width [expr {double([[$inst getMaster] getWidth]) / $micron}]
-    place_macro -macro_name [$inst getName] -location [list [expr {$east - $width}] $bottom] -orientation MY
+    place_on_tracks $inst [expr {$east - $width}] $bottom MY
     set bottom [expr {double([[$inst getBBox] yMax]) / $micron + $stack_gap}]
   }
   set west [expr {$east + $channel}]
 }
 set group_east [expr {$west - $channel}]
-if {$group_east > 0.7 * $core_width} {
-  error [format "table macros reach %.1f um of a %.1f um wide core" $group_east $core_width]
+if {$group_east > 0.7 * $die_width} {
+  error [format "table macros reach %.1f um of a %.1f um wide die" $group_east $die_width]
 }
 puts [format "MACROS %d table columns, group %.1f um wide, histogram column from %.1f um" [llength $columns] $group_east $histogram_bottom]
 
@@ -213,8 +238,8 @@ foreach bterm [$block getBTerms] {
 
 # west: north to south over the whole edge, alternating M4 and M6
 set names [dict get $edges west]
-set pitch [expr {($core_height - 4.0) / [llength $names]}]
-set y [expr {$core_height - 2.0 - $pitch / 2}]
+set pitch [expr {($die_height - 4.0) / [llength $names]}]
+set y [expr {$die_height - 2.0 - $pitch / 2}]
 set index 0
 foreach name $names {
   set layer [expr {$index % 2 ? "M6" : "M4"}]
@@ -225,12 +250,12 @@ foreach name $names {
 
 # north: west to east over the middle half, alternating M5 and M7
 set names [dict get $edges north]
-set pitch [expr {$core_width / 2 / [llength $names]}]
-set x [expr {$core_width / 4 + $pitch / 2}]
+set pitch [expr {$die_width / 2 / [llength $names]}]
+set x [expr {$die_width / 4 + $pitch / 2}]
 set index 0
 foreach name $names {
   set layer [expr {$index % 2 ? "M7" : "M5"}]
-  place_pin -pin_name $name -layer $layer -location [list $x $core_height] -force_to_die_boundary
+  place_pin -pin_name $name -layer $layer -location [list $x $die_height] -force_to_die_boundary
   set x [expr {$x + $pitch}]
   incr index
 }
