@@ -8,6 +8,8 @@ synth_command = $(SYNTH) $(SYNTH_SCRIPT) threads $(THREADS) top $(TOP) sources "
 
 PNR = laypnr
 pnr_command = $(PNR) -exit -no_splash -threads $(THREADS) -log $(2) $(1)
+# The project's checks that read a DEF: script, log of its output, threads.
+pnr_check_command = $(PNR) -exit -no_splash -threads $(3) $(1) > $(2) 2>&1
 
 EQUIV = eqcheck
 EQUIV_WALL_S ?= 1800
