@@ -176,16 +176,20 @@ $(FLOW_DIR)/reports/timing_func.rpt: $(FLOW_DIR)/timing.inputs
 	@cat $(FLOW_DIR)/reports/summary_shift.txt $(FLOW_DIR)/reports/summary_func.txt
 
 # CHECKS
+# Both run in the router, on the stitched DEF.
 check-floorplan: $(FLOW_DIR)/6_scan_chains.odb
-	CHECK_DEF=$(FLOW_DIR)/6_scan_chains.def openroad -exit -no_splash -threads $(THREADS) flow/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan.log 2>&1 || \
+	CHECK_DEF=$(FLOW_DIR)/6_scan_chains.def $(call pnr_check_command,flow/check_floorplan.tcl,$(FLOW_DIR)/logs/check_floorplan.log,$(THREADS)) || \
 	  (grep -E "VIOLATION|CHECK|Error" $(FLOW_DIR)/logs/check_floorplan.log; exit 1)
 	@grep -E "^CHECK" $(FLOW_DIR)/logs/check_floorplan.log
 
+# Passes only when the check fails on the moved pin, and for it.
 check-floorplan-selftest: $(FLOW_DIR)/6_scan_chains.odb
 	tclsh tests/cases/move_pin.tcl $(FLOW_DIR)/6_scan_chains.def $(FLOW_DIR)/moved_pin.def
-	@if CHECK_DEF=$(FLOW_DIR)/moved_pin.def openroad -exit -no_splash -threads $(THREADS) flow/check_floorplan.tcl > $(FLOW_DIR)/logs/selftest.log 2>&1; then \
-	  echo "floorplan check passed a moved pin"; exit 1; \
-	else grep VIOLATION $(FLOW_DIR)/logs/selftest.log; echo "floorplan check caught the moved pin"; fi
+	@if CHECK_DEF=$(FLOW_DIR)/moved_pin.def $(call pnr_check_command,flow/check_floorplan.tcl,$(FLOW_DIR)/logs/selftest.log,$(THREADS)); then \
+	  echo "floorplan check passed a moved pin"; exit 1; fi
+	@grep "^VIOLATION pin seq_valid is on the north edge" $(FLOW_DIR)/logs/selftest.log || \
+	  (tail -20 $(FLOW_DIR)/logs/selftest.log; echo "floorplan check failed for another reason than the moved pin"; exit 1)
+	@echo "floorplan check caught the moved pin"
 
 # EQUIVALENCE
 # The last netlist of the CI flow, after scan stitching, against the RTL.

@@ -36,9 +36,10 @@ check-slvt-selftest:
 # CLOCK INSERTION AT THE PORT REGISTERS
 # One timing session per corner on the routed DEF and SPEF, one after the other, then the judgment over all three
 # against the table in doc/integration.rst. Every corner runs even when one fails, and the judgment fails then.
+# The sessions run in the router.
 define port_clock_session
 CHECK_DEF=$(1) CHECK_SPEF=$(2) CHECK_CORNER=$(3) CHECK_OUT=$(4) \
-  openroad -exit -no_splash -threads $(CHECKS_THREADS) checks/port_clocks.tcl > $(5) 2>&1
+  $(call pnr_check_command,checks/port_clocks.tcl,$(5),$(CHECKS_THREADS))
 endef
 
 check-port-clocks:
