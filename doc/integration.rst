@@ -27,11 +27,11 @@ Memory map      specification, Memory map                       eleven SRAM macr
 Placement at the top
 --------------------
 
-The block is a rectangle of 192.888 um by 289.440 um (the abstract's SIZE; the die and the core are one rectangle). The controller top places four copies from the one GDS, each in orientation R0 (N), with the west edge facing its engine's encoder partition:
+The block is a rectangle of 192.888 um by 289.440 um (the abstract's SIZE and the die; the core spans the die's width and leaves one 0.270 um row free at the north and south edges). The controller top places four copies from the one GDS, each in orientation R0 (N), with the west edge facing its engine's encoder partition:
 
 * No flip or rotation is allowed. The west edge carries the sequence link, the descriptor and the table stream in the encoder partition's pin order, north to south; a flip about the x axis would reverse that order, and a flip about the y axis or any rotation would move these pins off the edge that faces the encoder. The M9 supply pins repeat every 10.8 um with VSS 5.4 um west of each VDD strap, so a flip about the y axis would also put each net where the top's grid expects the other.
 * ``engine_id[1:0]`` is the ring address of the copy: tie it to a different constant in each copy, 0 to 3 (engine 0 to 3), with the top's tie cells. The ring compares header bits [12:11] with it (interface document, Register ring). It is a static input: the timing models carry no hold arc for it.
-* The block's grid straps and their vias reach up to 23 nm beyond its north and south edges, and the abstract's obstructions with them (the row rails are centred on the outline's edges). Copies stacked north to south need that much room between them besides the spacing rules.
+* Every shape of the block lies inside its outline: the GDS, the special nets and pins of the DEF, and the abstract's pins and obstructions (``make check-outline``). The row rails and their vias stop one row inside the north and south edges; the M5 straps, the M9 straps with the supply pins on them, the north-edge pins and the obstructions end on the edges. Copies stacked north to south need only the spacing rules between them; on release 1.0 the rails and their vias reached 23 nm beyond both edges, and the obstructions with them.
 
 Pin order and routing over the block
 ------------------------------------

@@ -14,3 +14,4 @@ run,date,rtl,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,ce
 13,2026-12-21,4883b29 (138083 synthesized cells),GDS; ECO hold target 15 ps (flow figures),69.9,0.0,12.8,6,0,156179,25585,56.4,runs/11_split_cancel_hold.rst
 14,2026-12-21,d933fec (138604 synthesized cells),GDS; sign-off IR PASS at 1.69% VDD and 2.08% VSS (flow figures),41.5,0.0,8.0,8,0,154733,25573,56.4,runs/14_macro_supply.rst
 15,2026-12-21,4883b29 (138083 synthesized cells),GDS; whole sign-off PASS with --record; release 1.0 SIGNOFF PASS with --release,83.1,0.0,14.3,6,0,156178,25585,56.4,runs/15_release.rst
+16,2026-12-21,4883b29 (138083 synthesized cells),GDS and views; core inset one row at north and south; own checks 14 of 14 (flow figures),66.1,0.0,10.9,4,0,156657,25659,56.6,runs/16_core_inset.rst
