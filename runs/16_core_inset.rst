@@ -76,5 +76,6 @@ Checks
 The project's own checks passed 14 of 14 on the routed design and 11 of 11 on the CI flow's DEF,
 with the outline check and its self-test among them. The port registers' mean clock arrivals lie
 within 10 ps of run 15's table in the integration notes, the ``tbl_*`` group at SS the furthest
-(286.7 ps against 295.0 ps). The whole sign-off has not run on this layout, so ``runs/signoff.csv``
+(286.7 ps against 295.0 ps). Sign-off's routing and grid checks alone (``--only routing,grid -j 4``)
+passed, 6 of 6 and 7 of 7 items, in 21 minutes. The whole sign-off has not run on this layout, so ``runs/signoff.csv``
 still holds run 15's figures, and the committed views in ``views/`` are still run 15's.
