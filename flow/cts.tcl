@@ -39,6 +39,40 @@ foreach clock [all_clocks] {
 }
 puts "CTS [llength $held] SRAM clock pins held off the tree"
 
+# SRAM CLOCK GATES
+# A macro behind a gate of its wrapper would be clocked one gate delay after the flops, which costs hold on its inputs.
+# Such gates leave the clock nets for the build, and take their clock afterwards from the input of the nearest ungated
+# leaf buffer, so that the gate stands in for a leaf buffer and the macro sees the flops' latency.
+proc drives_macro_only {inst} {
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set macros 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      return 0
+    }
+    incr macros
+  }
+  return [expr {$macros > 0}]
+}
+set held_gates {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set net [[$block findBTerm [get_full_name $source]] getNet]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^ICG} [[$inst getMaster] getName]] && [drives_macro_only $inst]} {
+        lappend held_gates [list $iterm $net]
+        $iterm disconnect
+      }
+    }
+  }
+}
+puts "CTS [llength $held_gates] SRAM clock gates held off the tree"
+
 # TREES
 # LVT buffers, as the flops. Skew and clock-pin slew bounds come from the router's own options in CTS_ARGS.
 set tree_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
@@ -102,6 +136,26 @@ foreach entry $held {
   $buffer setPlacementStatus PLACED
   puts [format "CTS %s/%s on a copy of %s, %.1f um away" [$macro getName] [[$iterm getMTerm] getName] [$nearest getName] [expr {double($best) / $micron}]]
   incr index
+}
+
+foreach entry $held_gates {
+  lassign $entry iterm clock_net
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set nearest ""
+  set best 1e30
+  foreach leaf [tree_leaves $clock_net] {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  if {$nearest eq ""} {
+    error "no ungated leaf buffer for [[$iterm getInst] getName]"
+  }
+  $iterm connect [[$nearest findITerm A] getNet]
+  puts [format "CTS %s from the input of %s, %.1f um away" [[$iterm getInst] getName] [$nearest getName] [expr {double($best) / $micron}]]
 }
 global_connect
 
