@@ -83,33 +83,69 @@ Description packer
 Clock gates
 -----------
 
-Every gate is a ``clock_gate`` with its test enable on ``scan_en`` and follows the rules of the specification (Clock gating): at least 8 bits behind a gate, the synchronous reset in the enable of every group with a reset value, enables taken from flip-flops of the unit, pipeline data loaded only behind a valid stage. The groups of release 1.1, by unit:
+Every gate is a ``clock_gate`` with its test enable on ``scan_en`` and follows the rules of the specification (Clock gating): at least 8 bits behind a gate, the synchronous reset or a local clear in the enable of every group with a reset value, enables taken from flip-flops, pipeline data loaded only when the stage in front is valid and the stage can move. Groups that the table marks "reset" have a reset value; the others have none and are loaded before they are read. The groups of release 1.1, by unit:
 
 ========================  ==============================================  ==================================================
 Unit                      Group                                           Enable
 ========================  ==============================================  ==================================================
-chunk_hist                each symbol's 10-bit counter of each bank       the symbol's code counted in that bank, or the
-                                                                          bank's clear (reset included)
-block_hist                read pipeline registers of the fold and the     a fold, a read for pricing or normalization, or a
-                          pricing read                                    write-back in the stage in front
-sram_* wrappers           macro clock                                     an access in this cycle
-sram_* wrappers           read register                                   a read in the cycle before
-cost_est                  each pipeline stage of the chunk, block and     the stage in front valid
-                          merged pricing
-stage_a (normalizer)      each symbol's normalized count                  the count pass writing that symbol, "correction
-                                                                          running" (the decrement is a select), or the reset
-stage_a (normalizer)      each symbol's stored count for Repeat_Mode      the pass reading that symbol (release 1.0's gate)
-stage_a (mode choice)     each pipeline stage of the mode costs           the stage in front valid
-stage_a (divider)         quotient and remainder                          the divider running or starting
-table_build               keys and next-index counters of each symbol     stage B set-up, or a lane of this symbol's
-                                                                          count in this cycle
-table_build               prefix and boundary pipelines of the set-up     the set-up stage in front valid
-table_build               each lane's pipeline stage                      the stage in front valid
-table_build               drain data                                      a drain word read in the cycle before
-symbol_tt                 transform pipeline                              the stage in front valid
-table_desc                bit buffer and output word                      the packer running and its word not waiting
-streamer                  each slot's 128-bit data                        a word placed into the slot; the first word of a
-                                                                          beat writes all 128 bits, zeros outside the word
+chunk_hist                each bank's clock, feeding its counters' gates  a count in that bank, or its clear (reset)
+chunk_hist                each symbol's 10-bit counter in each bank       the symbol's code counted in that bank, or the
+                                                                          bank's clear (reset); one shared incrementer a bank
+sram_rf64x64              macro read clock, macro write clock             rd_en, wr_en in this cycle
+sram_rf64x64              read register                                   a read in the cycle before
+block_hist                stage 1 and stage 2 of the read pipeline        a read request; stage 1 valid
+block_hist                count outputs, stored count of a read           stage 2 valid; stage 2 valid with a read of stage A
+block_hist                write-back count, write address and mask        a write-back; a write-back or stage 2 valid
+cost_est (entropy_term)   each of the four stages of the six units        the stage in front valid
+cost_est                  pass totals, totals term, running sums          the pass start; an injected step at the units'
+                                                                          output; the start or a symbol at the output
+cost_est                  sum terms, compare operands, block terms        first finish step, second finish step, keep
+splitter                  close registers and split total                 a closing sequence, or the decision state
+splitter                  sequences since the close                       a close, the decision state, a sequence below 256,
+                                                                          or the reset (reset)
+counter_core              each event counter                              its event, or the reset (reset)
+counter_core              snapshot                                        a capture
+config_core               received word                                   a word taken
+config_core               working configuration                           a word waiting, or the reset (reset); the
+                                                                          boundary condition stays a select
+stage_a                   pass registers and log floor                    the start, or a count arriving from the read
+stage_a                   read symbol delay                               a read in one of its places
+stage_a                   write-back counts                               the write-back running
+stage_a (divider)         divisor, quotient and remainder                 the start; the divider running or starting
+stage_a (normalizer)      each symbol's normalized count                  the pass or the adjustment writing that symbol, or
+                                                                          a correction cycle (the decrement is a select)
+stage_a (normalizer)      each symbol's stored count for Repeat_Mode      the pass reading that symbol (gate of release 1.0)
+stage_a (normalizer)      each stage of the scaled-count pipeline         the stage in front valid
+stage_a (normalizer)      pass sums, largest count and symbol             the start, or the valid count in front
+stage_a (normalizer)      decision, loop and partial-pass registers       the decision, a loop cycle, or the partial pass
+stage_a (mode choice)     each pipeline stage of the mode costs           the stage in front valid, or holding the total slot
+stage_a (mode choice)     running sums and each class sum                 the start, or a valid count in front for that sum
+stage_a (mode choice)     block facts                                     the start, a valid count, or the reset (reset)
+stage_a (mode choice)     predefined rows and final prices                the last count in stage 3; the finish
+stage_a (mode choice)     chosen modes, logs and symbols                  the choice, or the reset (reset)
+stage_b_ctrl              block fields (modes, counts, flags, logs)       the handover
+table_build               skip mask and threshold above high              set-up step 2
+table_build               group skip counts                               set-up steps 3 to 5
+table_build               prefix pipelines of the set-up                  the stage in front valid
+table_build               keys of each group of sixteen symbols           the group's load at set-up
+table_build               next-index counters of each group               the group's load at set-up, or lane stage 5 valid
+table_build               each lane pipeline stage, all lanes             the stage in front valid (stages 3 and 7 also at
+                                                                          set-up step 4)
+table_build               drain word, address and positions               the drain starting or running
+symbol_tt                 each pipeline stage                             the pipeline moving with the stage in front valid
+table_desc                fetch and field stages                          the packer moving with the stage in front valid
+table_desc                bit buffer and output word                      the start, or the packer not idle; the output word
+                                                                          keeps a select for a word that waits
+transform_arbiter         write register                                  a grant
+transform_arbiter         description word counts                         the start, or a description word offered
+streamer                  descriptor and each buffer's job                stage B ready to end its block (for a job, into
+                                                                          that buffer); the descriptor keeps its load select
+streamer                  read sequence; read tags                        a job starting or a read made; the stream active,
+                                                                          then the first tag valid
+streamer                  each slot's 128-bit data                        a read word arriving for the slot; the first word
+                                                                          of a beat replaces the slot, zeros outside it
+sram_sp256x64, _x34       macro clock                                     en, an access in this cycle
+sram_sp256x64, _x34       read register                                   a read in the cycle before
 ========================  ==============================================  ==================================================
 
-The assembly-array entries, the chunk banks' own gates and the handover copies keep the gates of release 1.0. Registers that load every cycle by function (port registers, valid bits, state machines, counters of every cycle) and groups under 8 bits stay on the free-running clock.
+The assembly-array entries and the handover copies keep the gates of release 1.0. These stay on the free-running clock: port registers, valid bits, state machines and counters that move every cycle; groups under 8 bits; stage A's block registers (total, flags, limits), whose load is the close itself and whose total is read in the start cycle; the kinds and logs for Repeat_Mode, loaded on the handover and confirmation; the splitter's block total and its sequence counters; the read pass counters and valid-up-to registers of ``block_hist``; the ring domain.
