@@ -36,7 +36,7 @@ scan_in            in    16     both        scan chain inputs (chains 0 to 14 on
 scan_out           out   16     both        scan chain outputs
 =================  ====  =====  ==========  =====================================================
 
-Data ports. ``desc_data`` and ``tbl_data`` carry a value only in a cycle with their valid high; in other cycles they may show an earlier beat or descriptor, and the encoder must not use them. ``tbl_last`` is defined whenever ``tbl_valid`` is.
+Data ports. ``desc_data`` and ``tbl_data`` carry a value only in a cycle with their valid high; in other cycles they may show an earlier beat or descriptor, and the encoder must not use them.
 
 Scan ports. With ``scan_en`` high, each chain shifts one flop per rising edge of its clock (chains 0 to 14 on core_clk, chain 15 on ring_clk, both at 100 MHz in shift mode), from ``scan_in[i]`` to ``scan_out[i]``. The kit's scan flop has only an inverted output, so a bit leaves a chain with an odd number of flops inverted. ``scan_out[i]`` is test data: it shows the state of the last flop of chain i, a data register without reset, so outside shift mode its value is undefined, and it may be unknown after reset. The chains' lengths and order are those of the routed netlist; the integration notes say how to read them.
 
