@@ -234,6 +234,16 @@ set middles [buffer_tiles $leaves 40 [$db findMaster BUFx8_ASAP7_75t_L] scan_en_
 set root [buffer_tiles $middles 1000 [$db findMaster BUFx16f_ASAP7_75t_L] scan_en_root]
 [lindex $root 0] connect $scan_net
 puts "CTS scan_en tree: [llength $sinks] sinks, [llength $leaves] leaf and [llength $middles] middle buffers under one root, [llength $old_buffers] placement buffers removed"
+
+# The repairs leave the tree as built. A rebuffering of a leaf net put one inverter before 416 scan enables (run 18).
+set held_nets 0
+foreach net [$block getNets] {
+  if {$net eq $scan_net || [regexp {^scan_en_(leaf|middle|root)_net_} [$net getName]]} {
+    $net setDoNotTouch 1
+    incr held_nets
+  }
+}
+puts "CTS scan_en tree: $held_nets nets held from repair"
 repair_design
 
 # REPAIR

@@ -9,6 +9,47 @@ source flow/rc.tcl
 set final $::env(FLOW_DIR)/final
 file mkdir $final
 
+# SCAN ENABLE POLARITY
+# Every scan enable must see scan_en itself: an odd number of inverters on the way, or another driver, makes the
+# flops shift in functional mode. A repair once put one inverter before 416 of them (run 18).
+set block [ord::get_db_block]
+set reached {}
+set next [list [list [[$block findBTerm scan_en] getNet] 0]]
+while {[llength $next]} {
+  lassign [lindex $next 0] net inverted
+  set next [lrange $next 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      lappend next [list [[$inst findITerm Y] getNet] $inverted]
+    } elseif {[regexp {^(INV|CKINV)} $master]} {
+      lappend next [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+    } else {
+      dict set reached "[$inst getName]/[[$iterm getMTerm] getName]" $inverted
+    }
+  }
+}
+set wrong 0
+set checked 0
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm SE]
+  if {$pin eq "NULL"} continue
+  incr checked
+  set key "[$inst getName]/SE"
+  if {![dict exists $reached $key] || [dict get $reached $key]} {
+    if {$wrong < 10} {
+      puts "ERROR scan enable of [$inst getName] is not scan_en"
+    }
+    incr wrong
+  }
+}
+if {$wrong} {
+  error "$wrong of $checked scan enables are not driven by scan_en"
+}
+puts "CHECK scan enables: $checked pins driven by scan_en through buffers"
+
 # ROUTED DESIGN
 # The database and DEF go out before extraction, which drops the router's patches.
 write_db $final/fse_table_stage.odb
