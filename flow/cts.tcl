@@ -248,7 +248,11 @@ repair_design
 
 # REPAIR
 # Setup at the slow corner with room for routing, hold at both corners with a margin for extraction.
+# Setup is repaired with the mode ports held as in functional mode, so no repair buffers the scan_en tree (run 18);
+# hold is repaired with them free, for the shift paths too.
+set_case_analysis 0 $mode_ports
 repair_timing -setup -setup_margin 15
+unset_case_analysis $mode_ports
 repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose

@@ -36,7 +36,9 @@ if {$failing} {
   }
   global_route -start_incremental
   repair_design
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -setup_margin 5
+  unset_case_analysis [get_ports {scan_en test_mode}]
   repair_timing -hold -hold_margin $hold_target
 
   # Cells that the repair left as they were keep their places; new and resized cells are legalized around them.

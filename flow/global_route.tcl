@@ -25,7 +25,9 @@ estimate_parasitics -global_routing
 stage_report 9_global_route_before_repair
 global_route -start_incremental
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 10
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose
