@@ -42,7 +42,7 @@ set_design_rules -same_polarity
 read_rtl -top $option(top) {*}$option(sources)
 read_sdc -read_dir /opt/signoff $option(sdc)
 
-synthesize -effort medium -stages $option(out)/stages
+synthesize -effort high -stages $option(out)/stages
 report_results
 report_cell_usage > $option(out)/cells.rpt
 report_design_area > $option(out)/area.rpt
