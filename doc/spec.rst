@@ -125,7 +125,7 @@ For each stream, with b the block's counts before the chunk (total Tb), c the ch
    separate = cost(b, Tb) + cost(c, Tc)
    merged   = cost(b + c, Tb + Tc)
 
-The sums over the three streams give S_sep and S_merged. The chunk starts a new block when split enable is set, S_sep + 256 * SPLIT_PENALTY < S_merged, at least 256 sequences have been taken since the previous close, and the admission rule holds at that cycle (stage A idle, stage B and the buffer within their limits; an open split, which lets a closing sequence in without the rule, does not count). Otherwise the chunk is folded. All sums are unsigned and 40 bits wide, so they never overflow.
+The sums over the three streams give S_sep and S_merged. The chunk starts a new block when split enable is set, S_sep + 256 * SPLIT_PENALTY < S_merged, at least 256 sequences have been taken since the previous close, and the admission rule holds at that cycle (stage A idle, stage B and the buffer within their limits; an open split, which lets a closing sequence in without the rule, does not count). Otherwise the chunk is folded. All sums are unsigned and wide enough never to overflow: 24 bits over a chunk of at most 1,024 sequences, 32 bits over a block of fewer than 2^17 sequences, and 34 bits for each side of the decision.
 
 Table pipeline
 --------------
@@ -213,7 +213,7 @@ Mode costs. In the same pass, stage A accumulates for each stream, in bits with 
    cost_predefined = sum c[s] * (L(2 ** plog) - L(|p[s]|))
    cost_repeat     = sum c[s] * (L(2 ** rlog) - L(|r[s]|))
 
-U is the number of used symbols, E and L the functions of the cost estimator (Pricing and splitting), p the predefined distribution of RFC 8878 section 3.1.1.3.2.2 (plog 6, 6 and 5), and r and rlog the stored table for Repeat_Mode. The cost of a new table is estimated from the entropy of the counts, and its description from U and log. Sums are unsigned and 40 bits wide.
+U is the number of used symbols, E and L the functions of the cost estimator (Pricing and splitting), p the predefined distribution of RFC 8878 section 3.1.1.3.2.2 (plog 6, 6 and 5), and r and rlog the stored table for Repeat_Mode. The cost of a new table is estimated from the entropy of the counts, and its description from U and log. Sums are unsigned; the new-table and repeat prices take 30 bits and the predefined price 28, which hold the largest price of a block of fewer than 2^17 sequences.
 
 Mode choice, per stream:
 
@@ -244,7 +244,7 @@ Spread and state table. The function is the format's: symbols are spread with st
        s = symbol_at[u]
        state[start[s]] = N + u;  start[s] += 1
 
-Each ``table_build`` generates the entries in position order, ``BUILD_LANES`` positions per cycle (4). For a position u at or below ``high``, the raw walk index is r = u * INV mod N, INV being the inverse of the step modulo N (7, 3, 91, 11 and 363 for N = 32 to 512). The walk index is r less the number of skipped positions (those above ``high``) whose raw index is below r. That count comes from a mask over raw indices, prepared at the start of stage B, and its popcount per 32-index group. The symbol is the one whose range of walk indices [cum[s], cum[s] + n[s]) holds the walk index, where cum counts only symbols with n > 0. A position above ``high`` holds low-probability symbol number N - 1 - u in symbol order. The output index is the symbol's next-index counter plus the number of earlier lanes of the same cycle with the same symbol. The cumulative counts and counters fan out from flip-flops to every lane, so they are registered next to the lanes, and the lane logic is pipelined over eight stages.
+Each ``table_build`` generates the entries in position order, ``BUILD_LANES`` positions per cycle (4). For a position u at or below ``high``, the raw walk index is r = u * INV mod N, INV being the inverse of the step modulo N (7, 3, 91, 11 and 363 for N = 32 to 512). The walk index is r less the number of skipped positions (those above ``high``) whose raw index is below r. That count comes from a mask over raw indices, prepared at the start of stage B, and its popcount per 32-index group. The symbol is the one whose range of walk indices [cum[s], cum[s] + n[s]) holds the walk index, where cum counts only symbols with n > 0. A position above ``high`` holds low-probability symbol number N - 1 - u in symbol order. The output index is the symbol's next-index counter plus the number of earlier lanes of the same cycle with the same symbol. The cumulative counts and counters fan out from flip-flops to every lane, so they are registered next to the lanes, and the lane logic is pipelined over eight stages, of which the key compare and the priority encode share one and the symbol waits a stage after it.
 
 Entries are written into the stream's assembly array (512 x 9, 512 x 9 and 256 x 8 bits, positions only, the N is added on the way out). Each entry has its own clock gate, opened in the cycle that a lane writes it. When all positions are done, the array drains eight entries per cycle into the stream's pair of state memories.
 
