@@ -1,6 +1,7 @@
 set corners {SS FF}
 source flow/libraries.tcl
 source flow/stage_report.tcl
+source flow/scan_enable.tcl
 read_db $::env(FLOW_DIR)/7_detail_place.odb
 read_sdc constraints/func.sdc
 source flow/rc.tcl
@@ -254,6 +255,7 @@ set_case_analysis 0 $mode_ports
 repair_timing -setup -setup_margin 15
 unset_case_analysis $mode_ports
 repair_timing -hold -hold_margin 15
+mend_scan_enable
 detailed_placement
 check_placement -verbose
 global_connect

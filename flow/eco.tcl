@@ -1,6 +1,7 @@
 set corners {SS FF}
 source flow/libraries.tcl
 source flow/stage_report.tcl
+source flow/scan_enable.tcl
 read_db $::env(FLOW_DIR)/10_route.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -40,6 +41,7 @@ if {$failing} {
   repair_timing -setup -setup_margin 5
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_timing -hold -hold_margin $hold_target
+  mend_scan_enable
 
   # Cells that the repair left as they were keep their places; new and resized cells are legalized around them.
   set changed {}

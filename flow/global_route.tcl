@@ -1,6 +1,7 @@
 set corners {SS FF}
 source flow/libraries.tcl
 source flow/stage_report.tcl
+source flow/scan_enable.tcl
 read_db $::env(FLOW_DIR)/8_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -29,6 +30,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 10
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 15
+mend_scan_enable
 detailed_placement
 check_placement -verbose
 global_connect
