@@ -115,7 +115,7 @@ The top meets each port group at the clock arrival of the registers that capture
 
 ``ring_*`` counts the ring's data ports, not ``ring_clk`` and ``ring_rst_n``. The reserved bits ``seq_data[23:19]`` are connected to nothing and have no register; ``seq_data[18:17]`` reach ``seq_ready`` combinationally as well as their registers.
 
-Measured on the routed design of run 15, ``build/flow/final/fse_table_stage.def`` with ``build/flow/final/fse_table_stage.spef``, on 2026-12-21. ``checks/port_clocks.tcl`` measures each corner and writes ``build/checks_sta/port_clocks_SS.txt``, ``_FF.txt`` and ``_TT.txt``; ``checks/port_clocks.py table`` writes this section from them (``make port-clocks-table``). ``make check-port-clocks`` measures again and fails when a port has no register, the clock has no propagated tree, or a group's mean is more than 10 ps from the figure here.
+Measured on the routed design of run 21, ``build/flow/final/fse_table_stage.def`` with ``build/flow/final/fse_table_stage.spef``, on 2026-12-21. ``checks/port_clocks.tcl`` measures each corner and writes ``build/checks_sta/port_clocks_SS.txt``, ``_FF.txt`` and ``_TT.txt``; ``checks/port_clocks.py table`` writes this section from them (``make port-clocks-table``). ``make check-port-clocks`` measures again and fails when a port has no register, the clock has no propagated tree, or a group's mean is more than 10 ps from the figure here.
 
 .. list-table::
    :header-rows: 1
@@ -129,74 +129,74 @@ Measured on the routed design of run 15, ``build/flow/final/fse_table_stage.def`
    * - ``seq_*`` sequence link
      - core_clk
      - SS
-     - 282.8
-     - 286.2
-     - 300.4
+     - 288.1
+     - 306.9
+     - 316.7
    * - ``seq_*`` sequence link
      - core_clk
      - FF
-     - 170.5
-     - 174.1
-     - 183.3
+     - 168.8
+     - 185.7
+     - 192.9
    * - ``seq_*`` sequence link
      - core_clk
      - TT
-     - 211.2
-     - 214.6
-     - 223.9
+     - 212.1
+     - 229.2
+     - 237.3
    * - ``desc_*`` descriptor
      - core_clk
      - SS
-     - 282.4
-     - 285.8
-     - 291.1
+     - 289.1
+     - 311.5
+     - 318.8
    * - ``desc_*`` descriptor
      - core_clk
      - FF
-     - 170.3
-     - 174.4
-     - 177.5
+     - 171.1
+     - 183.7
+     - 187.1
    * - ``desc_*`` descriptor
      - core_clk
      - TT
-     - 210.5
-     - 214.4
-     - 218.2
+     - 213.7
+     - 229.8
+     - 234.6
    * - ``tbl_*`` table stream
      - core_clk
      - SS
-     - 286.5
-     - 295.0
-     - 300.5
+     - 289.1
+     - 312.4
+     - 318.9
    * - ``tbl_*`` table stream
      - core_clk
      - FF
-     - 170.1
-     - 173.4
-     - 184.0
+     - 171.1
+     - 188.3
+     - 192.2
    * - ``tbl_*`` table stream
      - core_clk
      - TT
-     - 213.9
-     - 217.1
-     - 225.1
+     - 213.7
+     - 232.6
+     - 237.4
    * - ``ring_*`` register ring
      - ring_clk
      - SS
-     - 82.9
-     - 83.8
-     - 84.8
+     - 82.6
+     - 83.5
+     - 84.0
    * - ``ring_*`` register ring
      - ring_clk
      - FF
-     - 50.0
-     - 51.0
-     - 52.4
+     - 49.5
+     - 50.4
+     - 51.1
    * - ``ring_*`` register ring
      - ring_clk
      - TT
-     - 61.9
+     - 61.4
+     - 62.2
      - 62.8
-     - 64.0
 
 Registers measured per group: seq 137, desc 73, tbl 526, ring 85.

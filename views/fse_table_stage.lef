@@ -1,4 +1,4 @@
-# Generated file, do not edit: written by flow/views.tcl (make views) from the routed layout build/flow/final/fse_table_stage.def (sha256 eeb6e4950bb2add2).
+# Generated file, do not edit: written by flow/views.tcl (make views) from the routed layout build/flow/final/fse_table_stage.def (sha256 700b8f00baa1578b).
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
@@ -2391,24 +2391,24 @@ MACRO fse_table_stage
     USE POWER ;
     PORT
       LAYER M9 ;
-        RECT  190.3 -0.009 191.9 289.449 ;
-        RECT  179.5 -0.009 181.1 289.449 ;
-        RECT  168.7 -0.009 170.3 289.449 ;
-        RECT  157.9 -0.009 159.5 289.449 ;
-        RECT  147.1 -0.009 148.7 289.449 ;
-        RECT  136.3 -0.009 137.9 289.449 ;
-        RECT  125.5 -0.009 127.1 289.449 ;
-        RECT  114.7 -0.009 116.3 289.449 ;
-        RECT  103.9 -0.009 105.5 289.449 ;
-        RECT  93.1 -0.009 94.7 289.449 ;
-        RECT  82.3 -0.009 83.9 289.449 ;
-        RECT  71.5 -0.009 73.1 289.449 ;
-        RECT  60.7 -0.009 62.3 289.449 ;
-        RECT  49.9 -0.009 51.5 289.449 ;
-        RECT  39.1 -0.009 40.7 289.449 ;
-        RECT  28.3 -0.009 29.9 289.449 ;
-        RECT  17.5 -0.009 19.1 289.449 ;
-        RECT  6.7 -0.009 8.3 289.449 ;
+        RECT  190.3 0 191.9 289.44 ;
+        RECT  179.5 0 181.1 289.44 ;
+        RECT  168.7 0 170.3 289.44 ;
+        RECT  157.9 0 159.5 289.44 ;
+        RECT  147.1 0 148.7 289.44 ;
+        RECT  136.3 0 137.9 289.44 ;
+        RECT  125.5 0 127.1 289.44 ;
+        RECT  114.7 0 116.3 289.44 ;
+        RECT  103.9 0 105.5 289.44 ;
+        RECT  93.1 0 94.7 289.44 ;
+        RECT  82.3 0 83.9 289.44 ;
+        RECT  71.5 0 73.1 289.44 ;
+        RECT  60.7 0 62.3 289.44 ;
+        RECT  49.9 0 51.5 289.44 ;
+        RECT  39.1 0 40.7 289.44 ;
+        RECT  28.3 0 29.9 289.44 ;
+        RECT  17.5 0 19.1 289.44 ;
+        RECT  6.7 0 8.3 289.44 ;
     END
   END VDD
   PIN VSS
@@ -2416,51 +2416,51 @@ MACRO fse_table_stage
     USE GROUND ;
     PORT
       LAYER M9 ;
-        RECT  184.9 -0.009 186.5 289.449 ;
-        RECT  174.1 -0.009 175.7 289.449 ;
-        RECT  163.3 -0.009 164.9 289.449 ;
-        RECT  152.5 -0.009 154.1 289.449 ;
-        RECT  141.7 -0.009 143.3 289.449 ;
-        RECT  130.9 -0.009 132.5 289.449 ;
-        RECT  120.1 -0.009 121.7 289.449 ;
-        RECT  109.3 -0.009 110.9 289.449 ;
-        RECT  98.5 -0.009 100.1 289.449 ;
-        RECT  87.7 -0.009 89.3 289.449 ;
-        RECT  76.9 -0.009 78.5 289.449 ;
-        RECT  66.1 -0.009 67.7 289.449 ;
-        RECT  55.3 -0.009 56.9 289.449 ;
-        RECT  44.5 -0.009 46.1 289.449 ;
-        RECT  33.7 -0.009 35.3 289.449 ;
-        RECT  22.9 -0.009 24.5 289.449 ;
-        RECT  12.1 -0.009 13.7 289.449 ;
-        RECT  1.3 -0.009 2.9 289.449 ;
+        RECT  184.9 0 186.5 289.44 ;
+        RECT  174.1 0 175.7 289.44 ;
+        RECT  163.3 0 164.9 289.44 ;
+        RECT  152.5 0 154.1 289.44 ;
+        RECT  141.7 0 143.3 289.44 ;
+        RECT  130.9 0 132.5 289.44 ;
+        RECT  120.1 0 121.7 289.44 ;
+        RECT  109.3 0 110.9 289.44 ;
+        RECT  98.5 0 100.1 289.44 ;
+        RECT  87.7 0 89.3 289.44 ;
+        RECT  76.9 0 78.5 289.44 ;
+        RECT  66.1 0 67.7 289.44 ;
+        RECT  55.3 0 56.9 289.44 ;
+        RECT  44.5 0 46.1 289.44 ;
+        RECT  33.7 0 35.3 289.44 ;
+        RECT  22.9 0 24.5 289.44 ;
+        RECT  12.1 0 13.7 289.44 ;
+        RECT  1.3 0 2.9 289.44 ;
     END
   END VSS
   OBS
     LAYER LVTN ;
-     RECT  0 -0.023 192.888 289.463 ;
+     RECT  0 0 192.888 289.44 ;
     LAYER LVTP ;
-     RECT  0 -0.023 192.888 289.463 ;
+     RECT  0 0 192.888 289.44 ;
     LAYER RVTN ;
-     RECT  0 -0.023 192.888 289.463 ;
+     RECT  0 0 192.888 289.44 ;
     LAYER RVTP ;
-     RECT  0 -0.023 192.888 289.463 ;
+     RECT  0 0 192.888 289.44 ;
     LAYER M1 ;
-     RECT  0 -0.023 192.888 289.463 ;
+     RECT  0 0 192.888 289.44 ;
     LAYER M2 ;
-     RECT  0 -0.023 192.888 289.463 ;
+     RECT  0 0 192.888 289.44 ;
     LAYER M3 ;
-     RECT  0 -0.023 192.888 289.463 ;
+     RECT  0 0 192.888 289.44 ;
     LAYER M4 ;
-     RECT  0 -0.023 192.888 289.463 ;
+     RECT  0 0 192.888 289.44 ;
     LAYER M5 ;
-     RECT  0 -0.023 192.888 289.463 ;
+     RECT  0 0 192.888 289.44 ;
     LAYER M6 ;
-     RECT  0 -0.023 192.888 289.463 ;
+     RECT  0 0 192.888 289.44 ;
     LAYER M7 ;
-     RECT  0 -0.023 192.888 289.463 ;
+     RECT  0 0 192.888 289.44 ;
     LAYER M8 ;
-     RECT  0 -0.023 192.888 289.463 ;
+     RECT  0 0 192.888 289.44 ;
     LAYER M9 ;
      RECT  0 0 1.3 289.44 ;
      RECT  2.9 0 6.7 289.44 ;
