@@ -16,3 +16,7 @@ run,date,rtl,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,ce
 15,2026-12-21,4883b29 (138083 synthesized cells),GDS; whole sign-off PASS with --record; release 1.0 SIGNOFF PASS with --release,83.1,0.0,14.3,6,0,156178,25585,56.4,runs/15_release.rst
 16,2026-12-21,4883b29 (138083 synthesized cells),no layout; power and cells of release 1.0 read from run 15 (85.28 mW at TT; 26.23 mW standard cells),83.1,0.0,14.3,6,0,156178,25585,56.4,runs/16_power_baseline.rst
 17,2026-12-21,4883b29 (138083 synthesized cells),GDS and views; core inset one row at north and south; own checks 14 of 14 (flow figures),66.1,0.0,10.9,4,0,156657,25659,56.6,runs/17_core_inset.rst
+18,2026-12-21,c89f147 (120799 synthesized cells),GDS; sign-off slack SS +108.8 ps and FF hold +15.7 ps; power ERROR and equiv FAIL: 416 scan enables inverted by the repair,108.8,0.0,15.7,3,0,141577,24565,54.7,runs/18_clock_gating.rst
+19,2026-12-21,502efe6 (119203 synthesized cells),final stage stopped: 192 scan enables inverted (scan_en nets held from repair),,,,3,0,,,,runs/18_clock_gating.rst
+20,2026-12-21,d9e11ee (115783 synthesized cells),final stage stopped: 224 scan enables inverted (setup repair with scan_en held),,,,3,0,,,,runs/18_clock_gating.rst
+21,2026-12-21,d9e11ee (115783 synthesized cells),GDS and views; scan_en tree mended after each repair; own checks 14 of 14; equivalence of the final netlist proved (flow figures),49.7,0.0,16.3,3,0,135804,23836,53.4,runs/18_clock_gating.rst
