@@ -167,6 +167,19 @@ The two surviving mutants, and why no test at the ports catches them:
 * ``u_cfg_core.seen`` stuck at 1 keeps the ring side's pending flag set, so it offers its configuration word to the core again after every handshake. Every copy is the registers' current value, so each block still runs with the configuration it would have had. The only effect is that a write arriving during such a repeat offer waits for one more four-phase round trip, 5 to 7 ring_clk cycles. The interface document bounds no delay from a ring write to the core; it says only that a word is applied at the next block boundary.
 * ``build[0]`` stuck at 1 in the start of the LL description packer starts it for a block whose LL stream has no table. Its words go to the LL description area of that block's own buffer, which that block never streams, and the next block that uses the buffer with an LL table writes its own description there first. The stray packer ends about 43 cycles after stage B starts, and the next handover to stage B comes at least 69 cycles after the previous one, so it cannot end a later block's packing. What remains is a few cycles of write-port use in blocks with no LL table, where no timing rule of the interface can see it.
 
+Mutants of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench is locked for release 1.1, so the clock-gated RTL runs the bench of release 1.0 unchanged. The twelve runs pass on it with the same figures in the cycle-based and in the event simulator. The edited expressions draw new mutants, and sign-off's mutant check on the RTL of commit d9e11ee catches 25 of 30 over all modules, one short of the bar of 26, and 20 of 20 in control logic. The miss stands in ``signoff/pending``. The survivors, and what a test would need:
+
+* ``u_block_ml.s1_forward_value[9]`` stuck at 0. The value forwarded to a histogram read that meets the write-back of its own symbol keeps bit 9 low. The bit is set only for a stored count of -1, so a test needs an ML low-probability symbol written back in the cycle in which the next block's pass reads it.
+* ``shift_places`` bit 10 of OF symbol 29 stuck at 0 on its way into the stored counts. The sign of OF symbol 29's stored count for Repeat_Mode is lost. A test needs a block whose new OF table gives symbol 29 the count -1, followed by a block that repeats it.
+* ``u_cfg_core.fresh`` stuck at 1 in the enable of the working configuration's gate. The gate stays open, so at each block boundary the core copies its received word again. After a core reset the ring side offers its word again before the first boundary in every run, so the copy equals the working value. A test needs a core reset with the ring side unable to answer (ring in reset) and a block boundary before its word arrives.
+* ``build[0]`` stuck at 1 in the start of the LL description packer, the survivor of release 1.0 (above).
+* ``u_block_of.u_hist.rd_addr[5]`` stuck at 0. OF has 32 symbols. Stage A reads symbols 0 to 52 of all three streams at once, and the OF reads above 31 are replaced by zero outside the alphabet, so the mutant changes only reads that no output uses. No test at the ports can see it; sign-off's rule for such reads did not settle it on this design.
+
+Coverage on the same RTL is 100% of 2,014 lines and 870 of 871 branches (the one left is an else arm in the streamer's descriptor register, ``rtl/streamer.v``).
+
 Project checks
 --------------
 
