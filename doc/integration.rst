@@ -68,26 +68,26 @@ Interface                                Outside the block      Clock
 
 ``seq_ready`` depends combinationally on ``seq_data[18:17]`` in the same cycle (interface document, Sequence link). Its budget therefore covers the path from the match finder's flags through the block to the match finder's ready input, and the top must leave that path 1.25 ns less both 450 ps budgets, that is 350 ps, less the clock uncertainty.
 
-The timing models of run 15 (``views/``), read by ``make check-views`` against these budgets from each model's mean clock arrival, give at the slow corner (SS) the worst figures below; every arc meets its budget at SS, TT and FF.
+The timing models of run 21 (``views/``), read by ``make check-views`` against these budgets from each model's mean clock arrival, give at the slow corner (SS) the worst figures below; every arc meets its budget at SS, TT and FF.
 
 =====================================================  ===============  ================
 Arc (SS)                                               Inside           Margin
 =====================================================  ===============  ================
-``seq_data[17]`` setup to core_clk                     264.1 ps         +208.5 ps
-``seq_data[18]`` to ``seq_ready``, combinational       178.4 ps         +131.6 ps
-``seq_ready`` clock-to-output, max                     652.1 ps         +395.3 ps
-``desc_valid`` clock-to-output, max                    703.2 ps         +294.2 ps
-``tbl_data[96]`` clock-to-output, max                  740.6 ps         +256.8 ps
-``desc_ready``, ``tbl_ready`` setup                    181.1, 189.3 ps  +241.5, +233.3 ps
-``ring_out_valid`` clock-to-output, max                550.7 ps         +4,736.6 ps
+``seq_data[17]`` setup to core_clk                     290.1 ps         +128.2 ps
+``seq_data[17]`` to ``seq_ready``, combinational       150.7 ps         +159.3 ps
+``seq_ready`` clock-to-output, max                     727.2 ps         +374.6 ps
+``desc_valid`` clock-to-output, max                    733.9 ps         +317.8 ps
+``tbl_data[104]`` clock-to-output, max                 823.8 ps         +228.0 ps
+``desc_ready``, ``tbl_ready`` setup                    63.1, 125.3 ps   +305.2, +243.0 ps
+``ring_out_valid`` clock-to-output, max                361.2 ps         +4,924.8 ps
 =====================================================  ===============  ================
 
-The clock-to-output figures count from the clock pin, so they include the block's clock insertion (mean 287.4 ps for core_clk at SS in the model). Hold is smallest at FF: ``ring_in_data[14]`` keeps +25.6 ps and ``scan_in[15]`` +19.7 ps against ring_clk, ``seq_data[14]`` +49.1 ps against core_clk, and the combinational ``seq_data[18]`` to ``seq_ready`` path is 94.3 ps. The minimum period inside the block is 1,175.0 ps at SS against 1,250 ps. The models hold the functional mode; shift-mode timing at the top uses the shift-mode SDC (``make views``). Paths into and out of the SRAM macros rest on their typical-only timing views, so those figures are estimates.
+The clock-to-output figures count from the clock pin, so they include the block's clock insertion (the table at the end of this document). Hold is smallest at FF: ``ring_in_valid`` keeps +23.8 ps and ``scan_in[15]`` +28.6 ps against ring_clk, ``seq_data[2]`` +50.2 ps against core_clk. The minimum period inside the block is 1,200.3 ps at SS against 1,250 ps. The models hold the functional mode; shift-mode timing at the top uses the shift-mode SDC (``make views``). Paths into and out of the SRAM macros rest on their typical-only timing views, so those figures are estimates.
 
 Test
 ----
 
-The block has 16 scan chains, stitched by location after placement: chains 0 to 14 on ``core_clk`` through ``scan_in[0..14]`` and ``scan_out[0..14]``, and chain 15 on ``ring_clk``. Shift mode holds ``scan_en`` and ``test_mode`` high and runs both clocks at 100 MHz; functional mode holds both low. The scan flip-flops of the kit have only an inverting output, so a chain inverts at every stage, and a bit leaves a chain with an odd number of stages inverted. ``checks/trace_chains.py`` traces the chains of a netlist and writes each flop's chain and position (``--map``), which is the chain description for pattern generation, in the order from ``scan_in`` to ``scan_out``. In the routed netlist of run 15 the even chains 0 to 12 hold 2,231 flops each and give their data out inverted, chains 1 to 13 (odd) and 14 hold 2,232 each and give it out as shifted in, and chain 15 holds 215 and inverts: 33,688 scan flops in all. The project's scan shift check flushes every chain of the routed netlist at 100 MHz and compares every bit. Clock gates take ``scan_en`` on their test enable. ``scan_out`` is test data, valid in shift mode only.
+The block has 16 scan chains, stitched by location after placement: chains 0 to 14 on ``core_clk`` through ``scan_in[0..14]`` and ``scan_out[0..14]``, and chain 15 on ``ring_clk``. Shift mode holds ``scan_en`` and ``test_mode`` high and runs both clocks at 100 MHz; functional mode holds both low. The scan flip-flops of the kit have only an inverting output, so a chain inverts at every stage, and a bit leaves a chain with an odd number of stages inverted. ``checks/trace_chains.py`` traces the chains of a netlist and writes each flop's chain and position (``--map``), which is the chain description for pattern generation, in the order from ``scan_in`` to ``scan_out``. In the routed netlist of run 21 chains 2, 5, 8, 11 and 14 hold 2,160 flops each and give their data out as shifted in, the other ten core_clk chains hold 2,159 each and give it out inverted, and chain 15 holds 215 and inverts: 32,605 scan flops in all. The project's scan shift check flushes every chain of the routed netlist at 100 MHz and compares every bit. Every clock gate, those of the SRAM macros included, takes ``scan_en`` on its test enable, so in shift mode every flop and macro is clocked on every edge. ``scan_out`` is test data, valid in shift mode only.
 
 Supply and IR drop
 ------------------
@@ -106,7 +106,7 @@ On the bench's workload run at the typical corner, run 15's sign-off measures 85
 Memory map
 ----------
 
-The block holds eleven SRAM macros (three 64x64 register files for the block histograms, six 256x64 for the state tables, two 256x34 for the symbol transforms), none of the withdrawn 128x64 shape. The specification (Memory map) gives each instance, its contents and its addressing; the macros are inside the block and the top sees none of them.
+The block holds eleven SRAM macros (three 64x64 register files for the block histograms, six 256x64 for the state tables, two 256x34 for the symbol transforms), none of the withdrawn 128x64 shape. The specification (Memory map) gives each instance, its contents and its addressing; the macros are inside the block and the top sees none of them. Since release 1.1 each macro's clock passes a clock gate in its wrapper, open only in a cycle with an access and in shift mode.
 
 Clock insertion at the port registers
 -------------------------------------
