@@ -299,7 +299,7 @@ Instance                           Macro               Count  Contents
 ``u_symtt_{0,1}``                  fakeram7_256x34     2      one per buffer: transforms (LL at 0 to 35, ML at 64 to 116, OF at 128 to 159) and descriptions (LL at 160, ML at 192, OF at 224, four bytes a word in bits [31:0])
 =================================  ==================  =====  ===================================================
 
-Eleven macros in all, against the limit of 14. The state word w of a stream (entries 4w to 4w + 3, entry 4w + j in bits [16j + 15 : 16j]) is in the even macro when w is even and in the odd one when w is odd, at address 128 * buffer + w / 2. A drain writes one word into each macro of a pair per cycle (eight entries), and a stream beat reads one word from each (beat i is word 2i in bits [63:0] and word 2i + 1 in bits [127:64]). Per block that is at most 64 writes and 64 reads on each macro. Each macro's clock passes a gate in its wrapper that opens only for an access (Clock gating), so a macro sees about 128 edges a block, the histogram register files more.
+Eleven macros in all, against the limit of 14. The state word w of a stream (entries 4w to 4w + 3, entry 4w + j in bits [16j + 15 : 16j]) is in the even macro when w is even and in the odd one when w is odd, at address 128 * buffer + w / 2. A drain writes one word into each macro of a pair per cycle (eight entries), and a stream beat reads one word from each (beat i is word 2i in bits [63:0] and word 2i + 1 in bits [127:64]). Per block that is at most 64 writes and 64 reads on each macro. Each macro's clock passes a gate in its wrapper that opens only for an access (Clock gating), so a state-table macro sees at most 128 edges a block.
 
 Latency budget
 --------------
