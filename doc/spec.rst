@@ -360,6 +360,21 @@ total                           138,604        11 of them SRAM macros
 
 Synthesis of commit 4883b29, the RTL of release 1.0, gives 138,083 cells with 33,688 flip-flops (run 15), against 138,604 and 33,653 above. The sign-off size check counts every cell but buffers and ties against 1.5 times the locked plan of 100,000, so the 138,000 cells fit it (137,878 counted in run 15). The assembly arrays are the largest single cost. A design with fewer cells would need a build that writes the state memories directly, which no lane count from 4 to 8 allows, because the position-order build scatters its writes.
 
+Release 1.1 gates the clocks of every group that loads in few cycles (Clock gating), which removes the hold selects of 9,219 flip-flops, shares one incrementer among the counters of each chunk bank, narrows the cost sums to the widths they need, holds some registers between adders inverted (the kit's scan flip-flop then feeds its readers without an inverter), and merges the lanes' compare and priority-encode stages. Synthesis runs at high effort. The RTL of commit d9e11ee gives these figures (run 21):
+
+==============================  =============  =============  ==============================================
+Part                            Release 1.0    Release 1.1    Change
+==============================  =============  =============  ==============================================
+flip-flops                      33,688         32,605         lane stage merged, narrower sums, constant bits
+inverters                       24,523         14,993         selects gone, registers held inverted
+clock gates                     1,295          2,028          733 more, 14 of them on the SRAM macros' clocks
+adders and xor                  10,419         9,640          narrower sums, one incrementer a chunk bank
+other logic                     68,147         56,506         hold selects and the chunk counters' adders gone
+total                           138,083        115,783        11 of them SRAM macros
+==============================  =============  =============  ==============================================
+
+Sign-off counts 115,772 cells, 16.2% fewer than release 1.0's 138,072 and below the target of 117,300 (Power). The gates bring 9,219 of the 10,678 flip-flops with a hold select onto a gated clock; the 1,459 left are in groups under 8 bits or keep a select for a condition that differs from their group's enable.
+
 Power
 -----
 
