@@ -68,6 +68,9 @@ foreach clock [all_clocks] {
       if {[regexp {^ICG} [[$inst getMaster] getName]] && [drives_macro_only $inst]} {
         lappend held_gates [list $iterm $net]
         $iterm disconnect
+        # The gate drives the macro's clock pin alone, and the tree has no buffer behind it: at one drive the
+        # state-table gate's output reached 320.2 ps of slew at SS against the limit of 320 (run 23).
+        $inst swapMaster [$db findMaster ICGx3_ASAP7_75t_L]
       }
     }
   }
@@ -236,16 +239,10 @@ set root [buffer_tiles $middles 1000 [$db findMaster BUFx16f_ASAP7_75t_L] scan_e
 [lindex $root 0] connect $scan_net
 puts "CTS scan_en tree: [llength $sinks] sinks, [llength $leaves] leaf and [llength $middles] middle buffers under one root, [llength $old_buffers] placement buffers removed"
 
-# The repairs leave the tree as built. A rebuffering of a leaf net put one inverter before 416 scan enables (run 18).
-set held_nets 0
-foreach net [$block getNets] {
-  if {$net eq $scan_net || [regexp {^scan_en_(leaf|middle|root)_net_} [$net getName]]} {
-    $net setDoNotTouch 1
-    incr held_nets
-  }
-}
-puts "CTS scan_en tree: $held_nets nets held from repair"
+# Design repair buffers the tree for slew and load; timing repair then finds it held (a rebuffering of a leaf net put
+# one inverter before 416 scan enables in run 18).
 repair_design
+hold_scan_enable 1
 
 # REPAIR
 # Setup at the slow corner with room for routing, hold at both corners with a margin for extraction.

@@ -36,7 +36,9 @@ if {$failing} {
     dict set masters [$inst getName] [list [$inst getMaster] [$inst getLocation]]
   }
   global_route -start_incremental
+  hold_scan_enable 0
   repair_design
+  hold_scan_enable 1
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -setup_margin 5
   unset_case_analysis [get_ports {scan_en test_mode}]

@@ -71,4 +71,12 @@ write_verilog -remove_cells $fillers $final/fse_table_stage.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final/fse_table_stage.spef
 read_spef $final/fse_table_stage.spef
-stage_report 12_final
+set figures [stage_report 12_final]
+
+# ELECTRICAL LIMITS
+# The stage stops on any pin over its slew or load limit with the extracted parasitics: on run 21's layout the
+# scan_en root net, held from design repair, put 31 pins over at SS and FF, and sign-off failed them.
+if {[dict get $figures electrical]} {
+  error "[dict get $figures electrical] pins over their slew or load limits (reports/12_final_electrical.rpt)"
+}
+puts "CHECK electrical: no pin over its slew or load limit"

@@ -25,7 +25,9 @@ global_route -congestion_report_file $reports/9_congestion.rpt -congestion_itera
 estimate_parasitics -global_routing
 stage_report 9_global_route_before_repair
 global_route -start_incremental
+hold_scan_enable 0
 repair_design
+hold_scan_enable 1
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 10
 unset_case_analysis [get_ports {scan_en test_mode}]

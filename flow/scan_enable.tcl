@@ -51,3 +51,35 @@ proc mend_scan_enable {} {
   puts "SCAN_EN $mended inverters in the scan_en tree replaced by buffers"
   return $mended
 }
+
+# The nets of the scan_en tree: scan_en itself and every net behind a buffer or inverter that it reaches.
+proc scan_enable_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set next [list [[$block findBTerm scan_en] getNet]]
+  while {[llength $next]} {
+    set net [lindex $next 0]
+    set next [lrange $next 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+# Timing repair leaves the tree's nets alone while they are held. Design repair must reach them, since it is what
+# buffers the root net across the die for slew: held through it, the root drove 38 middle buffers directly and
+# sign-off read 0.95 ns of slew at their inputs against 0.32 (run 22). Each stage frees the tree for design repair
+# and holds it again for timing repair.
+proc hold_scan_enable {hold} {
+  set nets [scan_enable_nets]
+  foreach net $nets {
+    $net setDoNotTouch $hold
+  }
+  puts "SCAN_EN [llength $nets] nets of the scan_en tree [expr {$hold ? {held from} : {free for}}] repair"
+}

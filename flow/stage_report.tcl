@@ -11,6 +11,8 @@ proc stage_report {stage} {
     lappend figures hold_wns_${name}_ps [format %.1f [worst_slack -min -corner $name]]
   }
   lappend figures failing_setup [sta::endpoint_violation_count max] failing_hold [sta::endpoint_violation_count min]
+  # Pins over the Liberty slew or load limits, at any loaded corner; sign-off holds both at zero.
+  lappend figures electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $reports/${stage}_setup.rpt
   report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $reports/${stage}_hold.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
