@@ -252,6 +252,21 @@ set_case_analysis 0 $mode_ports
 repair_timing -setup -setup_margin 15
 unset_case_analysis $mode_ports
 repair_timing -hold -hold_margin 15
+
+# SCAN INPUT DELAY
+# The core scan inputs' hold at FF reads worse in sign-off, which times one corner at a time, than here with the slow
+# and fast corners loaded together: run 24's sign-off found scan_in[13] at +10.5 ps, which this flow put at +15 ps or
+# more. The inputs are timed from the port registers' mean clock arrival, and some first flops of the chains sit
+# behind clock gates about 30 ps later. One buffer after each port (about 10 ps at FF) left scan_in[12] at +12.1 ps in
+# run 25; shift leaves these inputs over 400 ps of setup margin, so each of scan_in[0] to scan_in[14] gets two.
+for {set index 0} {$index < 15} {incr index} {
+  foreach stage {0 1} {
+    set port_net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$port_net getName] -buffer_name scan_in_delay_${index}_$stage \
+      -net_name scan_in_delay_net_${index}_$stage
+  }
+}
+puts "CTS scan inputs: 30 delay buffers"
 mend_scan_enable
 detailed_placement
 check_placement -verbose
