@@ -216,6 +216,7 @@ SIGNOFF PASS: the mutant bar is missed by one mutant with the locked bench, and 
 has a tool fault in some environments. Both stand in ``signoff/pending`` with their reasons, and
 sign-off's release bars allow nothing open, so release 1.1 has no run with ``--release``. CI's run on
 a clean clone of commit 58112a0 (``.ci/run``, empty HOME, 19 minutes) passed 7 of 7 steps: the
-model and its fault self-test, the sign-off function checks (SIGNOFF OPEN, mutants pending; the
-coverage check passed, with its note on the pending row), the flow through global placement, the own
+model and its fault self-test, the sign-off function checks (SIGNOFF PARTIAL, lock, design, bench and
+coverage passing, mutants open by their pending row; the coverage check passed, with its note on
+the pending row), the flow through global placement, the own
 checks on its netlist and DEF (11 of 11), equivalence, and the early sign-off.
