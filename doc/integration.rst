@@ -68,26 +68,26 @@ Interface                                Outside the block      Clock
 
 ``seq_ready`` depends combinationally on ``seq_data[18:17]`` in the same cycle (interface document, Sequence link). Its budget therefore covers the path from the match finder's flags through the block to the match finder's ready input, and the top must leave that path 1.25 ns less both 450 ps budgets, that is 350 ps, less the clock uncertainty.
 
-The timing models of run 24 (``views/``), read by ``make check-views`` against these budgets from each model's mean clock arrival, give at the slow corner (SS) the worst figures below; every arc meets its budget at SS, TT and FF.
+The timing models of run 26 (``views/``), read by ``make check-views`` against these budgets from each model's mean clock arrival, give at the slow corner (SS) the worst figures below; every arc meets its budget at SS, TT and FF.
 
 =====================================================  ===============  ================
 Arc (SS)                                               Inside           Margin
 =====================================================  ===============  ================
-``seq_data[17]`` setup to core_clk                     284.9 ps         +173.9 ps
-``seq_data[17]`` to ``seq_ready``, combinational       128.2 ps         +181.8 ps
-``seq_ready`` clock-to-output, max                     716.7 ps         +344.6 ps
-``desc_valid`` clock-to-output, max                    740.5 ps         +270.8 ps
-``tbl_data[13]`` clock-to-output, max                  812.8 ps         +198.4 ps
-``desc_ready``, ``tbl_ready`` setup                    60.4, 124.7 ps   +348.3, +284.1 ps
-``ring_out_valid`` clock-to-output, max                360.2 ps         +4,925.7 ps
+``seq_data[17]`` setup to core_clk                     318.4 ps         +139.5 ps
+``seq_data[18]`` to ``seq_ready``, combinational       141.5 ps         +168.5 ps
+``seq_ready`` clock-to-output, max                     719.7 ps         +342.3 ps
+``desc_valid`` clock-to-output, max                    733.9 ps         +278.2 ps
+``tbl_data[104]`` clock-to-output, max                 826.0 ps         +186.0 ps
+``desc_ready``, ``tbl_ready`` setup                    97.0, 120.2 ps   +311.0, +287.8 ps
+``ring_out_valid`` clock-to-output, max                360.3 ps         +4,925.6 ps
 =====================================================  ===============  ================
 
-The clock-to-output figures count from the clock pin, so they include the block's clock insertion (the table at the end of this document). Hold is smallest at FF: ``ring_in_valid`` keeps +22.1 ps and ``scan_in[15]`` +35.3 ps against ring_clk, ``scan_in[13]`` +30.0 ps and ``seq_data[12]`` +37.1 ps against core_clk. The minimum period inside the block is 1,192.4 ps at SS against 1,250 ps. The models hold the functional mode; shift-mode timing at the top uses the shift-mode SDC (``make views``). Paths into and out of the SRAM macros rest on their typical-only timing views, so those figures are estimates.
+The clock-to-output figures count from the clock pin, so they include the block's clock insertion (the table at the end of this document). Hold is smallest at FF: ``ring_in_valid`` keeps +22.2 ps and ``scan_in[15]`` +32.0 ps against ring_clk, ``seq_data[12]`` +35.6 ps and ``scan_in[3]`` +39.5 ps against core_clk. The minimum period inside the block is 1,192.0 ps at SS against 1,250 ps. The models hold the functional mode; shift-mode timing at the top uses the shift-mode SDC (``make views``). Paths into and out of the SRAM macros rest on their typical-only timing views, so those figures are estimates.
 
 Test
 ----
 
-The block has 16 scan chains, stitched by location after placement: chains 0 to 14 on ``core_clk`` through ``scan_in[0..14]`` and ``scan_out[0..14]``, and chain 15 on ``ring_clk``. Shift mode holds ``scan_en`` and ``test_mode`` high and runs both clocks at 100 MHz; functional mode holds both low. The scan flip-flops of the kit have only an inverting output, so a chain inverts at every stage, and a bit leaves a chain with an odd number of stages inverted. ``checks/trace_chains.py`` traces the chains of a netlist and writes each flop's chain and position (``--map``), which is the chain description for pattern generation, in the order from ``scan_in`` to ``scan_out``. In the routed netlist of run 24 chains 2, 5, 8, 11 and 14 hold 2,160 flops each and give their data out as shifted in, the other ten core_clk chains hold 2,159 each and give it out inverted, and chain 15 holds 215 and inverts: 32,605 scan flops in all. The project's scan shift check flushes every chain of the routed netlist at 100 MHz and compares every bit. Every clock gate, those of the SRAM macros included, takes ``scan_en`` on its test enable, so in shift mode every flop and macro is clocked on every edge. ``scan_out`` is test data, valid in shift mode only.
+The block has 16 scan chains, stitched by location after placement: chains 0 to 14 on ``core_clk`` through ``scan_in[0..14]`` and ``scan_out[0..14]``, and chain 15 on ``ring_clk``. Shift mode holds ``scan_en`` and ``test_mode`` high and runs both clocks at 100 MHz; functional mode holds both low. The scan flip-flops of the kit have only an inverting output, so a chain inverts at every stage, and a bit leaves a chain with an odd number of stages inverted. ``checks/trace_chains.py`` traces the chains of a netlist and writes each flop's chain and position (``--map``), which is the chain description for pattern generation, in the order from ``scan_in`` to ``scan_out``. In the routed netlist of run 26 chains 2, 5, 8, 11 and 14 hold 2,160 flops each and give their data out as shifted in, the other ten core_clk chains hold 2,159 each and give it out inverted, and chain 15 holds 215 and inverts: 32,605 scan flops in all. The project's scan shift check flushes every chain of the routed netlist at 100 MHz and compares every bit. Every clock gate, those of the SRAM macros included, takes ``scan_en`` on its test enable, so in shift mode every flop and macro is clocked on every edge. ``scan_out`` is test data, valid in shift mode only.
 
 Supply and IR drop
 ------------------
@@ -115,7 +115,7 @@ The top meets each port group at the clock arrival of the registers that capture
 
 ``ring_*`` counts the ring's data ports, not ``ring_clk`` and ``ring_rst_n``. The reserved bits ``seq_data[23:19]`` are connected to nothing and have no register; ``seq_data[18:17]`` reach ``seq_ready`` combinationally as well as their registers.
 
-Measured on the routed design of run 24, ``build/flow/final/fse_table_stage.def`` with ``build/flow/final/fse_table_stage.spef``, on 2026-12-21. ``checks/port_clocks.tcl`` measures each corner and writes ``build/checks_sta/port_clocks_SS.txt``, ``_FF.txt`` and ``_TT.txt``; ``checks/port_clocks.py table`` writes this section from them (``make port-clocks-table``). ``make check-port-clocks`` measures again and fails when a port has no register, the clock has no propagated tree, or a group's mean is more than 10 ps from the figure here.
+Measured on the routed design of run 26, ``build/flow/final/fse_table_stage.def`` with ``build/flow/final/fse_table_stage.spef``, on 2026-12-21. ``checks/port_clocks.tcl`` measures each corner and writes ``build/checks_sta/port_clocks_SS.txt``, ``_FF.txt`` and ``_TT.txt``; ``checks/port_clocks.py table`` writes this section from them (``make port-clocks-table``). ``make check-port-clocks`` measures again and fails when a port has no register, the clock has no propagated tree, or a group's mean is more than 10 ps from the figure here.
 
 .. list-table::
    :header-rows: 1
@@ -129,73 +129,73 @@ Measured on the routed design of run 24, ``build/flow/final/fse_table_stage.def`
    * - ``seq_*`` sequence link
      - core_clk
      - SS
-     - 287.1
-     - 305.1
-     - 315.0
+     - 288.0
+     - 305.4
+     - 315.3
    * - ``seq_*`` sequence link
      - core_clk
      - FF
-     - 168.5
-     - 184.4
-     - 191.6
+     - 168.4
+     - 184.5
+     - 191.7
    * - ``seq_*`` sequence link
      - core_clk
      - TT
-     - 211.8
-     - 227.7
-     - 235.9
+     - 211.7
+     - 227.9
+     - 236.1
    * - ``desc_*`` descriptor
      - core_clk
      - SS
-     - 288.1
-     - 310.6
-     - 317.5
+     - 289.0
+     - 310.9
+     - 317.6
    * - ``desc_*`` descriptor
      - core_clk
      - FF
-     - 170.6
-     - 183.1
+     - 171.2
+     - 183.3
      - 186.4
    * - ``desc_*`` descriptor
      - core_clk
      - TT
-     - 213.0
-     - 229.0
+     - 213.6
+     - 229.2
      - 233.6
    * - ``tbl_*`` table stream
      - core_clk
      - SS
-     - 288.1
-     - 311.8
-     - 317.5
+     - 289.0
+     - 312.3
+     - 318.1
    * - ``tbl_*`` table stream
      - core_clk
      - FF
-     - 170.6
-     - 187.8
-     - 191.2
+     - 171.2
+     - 188.2
+     - 191.6
    * - ``tbl_*`` table stream
      - core_clk
      - TT
-     - 213.0
-     - 232.1
-     - 236.2
+     - 213.6
+     - 232.4
+     - 236.7
    * - ``ring_*`` register ring
      - ring_clk
      - SS
-     - 82.5
+     - 82.6
      - 83.5
      - 84.0
    * - ``ring_*`` register ring
      - ring_clk
      - FF
      - 49.5
-     - 50.3
+     - 50.4
      - 51.1
    * - ``ring_*`` register ring
      - ring_clk
      - TT
-     - 61.3
+     - 61.4
      - 62.2
      - 62.8
 
