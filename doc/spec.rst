@@ -407,7 +407,7 @@ IR drop, each rail                       1.72%, 2.11%    2.7% or less (0.3 point
 
 Cells are counted as sign-off's size check counts them, without the 11 macros (138,083 synthesized cells of release 1.0 less the macros). The macro gates' share of the saving is an estimate, because it rests on the macros' typical-only Liberty views, and the run records give it apart from the standard-cell saving. The total power target needs at least 3.3 mW from the macro gates unless the standard cells fall further than their own target, so it rests in part on that estimate.
 
-Release 1.1 measures, in the whole sign-off of run 24 (run record of runs 22 to 24):
+Release 1.1 measures, in the whole sign-off of run 26 (run record of runs 22 to 26):
 
 =======================================  ==============  ==============  ==========================================
 Figure                                   Target          Release 1.1     Result
@@ -415,13 +415,12 @@ Figure                                   Target          Release 1.1     Result
 workload power at TT                     76.75 mW        38.68 mW        met, 54.6% below release 1.0
 standard-cell power (total less macros)  20.98 mW        6.87 mW         met, 73.8% below release 1.0
 synthesized cells                        117,300         115,772         met, 16.2% fewer
-setup at SS, sign-off                    +50 ps          +65.7 ps        met
-hold at FF, sign-off                     +12.5 ps        +10.5 ps        missed by 2.0 ps, on ``scan_in[13]``;
-                                                                         limit of 0 ps met
+setup at SS, sign-off                    +50 ps          +65.8 ps        met
+hold at FF, sign-off                     +12.5 ps        +14.4 ps        met (run 24: +10.5 ps on a scan input)
 IR drop, each rail                       2.7%            0.76%, 1.15%    met
 =======================================  ==============  ==============  ==========================================
 
-The macro gates take the macros' Liberty power from 31.55 to 4.31 mW. That 27.24 mW is the estimate named above; without it the block would take 65.92 mW, so the total power target does not rest on it. The hold miss is one path, from the scan input of chain 13 to its first flop; the next is ``scan_in[9]`` at +14.3 ps and the worst register-to-register hold is +14.9 ps. The flow reads every hold path at +15.0 ps or more, so sign-off reads this input path at least 4.5 ps worse, for a cause not yet found. A delay cell on that scan input in the ECO stage would meet the target; release 1.1 ships without it, and the README lists the miss.
+The macro gates take the macros' Liberty power from 31.55 to 4.31 mW. That 27.24 mW is the estimate named above; without it the block would take 65.92 mW, so the total power target does not rest on it. The layout of run 24 missed the hold target on one path, from the scan input of chain 13 to its first flop (+10.5 ps): sign-off, one corner at a time, reads the scan inputs' hold below the flow, which loads both corners in one session. Two buffers after each core scan input, in shift paths with over 400 ps of setup margin, bring run 26 to +14.4 ps, on a ring input.
 
 RTL freeze
 ----------

@@ -1,10 +1,11 @@
-Runs 22 to 24: the whole sign-off of the clock-gated layout, the scan_en tree's slew, and release 1.1
-=====================================================================================================
+Runs 22 to 26: the whole sign-off of the clock-gated layout, the scan_en tree's slew, the scan inputs' hold, and release 1.1
+===========================================================================================================================
 
 Run 22 is the first whole sign-off of the clock-gated RTL of release 1.1, on run 21's layout. It
 failed on slew in the scan_en tree, which the flow had held from design repair since run 19. Runs 23
-and 24 repair that tree and one SRAM clock gate; run 24 is the layout of release 1.1 and carries its
-recorded sign-off.
+and 24 repair that tree and one SRAM clock gate; run 24's whole sign-off passed every check but the
+open mutants and missed the release's hold target at FF on one scan input. Runs 25 and 26 delay the
+core scan inputs; run 26 is the layout of release 1.1 and carries its recorded sign-off.
 
 Run 22: the whole sign-off of run 21's layout
 ---------------------------------------------
@@ -157,8 +158,7 @@ at +10.5 ps, below the release's target of +12.5 ps (specification, Power); the 
 ``scan_in[9]`` at +14.3 ps, and the worst register-to-register hold is +14.9 ps. The flow's final
 report puts every hold path at +15.0 ps or more and does not list ``scan_in[13]`` among its ten
 worst, so sign-off reads this input port path at least 4.5 ps worse than the flow; the cause was not
-found in this release. A delay cell on that scan input in the ECO stage would meet the target; it
-has not been made, and the miss stands in the README. Notes of the run that limit what it shows:
+found in this release. Runs 25 and 26 mend it (below). Notes of the run that limit what it shows:
 the rtl check's proof left 105 of 99,014 compare points (the top bits of the normalizers' sums) to
 20,000 random cycles; the DRC deck ran on 116 of the die's 580 windows (one draw); the macros' power
 is the assumed 2.5 mW each with their Liberty, so power and IR drop are estimates; paths through the
@@ -166,10 +166,100 @@ macros rest on typical-only timing views.
 
 The own checks passed 14 of 14 after the run, on the same layout.
 
+Runs 25 and 26: the scan inputs' hold
+-------------------------------------
+
+The flow times the slow and the fast corner in one session and put every hold path of run 24 at
++15.0 ps or more at FF; sign-off, one corner at a time, read ``scan_in[13]`` at +10.5 ps. The
+scan inputs are timed from the port registers' mean clock arrival, and the first flops of some
+chains sit behind clock gates about 30 ps later, so these are the paths with the least hold margin
+at the ports. Shift leaves the scan inputs more than 400 ps of setup margin, so the clock-tree stage
+now puts buffers after each of ``scan_in[0]`` to ``scan_in[14]``, after the hold repair.
+
+=====  ==========================================  ===================================================
+Run    Change                                      Hold at FF, sign-off's slack check
+=====  ==========================================  ===================================================
+24     none                                        +10.5 ps, ``scan_in[13]``
+25     one BUFx2 after each core scan input        +12.1 ps, ``scan_in[12]`` (slack check alone)
+26     two BUFx2 after each core scan input        +14.4 ps, a register path; scan inputs not among
+                                                   the ten worst
+=====  ==========================================  ===================================================
+
+Run 25's layout was checked only by sign-off's slack check, run alone, and then replaced. Run 26 is
+rebuilt in a clean clone of commit e023fce beside the locked files, with an empty build folder; its
+views equal those that the flow of the same commit wrote in the working checkout (SHA-256 of the
+final DEF 314eed09... in both).
+
+==============================  ==============  ==============
+Figure (flow)                   run 24          run 26
+==============================  ==============  ==============
+setup WNS, SS                   +57.6 ps        +58.0 ps
+hold WNS, FF                    +15.0 ps        +15.2 ps
+pins over slew or load limits   0               0
+global route overflow           3 tracks        3 tracks
+router markers                  0               0
+ECO hold buffers                2,431           2,429
+cells after routing             134,547         134,549
+utilization, routed             53.2%           53.2%
+==============================  ==============  ==============
+
+Whole sign-off of run 26 with ``--record``
+------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in the clean clone of commit e023fce rebuilt every stage (7
+minutes) and ran the whole sign-off with eight jobs, then the own checks, in 78 minutes::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  equiv        6 of 6 items passed, 329 s
+    PASS  bench        16 of 16 items passed, 374 s
+    PASS  coverage     3 of 3 items passed, 981 s
+    PASS  lvs          7 of 7 items passed, 1447 s
+    PASS  rtl          7 of 7 items passed, 1558 s
+    PASS  gatesim      24 of 24 items passed, 1681 s
+    PASS  drc          3 of 3 items passed, 2099 s
+    PASS  electrical   13 of 13 items passed, 2283 s
+    PASS  slack        36 of 36 items passed, 2287 s
+    PASS  power        4 of 4 items passed, 2322 s
+    OPEN  mutants      1 of 2 items passed, 2350 s
+    PASS  clocks       16 of 16 items passed, 2821 s
+    PASS  ir           2 of 2 items passed, 3174 s
+    PASS  routing      6 of 6 items passed, 4148 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN fse_table_stage (not signed off): 28 passed; open: mutants; not applicable: frozen,
+    antenna, levels, faults, record
+    own checks: 14 passed, 0 failed
+
+==================================  =====================  =====================  =====================
+Sign-off figure                     run 15 (release 1.0)   run 24                 run 26 (release 1.1)
+==================================  =====================  =====================  =====================
+setup, func, SS                     +83.1 ps               +65.7 ps               +65.8 ps
+setup, func, TT / FF                +183.8 / +216.0 ps     +218.0 / +240.5 ps     +209.4 / +234.6 ps
+hold, func, FF                      +14.3 ps               +10.5 ps               +14.4 ps
+hold, func, TT / SS                 +23.9 / +38.7 ps       +20.3 / +34.2 ps       +20.4 / +34.3 ps
+setup, shift, SS                    +1,028.7 ps            +938.0 ps              +938.1 ps
+port register skew, core_clk, SS    14.5 ps                20.6 ps                20.2 ps
+IR drop, VDD / VSS                  1.72% / 2.11%          0.76% / 1.15%          0.76% / 1.15%
+power, workload, TT                 85.28 mW               38.68 mW               38.68 mW
+synthesized cells (size check)      138,072                115,772                115,772
+cell area after routing             25,585 um2             23,737 um2             23,734 um2
+wire length                         916,972 um             846,243 um             846,186 um
+DRC, LVS, routing                   0                      0                      0
+coverage, lines and branches        100%, 100%             2,009 of 2,009,        2,009 of 2,009,
+                                                           870 of 871             870 of 871
+mutants, all and control            28/30, 20/20           25/30, 20/20           25/30, 20/20
+==================================  =====================  =====================  =====================
+
+The worst hold at FF is now ``ring_in_valid`` to the ring's configuration flag (+14.4 ps); no scan
+input is among the ten worst. The other notes of run 24 hold for run 26 as well: 105 of 99,014
+compare points of the rtl check rest on random cycles, the DRC deck ran on 116 of 580 windows (one
+draw), and power, IR drop and the paths through the macros are estimates.
+
 Power of release 1.1
 --------------------
 
-``scripts/power_breakdown.py`` on run 24's report, per-instance power and netlists, as in run 16:
+``scripts/power_breakdown.py`` on run 24's report, per-instance power and netlists, as in run 16;
+on run 26's it gives the same tables to 0.01 mW:
 
 =============  =================  =================
 Group          run 15, mW         run 24, mW
@@ -210,13 +300,10 @@ total                              38.68   2.64
 Release 1.1
 -----------
 
-Release 1.1 is commit 58112a0, which holds this record. Its layout is run 24, and
-its recorded figures are those above (``runs/signoff.csv``). Sign-off gives SIGNOFF OPEN on it, not
-SIGNOFF PASS: the mutant bar is missed by one mutant with the locked bench, and the coverage check
-has a tool fault in some environments. Both stand in ``signoff/pending`` with their reasons, and
-sign-off's release bars allow nothing open, so release 1.1 has no run with ``--release``. CI's run on
-a clean clone of commit 58112a0 (``.ci/run``, empty HOME, 19 minutes) passed 7 of 7 steps: the
-model and its fault self-test, the sign-off function checks (SIGNOFF PARTIAL, lock, design, bench and
-coverage passing, mutants open by their pending row; the coverage check passed, with its note on
-the pending row), the flow through global placement, the own
-checks on its netlist and DEF (11 of 11), equivalence, and the early sign-off.
+Release 1.1 is the commit that holds this record and run 26's figures in ``runs/signoff.csv``; the
+README names it. Its layout is run 26, which a clean clone of commit e023fce rebuilt and signed off
+above; the commits after e023fce change no input of the flow. Commit 58112a0 held run 24 as the
+release before the hold miss was mended. Sign-off gives SIGNOFF OPEN, not SIGNOFF PASS: the mutant
+bar is missed by one mutant with the locked bench, and the coverage check has a tool fault in some
+environments (it passed in runs 24 and 26). Both stand in ``signoff/pending`` with their reasons,
+and sign-off's release bars allow nothing open, so release 1.1 has no run with ``--release``.

@@ -23,3 +23,5 @@ run,date,rtl,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,ce
 22,2026-12-21,d9e11ee (115783 synthesized cells),whole sign-off of run 21's layout rebuilt (same DEF): electrical FAIL (scan_en root slew 0.95 ns); coverage ERROR (simulator fault); mutants OPEN 25 of 30; stopped after power (sign-off slack),55.5,0.0,13.4,3,0,135804,23836,53.4,runs/22_release_1_1.rst
 23,2026-12-21,d9e11ee (115783 synthesized cells),final stage stopped: one SRAM clock gate output at 320.2 ps slew (scan_en tree repaired for slew),49.3,0.0,16.1,3,0,135860,23842,53.4,runs/22_release_1_1.rst
 24,2026-12-21,d9e11ee (115783 synthesized cells),GDS and views; whole sign-off with --record: SIGNOFF OPEN (mutants pending); 38.68 mW at TT; release 1.1,65.7,0.0,10.5,3,0,134547,23737,53.2,runs/22_release_1_1.rst
+25,2026-12-21,d9e11ee (115783 synthesized cells),GDS and views; one buffer after each core scan input; sign-off slack check alone: hold at FF +12.1 ps (scan_in[12]),66.0,0.0,12.1,3,0,134565,23737,53.2,runs/22_release_1_1.rst
+26,2026-12-21,d9e11ee (115783 synthesized cells),clean clone of e023fce; two buffers after each core scan input; whole sign-off with --record: SIGNOFF OPEN (mutants pending); release 1.1,65.8,0.0,14.4,3,0,134549,23734,53.2,runs/22_release_1_1.rst
