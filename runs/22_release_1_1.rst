@@ -300,10 +300,16 @@ total                              38.68   2.64
 Release 1.1
 -----------
 
-Release 1.1 is the commit that holds this record and run 26's figures in ``runs/signoff.csv``; the
-README names it. Its layout is run 26, which a clean clone of commit e023fce rebuilt and signed off
+Release 1.1 is commit b296e50, which holds this record and run 26's figures in ``runs/signoff.csv``. Its layout is run 26, which a clean clone of commit e023fce rebuilt and signed off
 above; the commits after e023fce change no input of the flow. Commit 58112a0 held run 24 as the
 release before the hold miss was mended. Sign-off gives SIGNOFF OPEN, not SIGNOFF PASS: the mutant
 bar is missed by one mutant with the locked bench, and the coverage check has a tool fault in some
 environments (it passed in runs 24 and 26). Both stand in ``signoff/pending`` with their reasons,
 and sign-off's release bars allow nothing open, so release 1.1 has no run with ``--release``.
+
+CI's run on a clean clone of commit 862962a (``.ci/run``, empty HOME, 20 minutes) passed 7 of 7
+steps: the model and its fault self-test, the sign-off function checks (SIGNOFF PARTIAL: lock,
+design, bench and coverage passing, mutants open by their pending row), the flow through global
+placement, the own checks on its netlist and DEF, equivalence, and the early sign-off. Commit b296e50
+differs from it only in documents, run records and the wording of the coverage row in
+``signoff/pending``.
