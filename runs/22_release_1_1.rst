@@ -307,7 +307,7 @@ bar is missed by one mutant with the locked bench, and the coverage check has a 
 environments (it passed in runs 24 and 26). Both stand in ``signoff/pending`` with their reasons,
 and sign-off's release bars allow nothing open, so release 1.1 has no run with ``--release``.
 
-CI's run on a clean clone of commit 862962a (``.ci/run``, empty HOME, 20 minutes) passed 7 of 7
+CI's run on a clean clone of commit 862962a (``.ci/run``, empty HOME, 17 minutes) passed 7 of 7
 steps: the model and its fault self-test, the sign-off function checks (SIGNOFF PARTIAL: lock,
 design, bench and coverage passing, mutants open by their pending row), the flow through global
 placement, the own checks on its netlist and DEF, equivalence, and the early sign-off. Commit b296e50
