@@ -60,7 +60,7 @@ A register group whose bits share one load condition is clocked through its own 
 * The test enable of every gate is ``scan_en``. In shift mode every gated register, and every macro, is clocked on every edge, so each chain shifts as a plain shift register. In capture (``scan_en`` low, ``test_mode`` high) each gate follows its functional enable.
 * A cancel of a split (Cancelling a split) restarts stage A on the merged counts. Groups of stage A that load at the start of a block load at that restart too, and groups of stage B that a dropped block had loaded are loaded again by the merged block before they are read.
 
-Each SRAM macro's clock passes a gate in its wrapper, open only in a cycle with an access (``ce_in`` for the single-port macros, ``ren_in`` and ``wen_in`` for the two clocks of the register file). The macro then sees no edge in an idle cycle, which its Liberty view charges as clock power on every edge. The wrapper's read register loads only in the cycle after a read and holds otherwise, since only a read gives the macro's output a value that a consumer uses. In the layout each SRAM gate takes its clock one buffer level above the flip-flops' leaf buffers, so that the macro sees the flip-flops' latency. The saving of the macro gates rests on the typical-only Liberty views of the macros and is reported apart, as an estimate.
+Each SRAM macro's clock passes a gate in its wrapper, open only in a cycle with an access (``ce_in`` for the single-port macros, ``ren_in`` and ``wen_in`` for the two clocks of the register file). The macro then sees no edge in an idle cycle, which its Liberty view charges as clock power on every edge. The wrapper's read register loads only in the cycle after a read and holds otherwise, since only a read gives the macro's output a value that a consumer uses. In the layout each SRAM gate takes its clock one buffer level above the flip-flops' leaf buffers, so that the macro sees the flip-flops' latency, and the gate is the kit's three-drive cell, since it drives the macro's clock pin with no buffer behind it (run 23: 320.2 ps of slew at one drive, against 320). The saving of the macro gates rests on the typical-only Liberty views of the macros and is reported apart, as an estimate.
 
 Sequence intake and chunk counting
 ----------------------------------
