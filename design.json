@@ -66,9 +66,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc",
-      "constraints/common.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {
