@@ -130,7 +130,7 @@ Drain against stream on a table memory
   The state-table memories have one port. Writes of the block being built always win, and the streamer waits. The order of beats on the table stream is unchanged.
 
 Ring write against a block boundary
-  A configuration write on the ring reaches the core by a handshake, and the core applies the new configuration at the next block boundary (after the close of the open block, before the first sequence of the next one), or at once while the open block has no sequence. Every block uses one configuration from its first sequence to its close. A split never changes the configuration, because the new block already holds the priced chunk, so a word that arrives during a run of split blocks is applied after the next close by a closing sequence. A read of a configuration register returns the value last written, which the core uses from the next block boundary on.
+  A configuration write on the ring reaches the core by a handshake, and the core applies the new configuration at the next block boundary (after the close of the open block, before the first sequence of the next one), or at once while the open block has no sequence. Every block uses one configuration from its first sequence to its close. A split never changes the configuration, because the new block already holds the priced chunk, so a word that arrives during a run of split blocks is applied after the next close by a closing sequence. A read of a configuration register returns the value last written, which the core uses from the next block boundary on. After a core reset the core uses the default configuration until the ring side's word arrives (Resets).
 
 Descriptor and table stream back-pressure
   While ``desc_ready`` or ``tbl_ready`` is held low, the pipeline fills and then refuses closing sequences by the rule above. Ordinary sequences are still taken, and blocks grow up to the next closing sequence, so no block is lost.
@@ -140,7 +140,7 @@ Resets
 
 Each reset acts on its own clock domain and leaves the other domain running.
 
-Core reset. Let E0 be the first rising edge of ``core_clk`` at which ``core_rst_n`` is sampled low, and E1 the first later edge at which it is sampled high. ``seq_ready``, ``desc_valid`` and ``tbl_valid`` fall just after edge E0 + 1 and stay low until just after edge E1 + 1, so no sequence, descriptor or beat is transferred at edges E0 + 2 to E1 + 1. A transfer at edge E0 + 1 or earlier completes as usual, and its block is then lost with the rest of the core's state. ``seq_ready`` rises just after edge E1 + 1 while nothing refuses, so a sequence offered then is taken at edge E1 + 2. After a core reset the core has no open block, no block in its pipeline, no table in effect for Repeat_Mode, all counters at zero, and the default configuration, until the ring side offers its configuration again (this happens without any ring access, a few ring_clk cycles after E1).
+Core reset. Let E0 be the first rising edge of ``core_clk`` at which ``core_rst_n`` is sampled low, and E1 the first later edge at which it is sampled high. ``seq_ready``, ``desc_valid`` and ``tbl_valid`` fall just after edge E0 + 1 and stay low until just after edge E1 + 1, so no sequence, descriptor or beat is transferred at edges E0 + 2 to E1 + 1. A transfer at edge E0 + 1 or earlier completes as usual, and its block is then lost with the rest of the core's state. ``seq_ready`` rises just after edge E1 + 1 while nothing refuses, so a sequence offered then is taken at edge E1 + 2. After a core reset the core has no open block, no block in its pipeline, no table in effect for Repeat_Mode, all counters at zero, and the default configuration, until the ring side offers its configuration again (this happens without any ring access, a few ring_clk cycles after E1). Every block boundary from the core reset until that word arrives applies the default configuration; this includes a boundary while the ring side cannot answer because it is held in its own reset. A configuration word that the core received before the core reset is never applied after it. The first word that the ring side offers after the core reset (the registers' value, or the defaults after a ring reset) is applied at the next block boundary after it arrives, as a ring write is.
 
 Ring reset. Let R0 be the first rising edge of ``ring_clk`` at which ``ring_rst_n`` is sampled low, and R1 the first later edge at which it is sampled high. ``ring_out_valid`` falls just after edge R0 + 1 and stays low until just after edge R1 + 2 at the earliest; words arriving at ``ring_in`` at edges R0 + 1 to R1 + 1 are dropped, and a word at edge R1 + 2 is passed on as usual. The configuration registers return to their defaults, and the ring side offers the default configuration to the core, which applies it at the next block boundary. The core keeps running throughout.
 
