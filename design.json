@@ -45,11 +45,11 @@
       "+test=ml53 +seed=1",
       "+test=close_together +seed=1",
       "+test=chunk_edges +seed=1",
-      "+test=repeat +seed=1",
+      "+test=repeat +seed=1 +also=of_lowprob_repeat",
       "+test=rle +seed=1",
       "+test=lowprob +seed=1",
       "+test=backpressure +seed=1",
-      "+test=resets +seed=1",
+      "+test=resets +seed=1 +also=reset_boundary",
       "+test=ring_config +seed=1",
       "+test=split_pressure +seed=1",
       "+test=mark_after_split +seed=1"
