@@ -12,7 +12,8 @@ bench-sim: $(SIM_FILE_LIST)
 	@passed=0; failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/sim_$$run.log; \
-	  poppy sim -f $(SIM_FILE_LIST) --top $(BENCH_TOP) +test=$$run +seed=$(BENCH_SEED) \
+	  $(BENCH_ALSO_CASE); \
+	  poppy sim -f $(SIM_FILE_LIST) --top $(BENCH_TOP) +test=$$run +seed=$(BENCH_SEED) $$also \
 	    +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  code=$$?; \
 	  if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|^ERROR' $$log; then \
