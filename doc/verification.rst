@@ -85,6 +85,8 @@ Runs
 
 Every run prints ``FIGURE cycles`` and, once it has closed a block, ``FIGURE close_to_desc_cycles`` (the longest close-to-descriptor time among blocks without back-pressure; a split block counts from 55 cycles after its priced chunk's last sequence, a merged block from its closing sequence). The last line is ``BENCH PASS`` or ``BENCH FAIL`` with the first failure.
 
+Sign-off allows twelve runs, and the twelve are taken, so a test added after release 1.1 runs as a phase of an existing run: after the run's own test and before its end, chosen by ``+also=NAME`` among the run's plusargs (``design.json`` and ``make bench`` pass the same ones). The run's own test is unchanged up to its end. The phase's blocks are checked like every other block, against the reference model with the configuration and Repeat_Mode state that the bench follows, and the phase prints no figure, so only the run's ``FIGURE cycles`` grows. workload, whose figures are recorded, rle, which gives the smallest cycle count, and mark_after_split, close to the mutant check's limit of CPU time, take no phase.
+
 ==================  ==================================================================  ==============================
 Run                 What it checks                                                      Specification rule
 ==================  ==================================================================  ==============================
@@ -102,10 +104,13 @@ chunk_edges         frame ends 1, 20 and 100 sequences after a chunk end, during
                     first-chunk write, a pricing and a fold, and on the last cycles
                     of a first-chunk write and of a fold; seq_ready never falls
 repeat              new, repeat, repeat; a repeat candidate in a frame's first block;   Mode choice, Mode costs,
-                    predefined twice, then new and repeat; three pairs of one-block     Repeat_Mode
-                    frames (500, 800 and 1,100 sequences) whose LL counts lie one
+                    predefined twice, then new and repeat; three pairs of one-block     Repeat_Mode,
+                    frames (500, 800 and 1,100 sequences) whose LL counts lie one       Normalization
                     step either side of the point where a new table becomes cheaper
-                    than the predefined one
+                    than the predefined one. Phase ``of_lowprob_repeat``: a block
+                    whose new OF table gives symbol 29 one cell (-1), closed by a
+                    mark, then a block of the same counts whose OF stream must
+                    repeat that table, built from the stored counts
 rle                 single-symbol streams, one-sequence frames and blocks with no beat  Mode choice
 lowprob             5,601 sequences with ML codes 0 to 29 186 times and 30 to 50 once   Normalization, Correction
                     (the pass loop), many low-probability symbols, the smallest
@@ -118,10 +123,16 @@ lowprob             5,601 sequences with ML codes 0 to 29 186 times and 30 to 50
 backpressure        desc_ready and tbl_ready held low for 2,500 cycles each, then       Descriptor and table stream
                     random back-pressure, while sequences keep coming                   back-pressure
 resets              core reset and ring reset alone in mid-traffic after a ring write,  Resets, configuration
-                    an access right after each; a core reset while a descriptor is      handshake
-                    held and a table stream runs with tbl_ready high; a 5 ns core
+                    an access right after each; a core reset while a descriptor is      handshake, Ring write
+                    held and a table stream runs with tbl_ready high; a 5 ns core       against a block boundary
                     reset after a chunk size of 256, after which splits at odd
-                    multiples of 256 must appear
+                    multiples of 256 must appear. Phase ``reset_boundary``: limits
+                    6/6/5 and chunk size 256 in use, then the ring side held in
+                    reset and a core reset; a sequence offered inside the core reset
+                    must be taken at E1 + 2, and its block of 1,100 sequences must
+                    use the default configuration, never the word received before
+                    the reset; then a write at R1 + 2, the first ring edge that
+                    takes a word, which the next block must use
 ring_config         register reads, writes and clamps during traffic, read-only and     Register ring, Ring write
                     unused addresses, other engines' words, limits taking effect at     against a block boundary
                     the next block, counters during traffic and at rest
@@ -162,6 +173,8 @@ Running
 
 With the split cancel in the RTL (commit 4883b29) and the sweeping mark_after_split, the twelve runs pass in the cycle-based simulator and take 29.8 s together on a machine shared with other jobs (load about 8 on 15 cores), of which mark_after_split takes 17.4 s for 166,260 cycles; they reach 100% of the RTL's lines (2,022) and branches (921) in sign-off's coverage check. Both sweeps cancel up to a distance of 152 cycles and keep the split from 153, and the 1,280-sequence split blocks cancel up to 170 and keep from 176. On the RTL before the cancel, mark_after_split fails: a mark offered 69 cycles after the priced chunk is refused for 84 cycles and then keeps the split, and 4,154 cycles of ``seq_ready`` low are counted outside back-pressure. Sign-off's mutant check on this RTL and bench (runs 13 and 15) catches 28 of 30 drawn mutants over all modules and 20 of 20 in control logic, with the same two survivors as before (below). The twelve runs also pass in the event simulator on this RTL (``make bench-sim``, 30 s).
 
+With the phases of_lowprob_repeat in repeat and reset_boundary in resets (commit 4a3bc53), the twelve runs pass in the cycle-based simulator and take 28.6 s together on a shared machine, against 29.1 s for the same runs without the phases measured alongside (run times vary by about half a second with the load); repeat grows from 10,217 to 11,699 cycles (1.07 to 1.23 s) and resets from 15,749 to 21,307 (1.63 to 1.84 s), and every other run prints the same lines as before. Sign-off's bench check takes 29.0 s for the twelve runs. The figures that sign-off records do not move: the workload's, the smallest cycle count (rle, 3,883), the largest (mark_after_split, 166,260) and the close-to-descriptor range (192 to 386). Both phased runs also pass on the routed netlist of release 1.1's sign-off in the cycle-based simulator, as sign-off's gate simulation runs them: from all ones and from three random starts. The twelve runs with the phases pass in the event simulator too (``make bench-sim``), with the same cycle counts.
+
 The two surviving mutants, and why no test at the ports catches them:
 
 * ``u_cfg_core.seen`` stuck at 1 keeps the ring side's pending flag set, so it offers its configuration word to the core again after every handshake. Every copy is the registers' current value, so each block still runs with the configuration it would have had. The only effect is that a write arriving during such a repeat offer waits for one more four-phase round trip, 5 to 7 ring_clk cycles. The interface document bounds no delay from a ring write to the core; it says only that a word is applied at the next block boundary.
@@ -170,17 +183,19 @@ The two surviving mutants, and why no test at the ports catches them:
 Mutants of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The testbench is locked for release 1.1, so the clock-gated RTL runs the bench of release 1.0 unchanged. The twelve runs pass on it with the same figures in the cycle-based and in the event simulator. The edited expressions draw new mutants, and sign-off's mutant check on the RTL of commit d9e11ee catches 25 of 30 over all modules, one short of the bar of 26, and 20 of 20 in control logic. The miss stands in ``signoff/pending``. The survivors, and what a test would need:
+The testbench was locked for release 1.1, so the clock-gated RTL ran the bench of release 1.0 unchanged. The twelve runs pass on it with the same figures in the cycle-based and in the event simulator. The edited expressions draw new mutants, and sign-off's mutant check on the RTL of commit d9e11ee catches 25 of 30 over all modules, one short of the bar of 26, and 20 of 20 in control logic. The miss stood in ``signoff/pending`` until the bench was opened again after the release. The survivors, what a test needs, and what the bench does now:
 
-* ``u_block_ml.s1_forward_value[9]`` stuck at 0. The value forwarded to a histogram read that meets the write-back of its own symbol keeps bit 9 low. The bit is set only for a stored count of -1, so a test needs an ML low-probability symbol written back in the cycle in which the next block's pass reads it.
-* ``shift_places`` bit 10 of OF symbol 29 stuck at 0 on its way into the stored counts. The sign of OF symbol 29's stored count for Repeat_Mode is lost. A test needs a block whose new OF table gives symbol 29 the count -1, followed by a block that repeats it.
-* ``u_cfg_core.fresh`` stuck at 1 in the enable of the working configuration's gate. The gate stays open, so at each block boundary the core copies its received word again. After a core reset the ring side offers its word again before the first boundary in every run, so the copy equals the working value. A test needs a core reset with the ring side unable to answer (ring in reset) and a block boundary before its word arrives.
-* ``build[0]`` stuck at 1 in the start of the LL description packer, the survivor of release 1.0 (above).
-* ``u_block_of.u_hist.rd_addr[5]`` stuck at 0. OF has 32 symbols. Stage A reads symbols 0 to 52 of all three streams at once, and the OF reads above 31 are replaced by zero outside the alphabet, so the mutant changes only reads that no output uses. No test at the ports can see it; sign-off's rule for such reads did not settle it on this design.
+* ``u_block_ml.s1_forward_value[9]`` stuck at 0. The value forwarded to a histogram read that meets the write-back of its own symbol keeps bit 9 low. The bit is set only for a stored count of -1, so a test needs an ML low-probability symbol written back in the cycle in which the next block's pass reads it, or the cycle before. The specification rules that out (Repeat_Mode: the next block's pass reads each symbol at least 12 cycles after its write), and no input reaches it: stage A takes a block only when it is idle, its reads start 12 cycles after it takes the block, and the write-back and the reads both run from symbol 52 down, one symbol a cycle, so their distance is the same for every symbol of a block. Over the twelve runs a monitor on the histogram's read and write-back, built apart from the bench, saw no read closer than 17 cycles to the write-back of its symbol (in mark_after_split; 21 in close_together). The forwarding covers a case that the pipeline never makes, and the mutant survives.
+* ``shift_places`` bit 10 of OF symbol 29 stuck at 0 on its way into the stored counts. The sign of OF symbol 29's stored count for Repeat_Mode is lost. A test needs a block whose new OF table gives symbol 29 the count -1, followed by a block that repeats it. The phase ``of_lowprob_repeat`` of run repeat does that, and with the mutant it fails on the repeat block: "repeat block 15 (sequences 600, config chunk 512 limits 9/9/8 penalty 1024 split 1): OF field expected 7, got 8", with the OF description and state table beats differing and the description decoded to symbol 29 at 0 and symbol 30 at -1.
+* ``u_cfg_core.fresh`` stuck at 1 in the enable of the working configuration's gate. The gate stays open, so at each block boundary the core copies its received word again. After a core reset the ring side offers its word again before the first boundary in every run, so the copy equals the working value. A test needs a core reset with the ring side unable to answer (ring in reset) and a block boundary before its word arrives. The interface document (Resets) now says what the core applies there: the default configuration, never a word received before the core reset. The phase ``reset_boundary`` of run resets programs limits 6/6/5 and a chunk size of 256, holds the ring side in reset across a core reset, and checks that every configuration the block may use is the default one; with the mutant it fails on the block after the core reset: "resets block 0 (sequences 1100, config chunk 512 limits 9/9/8 penalty 1024 split 1): LL table log expected 9, got 6".
+* ``build[0]`` stuck at 1 in the start of the LL description packer, the survivor of release 1.0 (above). With the mutant on, runs ml53, close_together, lowprob, rle, repeat and backpressure print the same blocks, figures and verdicts as without it, and it survives.
+* ``u_block_of.u_hist.rd_addr[5]`` stuck at 0. OF has 32 symbols. Stage A reads symbols 0 to 52 of all three streams at once, and the OF reads above 31 are replaced by zero outside the alphabet, so the mutant changes only reads that no output uses. No test at the ports can see it; sign-off's rule for such reads did not settle it on this design, and it survives.
+
+Sign-off's function checks on the bench with both phases (commit 4a3bc53, the same draw) catch 27 of the 30 mutants over all modules and 20 of 20 in control logic, against bars of 26 and 14; the survivors are the three above that no test at the ports can see. Their row in ``signoff/pending`` went.
 
 Coverage on the RTL of release 1.1 (commit d9e11ee, unchanged since) is 100% of 2,009 lines and 870 of 871 branches in sign-off's coverage check run alone; the one branch left is an else arm in the streamer's descriptor register (``rtl/streamer.v``).
 
-The same check fails in some environments for a reason outside the design and the bench. It builds the bench with the cycle-based simulator's line coverage, and in the environment of a whole sign-off run under ``make`` the simulator compiled the guard ``found != null && !found.cancelled`` in the bench's ``kept_beyond`` function as a bitwise AND of both sides, without the short-circuit that the language requires. Run ``mark_after_split`` then stops at its first sweep point, before the design has priced it, on "Null pointer dereferenced". The generated code differs with nothing but the environment: 8 of 8 builds of sign-off's own command from a plain shell kept the guard, and adding one variable (``TMPDIR=/tmp`` or ``OMP_NUM_THREADS=8``) to that environment lost it; 3 of 3 builds with the environment of run 22's whole sign-off lost it, as did run 22 itself, while the whole runs 24 and 26, from other checkout folders, kept it and passed, as did CI's function checks on a clean clone. The bench is locked, and no RTL change can reach a check made before the design acts, so the item stands in ``signoff/pending`` as a tool fault. What stands in for it is the coverage check run alone (``signoff run signoff/fse_table_stage.toml --only coverage``), which passed with the figures above, as did the coverage checks of runs 24 and 26, and the bench check of every whole run, which passes ``mark_after_split`` in its own build. The bench can avoid the fault by testing the handle in an ``if`` of its own once it is open to change.
+The same check fails in some environments for a reason outside the design and the bench. It builds the bench with the cycle-based simulator's line coverage, and in the environment of a whole sign-off run under ``make`` the simulator compiled the guard ``found != null && !found.cancelled`` in the bench's ``kept_beyond`` function as a bitwise AND of both sides, without the short-circuit that the language requires. Run ``mark_after_split`` then stops at its first sweep point, before the design has priced it, on "Null pointer dereferenced". The generated code differs with nothing but the environment: 8 of 8 builds of sign-off's own command from a plain shell kept the guard, and adding one variable (``TMPDIR=/tmp`` or ``OMP_NUM_THREADS=8``) to that environment lost it; 3 of 3 builds with the environment of run 22's whole sign-off lost it, as did run 22 itself, while the whole runs 24 and 26, from other checkout folders, kept it and passed, as did CI's function checks on a clean clone. The bench was locked, and no RTL change can reach a check made before the design acts, so the item stood in ``signoff/pending`` as a tool fault. What stood in for it was the coverage check run alone (``signoff run signoff/fse_table_stage.toml --only coverage``), which passed with the figures above, as did the coverage checks of runs 24 and 26, and the bench check of every whole run, which passes ``mark_after_split`` in its own build. The bench now tests the handle in an ``if`` of its own (commit 0382cba). In the code that the simulator generates for the coverage build, the handle test is then a condition of its own around every read of the event's fields, so the result no longer rests on how a compound condition is compiled. A coverage build with ``TMPDIR=/tmp`` added to a plain shell's environment kept the old guard's short-circuit this time, so the fault was not reproduced on the old bench. The function checks of commit 4a3bc53 pass coverage with 2,009 of 2,009 lines and 870 of 871 branches, and the row went.
 
 Project checks
 --------------
