@@ -173,7 +173,7 @@ Running
 
 With the split cancel in the RTL (commit 4883b29) and the sweeping mark_after_split, the twelve runs pass in the cycle-based simulator and take 29.8 s together on a machine shared with other jobs (load about 8 on 15 cores), of which mark_after_split takes 17.4 s for 166,260 cycles; they reach 100% of the RTL's lines (2,022) and branches (921) in sign-off's coverage check. Both sweeps cancel up to a distance of 152 cycles and keep the split from 153, and the 1,280-sequence split blocks cancel up to 170 and keep from 176. On the RTL before the cancel, mark_after_split fails: a mark offered 69 cycles after the priced chunk is refused for 84 cycles and then keeps the split, and 4,154 cycles of ``seq_ready`` low are counted outside back-pressure. Sign-off's mutant check on this RTL and bench (runs 13 and 15) catches 28 of 30 drawn mutants over all modules and 20 of 20 in control logic, with the same two survivors as before (below). The twelve runs also pass in the event simulator on this RTL (``make bench-sim``, 30 s).
 
-With the phases of_lowprob_repeat in repeat and reset_boundary in resets (commit 4a3bc53), the twelve runs pass in the cycle-based simulator and take 28.6 s together on a shared machine, against 29.1 s for the same runs without the phases measured alongside (run times vary by about half a second with the load); repeat grows from 10,217 to 11,699 cycles (1.07 to 1.23 s) and resets from 15,749 to 21,307 (1.63 to 1.84 s), and every other run prints the same lines as before. Sign-off's bench check takes 29.0 s for the twelve runs. The figures that sign-off records do not move: the workload's, the smallest cycle count (rle, 3,883), the largest (mark_after_split, 166,260) and the close-to-descriptor range (192 to 386). Both phased runs also pass on the routed netlist of release 1.1's sign-off in the cycle-based simulator, as sign-off's gate simulation runs them: from all ones and from three random starts. The twelve runs with the phases pass in the event simulator too (``make bench-sim``), with the same cycle counts.
+With the phases of_lowprob_repeat in repeat and reset_boundary in resets (commit ffe1d5c), the twelve runs pass in the cycle-based simulator and take 28.6 s together on a shared machine, against 29.1 s for the same runs without the phases measured alongside (run times vary by about half a second with the load); repeat grows from 10,217 to 11,699 cycles (1.07 to 1.23 s) and resets from 15,749 to 21,307 (1.63 to 1.84 s), and every other run prints the same lines as before. Sign-off's bench check takes 29.0 s for the twelve runs. The figures that sign-off records do not move: the workload's, the smallest cycle count (rle, 3,883), the largest (mark_after_split, 166,260) and the close-to-descriptor range (192 to 386). Both phased runs also pass on the routed netlist of release 1.1's sign-off in the cycle-based simulator, as sign-off's gate simulation runs them: from all ones and from three random starts. The twelve runs with the phases pass in the event simulator too (``make bench-sim``), with the same cycle counts.
 
 The two surviving mutants, and why no test at the ports catches them:
 
@@ -191,11 +191,11 @@ The testbench was locked for release 1.1, so the clock-gated RTL ran the bench o
 * ``build[0]`` stuck at 1 in the start of the LL description packer, the survivor of release 1.0 (above). With the mutant on, runs ml53, close_together, lowprob, rle, repeat and backpressure print the same blocks, figures and verdicts as without it, and it survives.
 * ``u_block_of.u_hist.rd_addr[5]`` stuck at 0. OF has 32 symbols. Stage A reads symbols 0 to 52 of all three streams at once, and the OF reads above 31 are replaced by zero outside the alphabet, so the mutant changes only reads that no output uses. No test at the ports can see it; sign-off's rule for such reads did not settle it on this design, and it survives.
 
-Sign-off's function checks on the bench with both phases (commit 4a3bc53, the same draw) catch 27 of the 30 mutants over all modules and 20 of 20 in control logic, against bars of 26 and 14; the survivors are the three above that no test at the ports can see. Their row in ``signoff/pending`` went.
+Sign-off's function checks on the bench with both phases (commit ffe1d5c, the same draw) catch 27 of the 30 mutants over all modules and 20 of 20 in control logic, against bars of 26 and 14; the survivors are the three above that no test at the ports can see. The mutant row of ``signoff/pending`` was then taken out.
 
 Coverage on the RTL of release 1.1 (commit d9e11ee, unchanged since) is 100% of 2,009 lines and 870 of 871 branches in sign-off's coverage check run alone; the one branch left is an else arm in the streamer's descriptor register (``rtl/streamer.v``).
 
-The same check fails in some environments for a reason outside the design and the bench. It builds the bench with the cycle-based simulator's line coverage, and in the environment of a whole sign-off run under ``make`` the simulator compiled the guard ``found != null && !found.cancelled`` in the bench's ``kept_beyond`` function as a bitwise AND of both sides, without the short-circuit that the language requires. Run ``mark_after_split`` then stops at its first sweep point, before the design has priced it, on "Null pointer dereferenced". The generated code differs with nothing but the environment: 8 of 8 builds of sign-off's own command from a plain shell kept the guard, and adding one variable (``TMPDIR=/tmp`` or ``OMP_NUM_THREADS=8``) to that environment lost it; 3 of 3 builds with the environment of run 22's whole sign-off lost it, as did run 22 itself, while the whole runs 24 and 26, from other checkout folders, kept it and passed, as did CI's function checks on a clean clone. The bench was locked, and no RTL change can reach a check made before the design acts, so the item stood in ``signoff/pending`` as a tool fault. What stood in for it was the coverage check run alone (``signoff run signoff/fse_table_stage.toml --only coverage``), which passed with the figures above, as did the coverage checks of runs 24 and 26, and the bench check of every whole run, which passes ``mark_after_split`` in its own build. The bench now tests the handle in an ``if`` of its own (commit 0382cba). In the code that the simulator generates for the coverage build, the handle test is then a condition of its own around every read of the event's fields, so the result no longer rests on how a compound condition is compiled. A coverage build with ``TMPDIR=/tmp`` added to a plain shell's environment kept the old guard's short-circuit this time, so the fault was not reproduced on the old bench. The function checks of commit 4a3bc53 pass coverage with 2,009 of 2,009 lines and 870 of 871 branches, and the row went.
+The same check fails in some environments for a reason outside the design and the bench. It builds the bench with the cycle-based simulator's line coverage, and in the environment of a whole sign-off run under ``make`` the simulator compiled the guard ``found != null && !found.cancelled`` in the bench's ``kept_beyond`` function as a bitwise AND of both sides, without the short-circuit that the language requires. Run ``mark_after_split`` then stops at its first sweep point, before the design has priced it, on "Null pointer dereferenced". The generated code differs with nothing but the environment: 8 of 8 builds of sign-off's own command from a plain shell kept the guard, and adding one variable (``TMPDIR=/tmp`` or ``OMP_NUM_THREADS=8``) to that environment lost it; 3 of 3 builds with the environment of run 22's whole sign-off lost it, as did run 22 itself, while the whole runs 24 and 26, from other checkout folders, kept it and passed, as did CI's function checks on a clean clone. The bench was locked, and no RTL change can reach a check made before the design acts, so the item stood in ``signoff/pending`` as a tool fault. What stood in for it was the coverage check run alone (``signoff run signoff/fse_table_stage.toml --only coverage``), which passed with the figures above, as did the coverage checks of runs 24 and 26, and the bench check of every whole run, which passes ``mark_after_split`` in its own build. The bench now tests the handle in an ``if`` of its own (commit ae1a117). In the code that the simulator generates for the coverage build, the handle test is then a condition of its own around every read of the event's fields, so the result no longer rests on how a compound condition is compiled. A coverage build with ``TMPDIR=/tmp`` added to a plain shell's environment kept the old guard's short-circuit this time, so the fault was not reproduced on the old bench. The function checks of commit ffe1d5c pass coverage with 2,009 of 2,009 lines and 870 of 871 branches. The row stays until a whole sign-off run has passed the coverage check with the new guard.
 
 Project checks
 --------------
@@ -225,7 +225,7 @@ floorplan and scan          ``flow/check_floorplan.tcl`` holds the placed design
                             the 54% utilization, pin sides and order, macro places and            edge
                             orientation, routing layers and the 16 chains
 clock insertion at the      ``checks/port_clocks.tcl`` measures, one corner a session, the        the stitched design before the
-port registers              propagated clock arrival at the first register behind every input    clock tree
+port registers              propagated clock arrival at the first register behind every input     clock tree
                             and the last before every output, by port group; it fails on an
                             unregistered port, a clock with no tree, or a group mean more than
                             10 ps from the table in the integration notes
