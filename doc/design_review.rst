@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, later by a second reading of the plan, a change after the RTL freeze by a third review, and the clock gating of release 1.1 by a fourth. Each row is a failing case that they showed, with its fix in the specification and the run that covers it. Bench runs are named by their ``+test`` value.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, later by a second reading of the plan, a change after the RTL freeze by a third review, and the clock gating of release 1.1 by a fourth. Each row is a failing case that they showed, with its fix in the specification and the run that covers it. Bench runs are named by their ``+test`` value, and a phase that a run carries after its own test by its ``+also`` value.
 
 First review
 ------------
@@ -34,12 +34,12 @@ First review
      - Repeat_Mode priced from the previous block's counts uses tables that were never sent, repeats after predefined, repeats in a frame's first block, and reads -1 from power-up contents.
      - serious
      - The stored table changes only on a new table, kind flags mark predefined and RLE, frame end and core reset clear the kind, and the stream carries every FSE table in use.
-     - ``repeat``; ``close_together``
+     - ``repeat`` with its phase ``of_lowprob_repeat`` (a stored count of -1 repeated); ``close_together``
    * - 5
      - A configuration toggle is lost or doubled by a reset of one side.
      - serious
      - Four-phase handshake, idle in reset on both sides; the ring side offers its word again after either reset.
-     - ``resets``, ``ring_config``
+     - ``resets`` with its phase ``reset_boundary`` (a core reset with the ring side in reset: defaults at the next boundary); ``ring_config``
    * - 6
      - The first outline held the cells and macros at 62%, not 54%.
      - serious
@@ -209,7 +209,7 @@ The clock gating of release 1.1 (specification, Clock gating and Power; unit int
      - The stored counts for Repeat_Mode and the accumulators of the cost pipelines were in no listed group and had no rule for the first input of a pass.
      - minor
      - The stored counts keep their gate of release 1.0 (listed); an accumulator loads, not adds, on the first valid input of a pass.
-     - ``repeat``
+     - ``repeat`` with its phase ``of_lowprob_repeat``
    * - 7
      - Stage B's drop of a cancelled block acts as a reset, but only the core reset was in the enables.
      - minor
@@ -219,7 +219,7 @@ The clock gating of release 1.1 (specification, Clock gating and Power; unit int
      - Groups that load in few cycles (working configuration, counter snapshot, latched limits, handover fields, descriptor register, carried sums) were neither listed as gated nor as kept.
      - minor
      - The unit interfaces list each as gated or kept on the free-running clock, with the reason.
-     - (text)
+     - (text); the working configuration's gate: ``resets`` with its phase ``reset_boundary``
    * - 9
      - The 8-bit minimum width was justified by figures that give a break-even of about 3 bits.
      - minor

@@ -420,7 +420,7 @@ hold at FF, sign-off                     +12.5 ps        +14.4 ps        met (ru
 IR drop, each rail                       2.7%            0.76%, 1.15%    met
 =======================================  ==============  ==============  ==========================================
 
-The macro gates take the macros' Liberty power from 31.55 to 4.31 mW. That 27.24 mW is the estimate named above; without it the block would take 65.92 mW, so the total power target does not rest on it. The layout of run 24 missed the hold target on one path, from the scan input of chain 13 to its first flop (+10.5 ps): sign-off, one corner at a time, reads the scan inputs' hold below the flow, which loads both corners in one session. Two buffers after each core scan input, in shift paths with over 400 ps of setup margin, bring run 26 to +14.4 ps, on a ring input.
+The macro gates take the macros' Liberty power from 31.55 to 4.31 mW. That 27.24 mW is the estimate named above; without it the block would take 65.92 mW, so the total power target does not rest on it. The layout of run 24 missed the hold target on one path, from the scan input of chain 13 to its first flop (+10.5 ps): sign-off reads the scan inputs' hold below the flow, because the flow's stages choose the register that launches the core clock's port budgets before they read the wires' parasitics (run record of runs 27 to 30). Two buffers after each core scan input, in shift paths with over 400 ps of setup margin, bring run 26 to +14.4 ps, on a ring input.
 
 RTL freeze
 ----------

@@ -195,7 +195,7 @@ Sign-off's function checks on the bench with both phases (commit ffe1d5c, the sa
 
 Coverage on the RTL of release 1.1 (commit d9e11ee, unchanged since) is 100% of 2,009 lines and 870 of 871 branches in sign-off's coverage check run alone; the one branch left is an else arm in the streamer's descriptor register (``rtl/streamer.v``).
 
-The same check fails in some environments for a reason outside the design and the bench. It builds the bench with the cycle-based simulator's line coverage, and in the environment of a whole sign-off run under ``make`` the simulator compiled the guard ``found != null && !found.cancelled`` in the bench's ``kept_beyond`` function as a bitwise AND of both sides, without the short-circuit that the language requires. Run ``mark_after_split`` then stops at its first sweep point, before the design has priced it, on "Null pointer dereferenced". The generated code differs with nothing but the environment: 8 of 8 builds of sign-off's own command from a plain shell kept the guard, and adding one variable (``TMPDIR=/tmp`` or ``OMP_NUM_THREADS=8``) to that environment lost it; 3 of 3 builds with the environment of run 22's whole sign-off lost it, as did run 22 itself, while the whole runs 24 and 26, from other checkout folders, kept it and passed, as did CI's function checks on a clean clone. The bench was locked, and no RTL change can reach a check made before the design acts, so the item stood in ``signoff/pending`` as a tool fault. What stood in for it was the coverage check run alone (``signoff run signoff/fse_table_stage.toml --only coverage``), which passed with the figures above, as did the coverage checks of runs 24 and 26, and the bench check of every whole run, which passes ``mark_after_split`` in its own build. The bench now tests the handle in an ``if`` of its own (commit ae1a117). In the code that the simulator generates for the coverage build, the handle test is then a condition of its own around every read of the event's fields, so the result no longer rests on how a compound condition is compiled. A coverage build with ``TMPDIR=/tmp`` added to a plain shell's environment kept the old guard's short-circuit this time, so the fault was not reproduced on the old bench. The function checks of commit ffe1d5c pass coverage with 2,009 of 2,009 lines and 870 of 871 branches. The row stays until a whole sign-off run has passed the coverage check with the new guard.
+The same check fails in some environments for a reason outside the design and the bench. It builds the bench with the cycle-based simulator's line coverage, and in the environment of a whole sign-off run under ``make`` the simulator compiled the guard ``found != null && !found.cancelled`` in the bench's ``kept_beyond`` function as a bitwise AND of both sides, without the short-circuit that the language requires. Run ``mark_after_split`` then stops at its first sweep point, before the design has priced it, on "Null pointer dereferenced". The generated code differs with nothing but the environment: 8 of 8 builds of sign-off's own command from a plain shell kept the guard, and adding one variable (``TMPDIR=/tmp`` or ``OMP_NUM_THREADS=8``) to that environment lost it; 3 of 3 builds with the environment of run 22's whole sign-off lost it, as did run 22 itself, while the whole runs 24 and 26, from other checkout folders, kept it and passed, as did CI's function checks on a clean clone. The bench was locked, and no RTL change can reach a check made before the design acts, so the item stood in ``signoff/pending`` as a tool fault. What stood in for it was the coverage check run alone (``signoff run signoff/fse_table_stage.toml --only coverage``), which passed with the figures above, as did the coverage checks of runs 24 and 26, and the bench check of every whole run, which passes ``mark_after_split`` in its own build. The bench now tests the handle in an ``if`` of its own (commit ae1a117). In the code that the simulator generates for the coverage build, the handle test is then a condition of its own around every read of the event's fields, so the result no longer rests on how a compound condition is compiled. A coverage build with ``TMPDIR=/tmp`` added to a plain shell's environment kept the old guard's short-circuit this time, so the fault was not reproduced on the old bench. The function checks of commit ffe1d5c pass coverage with 2,009 of 2,009 lines and 870 of 871 branches. The whole sign-off of run 29 passed the coverage check with the new guard (2,009 of 2,009 lines, 870 of 871 branches), and the row was then taken out; ``signoff/pending`` is empty.
 
 Project checks
 --------------

@@ -25,3 +25,6 @@ run,date,rtl,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,ce
 24,2026-12-21,d9e11ee (115783 synthesized cells),GDS and views; whole sign-off with --record: SIGNOFF OPEN (mutants pending); 38.68 mW at TT; release 1.1,65.7,0.0,10.5,3,0,134547,23737,53.2,runs/22_release_1_1.rst
 25,2026-12-21,d9e11ee (115783 synthesized cells),GDS and views; one buffer after each core scan input; sign-off slack check alone: hold at FF +12.1 ps (scan_in[12]),66.0,0.0,12.1,3,0,134565,23737,53.2,runs/22_release_1_1.rst
 26,2026-12-21,d9e11ee (115783 synthesized cells),clean clone of e023fce; two buffers after each core scan input; whole sign-off with --record: SIGNOFF OPEN (mutants pending); release 1.1,65.8,0.0,14.4,3,0,134549,23734,53.2,runs/22_release_1_1.rst
+27,2026-12-21,d9e11ee (115783 synthesized cells),run 26's layout rebuilt at d7ef85f (same DEF); DRC draws with seeds 2 to 8 (397 of 580 windows with run 29's); sdc check alone without its note; the scan inputs' hold cause found,58.0,0.0,15.2,3,0,134549,23734,53.2,runs/27_release_1_2.rst
+28,2026-12-21,d9e11ee (115783 synthesized cells),sign-off function checks of the bench with two phases: bench and coverage PASS; mutants 27 of 30 and 20 of 20 (failing only on its stale pending row),,,,,,,,,runs/27_release_1_2.rst
+29,2026-12-21,d9e11ee (115783 synthesized cells),whole sign-off of run 27's layout with --record: SIGNOFF PASS (29 checks); own checks 14 of 14,65.8,0.0,14.4,3,0,134549,23734,53.2,runs/27_release_1_2.rst
