@@ -96,8 +96,7 @@ jobs) in its own output folder, and every draw passed::
 
 The remaining windows were checked only by the router's own check and sign-off's routing check (0
 violations). Release 1.0 reached 376 windows with six draws of its own layout. Here the record's draw and seeds 2
-to 6 reached 361, so seeds 7 and 8 were added; the windows that the release run draws are the
-record's.
+to 6 reached 361, so seeds 7 and 8 were added; the release run (run 30) drew the record's windows.
 
 Run 28: the bench's new tests, sign-off's function checks
 ---------------------------------------------------------
@@ -218,3 +217,54 @@ coverage, branches          99.9% (870 of 871)    99.9% (870 of 871)
 
 The coverage check passed with the new guard in the whole run, so the coverage row was taken out and
 ``signoff/pending`` is empty. The project's own checks passed 14 of 14 on the same layout.
+
+Run 30: release 1.2 from a clean clone
+--------------------------------------
+
+A clean clone of commit 0fd0499, directly beside the locked limits, with ``build/`` a link to an
+empty folder, ran ``make signoff``: every stage from synthesis to the GDS and the hand-off views at
+eight threads, then the whole sign-off with ``--release`` and eight jobs, then the project's own
+checks (62 minutes in all). The final DEF equals run 26's byte for byte (SHA-256 314eed09...)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 82 s
+    PASS  coverage     3 of 3 items passed, 620 s
+    PASS  bench        16 of 16 items passed, 974 s
+    PASS  rtl          7 of 7 items passed, 1025 s
+    PASS  gatesim      24 of 24 items passed, 1440 s
+    PASS  drc          3 of 3 items passed, 1796 s
+    PASS  power        4 of 4 items passed, 1804 s
+    PASS  mutants      2 of 2 items passed, 2037 s
+            note: survivor 6 (all): rtl/block_hist.v:138: u_block_ml.s1_forward_value[9] stuck at 0 (Yosys's $dff, pin Q, bit 9 of 11)
+            note: survivor 28 (all): rtl/stage_b.v:254: u_stage_b.u_ctrl.build[0] stuck at 1 in 'start && build[0]', in the logic of u_stage_b.u_desc_ll.start
+            note: survivor 30 (all): rtl/sram_rf64x64.v:35: u_block_of.u_hist.rd_addr[5] stuck at 0 at pin raddr_in of u_block_of.u_hist.u_macro
+    PASS  slack        36 of 36 items passed, 2100 s
+    PASS  ir           2 of 2 items passed, 2198 s
+    PASS  sdc          23 of 23 items passed, 2620 s
+    PASS  routing      6 of 6 items passed, 3288 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS fse_table_stage: 30 passed; not applicable: frozen, antenna, levels, faults
+    own checks: 14 passed, 0 failed
+
+The record check compares its figures with ``runs/signoff.csv`` (run 29's, equal to run 26's) within
+sign-off's 2%. The checks not shown passed too. The figures are run 29's: setup +65.8 ps at SS, hold +14.4 ps at FF, shift setup +938.1 ps, port-register skew 20.2 ps, IR drop 0.76% on VDD and 1.15% on VSS, 38.68 mW at TT, 115,772 synthesized cells, 23,734 um2 of cells, coverage 100% and 99.9%, mutants 27 of 30 and 20 of 20. Its DRC draw is the record's (the same 116 windows), so the union of the draws stays at 397 of 580.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 0fd0499, which holds this record up to run 29, the empty pending list and the
+bench with both phases; its layout is run 26's, rebuilt by it. Run 30 gives SIGNOFF PASS with
+``--release`` from a clean clone with nothing pending, and the project's own checks pass 14 of 14.
+CI (``.ci/run``, empty HOME) ran on a clean clone of the same commit: 7 of 7 steps passed in 14 minutes (model and its fault self-test, sign-off function checks with bench, coverage and mutants passing, the flow through global placement, the own checks on its netlist and DEF, equivalence, and the early sign-off). The later commits
+change only the README, this record and the integration notes.
+
+Release 1.1 (commit b296e50) stays buildable: its clean clone rebuilds run 26's layout
+(``make views``); its own pending rows fail sign-off's release bars there, as its record says.
+
+In the working build of run 27 the GDS stage ran a second time with no input changed. Its input list
+takes the memory LEFs by a wildcard that make expands when it starts, so in an empty build folder the
+first invocation leaves them out of the stage's hash and of the merge's LEF list, and the next one
+merges again. The two merged GDS files differ only in the time stamps of the library and cell
+headers, since the macros' cells are empty by design. The Makefile is an input of every stage, so the
+fix waits for the next layout job with the reference register's.

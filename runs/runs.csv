@@ -28,3 +28,4 @@ run,date,rtl,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,ce
 27,2026-12-21,d9e11ee (115783 synthesized cells),run 26's layout rebuilt at d7ef85f (same DEF); DRC draws with seeds 2 to 8 (397 of 580 windows with run 29's); sdc check alone without its note; the scan inputs' hold cause found,58.0,0.0,15.2,3,0,134549,23734,53.2,runs/27_release_1_2.rst
 28,2026-12-21,d9e11ee (115783 synthesized cells),sign-off function checks of the bench with two phases: bench and coverage PASS; mutants 27 of 30 and 20 of 20 (failing only on its stale pending row),,,,,,,,,runs/27_release_1_2.rst
 29,2026-12-21,d9e11ee (115783 synthesized cells),whole sign-off of run 27's layout with --record: SIGNOFF PASS (29 checks); own checks 14 of 14,65.8,0.0,14.4,3,0,134549,23734,53.2,runs/27_release_1_2.rst
+30,2026-12-21,d9e11ee (115783 synthesized cells),clean clone of 0fd0499 (same DEF); whole sign-off with --release: SIGNOFF PASS (30 checks); own checks 14 of 14; release 1.2,65.8,0.0,14.4,3,0,134549,23734,53.2,runs/27_release_1_2.rst
