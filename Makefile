@@ -17,8 +17,11 @@ RTL_SOURCES = $(shell for file in $$(sed -e 's/\#.*//' -e 's://.*::' $(RTL_FILES
                 if [ -f $$file ]; then echo $$file; else echo $(dir $(RTL_FILES))$$file; fi; done)
 
 FINAL = $(FLOW_DIR)/final/$(TOP)
+# The memory LEFs are written by the setup stage, so their list is taken when a recipe runs, not when make starts:
+# in an empty build folder a list taken at the start is empty (run 30 in runs/).
+MEMORY_LEFS = $(shell ls $(FLOW_DIR)/memories/lef/*.lef 2>/dev/null)
 GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-           $(wildcard $(FLOW_DIR)/memories/lef/*.lef)
+           $(MEMORY_LEFS)
 GDS_CELLS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 # The fakeram and fakeregfile macros ship no layout; they stay empty cells in the GDS.
 GDS_ALLOW_EMPTY = fake.*
@@ -112,7 +115,7 @@ $(eval $(call pnr_stage,11_eco,eco,eco))
 $(FINAL).def: $(FLOW_DIR)/final.inputs $(MEMORY_LIST)
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	$(call pnr_command,flow/final.tcl,$(FLOW_DIR)/logs/12_final.log) > /dev/null 2>&1 || (tail -30 $(FLOW_DIR)/logs/12_final.log; exit 1)
-	@grep -E "^STAGE" $(FLOW_DIR)/logs/12_final.log || true
+	@grep -E "^(STAGE|CHECK|TIMING)" $(FLOW_DIR)/logs/12_final.log || true
 
 $(FINAL).gds: $(FLOW_DIR)/gds.inputs
 	klayout -zz -r flow/gds.py -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd defin=$(FINAL).def -rd out=$@ \
@@ -165,7 +168,7 @@ check-views-selftest: $(HANDOFF_VIEWS)
 	else grep "^FAIL" $(FLOW_DIR)/logs/views_selftest.log; echo "views reading caught the moved pin"; fi
 
 # The picture is committed as a generated file.
-PICTURE_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(wildcard $(FLOW_DIR)/memories/lef/*.lef)
+PICTURE_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MEMORY_LEFS)
 doc/layout.png: $(FLOW_DIR)/picture.inputs
 	python3 flow/layout_picture.py $(FINAL).def $@ $(PICTURE_LEFS)
 

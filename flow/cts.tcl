@@ -2,6 +2,7 @@ set corners {SS FF}
 source flow/libraries.tcl
 source flow/stage_report.tcl
 source flow/scan_enable.tcl
+source flow/func_sdc.tcl
 read_db $::env(FLOW_DIR)/7_detail_place.odb
 read_sdc constraints/func.sdc
 source flow/rc.tcl
@@ -164,12 +165,11 @@ foreach entry $held_gates {
 global_connect
 
 # CONSTRAINTS AFTER THE TREE
-# Port budgets count from the registers' mean clock arrival, which exists only now.
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-unset_case_analysis $mode_ports
+# Port budgets count from the registers' mean clock arrival, which exists only now, on the tree's estimated wires.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_functional_sdc
+set_propagated_clock [all_clocks]
 stage_report 8_cts_tree
 
 # SCAN ENABLE TREE
@@ -253,26 +253,18 @@ repair_timing -setup -setup_margin 15
 unset_case_analysis $mode_ports
 repair_timing -hold -hold_margin 15
 
-# SCAN INPUT DELAY
-# The core scan inputs' hold at FF reads worse in sign-off, which times one corner at a time, than here with the slow
-# and fast corners loaded together: run 24's sign-off found scan_in[13] at +10.5 ps, which this flow put at +15 ps or
-# more. The inputs are timed from the port registers' mean clock arrival, and some first flops of the chains sit
-# behind clock gates about 30 ps later. One buffer after each port (about 10 ps at FF) left scan_in[12] at +12.1 ps in
-# run 25; shift leaves these inputs over 400 ps of setup margin, so each of scan_in[0] to scan_in[14] gets two.
-for {set index 0} {$index < 15} {incr index} {
-  foreach stage {0 1} {
-    set port_net [[$block findBTerm "scan_in\[$index\]"] getNet]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$port_net getName] -buffer_name scan_in_delay_${index}_$stage \
-      -net_name scan_in_delay_net_${index}_$stage
-  }
-}
-puts "CTS scan inputs: 30 delay buffers"
+# SCAN INPUTS
+# The core scan inputs get no delay buffers of their own. Their hold at FF once read several ps worse in sign-off
+# than here, because this flow chose the port budgets' reference register on a tree whose wires had no parasitics
+# (run 27 in runs/). With the SDC read after the parasitics (flow/func_sdc.tcl), the flow reads these inputs as
+# sign-off does, and hold repair mends them like any other input (run 31 in runs/ sets both readings side by side).
 mend_scan_enable
 detailed_placement
 check_placement -verbose
 global_connect
 
 estimate_parasitics -placement
+read_functional_sdc
 stage_report 8_cts
 
 write_db $::env(FLOW_DIR)/8_cts.odb

@@ -1,10 +1,8 @@
 set corners {SS FF}
 source flow/libraries.tcl
 source flow/stage_report.tcl
+source flow/func_sdc.tcl
 read_db $::env(FLOW_DIR)/9_global_route.odb
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-unset_case_analysis [get_ports {scan_en test_mode}]
 source flow/rc.tcl
 
 set reports $::env(FLOW_DIR)/reports
@@ -27,6 +25,7 @@ check_placement -verbose
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(FLOW_DIR)/10_route.spef
 read_spef $::env(FLOW_DIR)/10_route.spef
+read_functional_sdc
 stage_report 10_route
 
 write_db $::env(FLOW_DIR)/10_route.odb

@@ -2,10 +2,8 @@ set corners {SS FF}
 source flow/libraries.tcl
 source flow/stage_report.tcl
 source flow/scan_enable.tcl
+source flow/func_sdc.tcl
 read_db $::env(FLOW_DIR)/10_route.odb
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-unset_case_analysis [get_ports {scan_en test_mode}]
 source flow/rc.tcl
 
 set block [ord::get_db_block]
@@ -15,6 +13,7 @@ set reports $::env(FLOW_DIR)/reports
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(FLOW_DIR)/11_eco_before.spef
 read_spef $::env(FLOW_DIR)/11_eco_before.spef
+read_functional_sdc
 set before [stage_report 11_eco_before]
 
 # ECO ROUND
@@ -87,6 +86,7 @@ if {$failing} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $::env(FLOW_DIR)/11_eco.spef
   read_spef $::env(FLOW_DIR)/11_eco.spef
+  read_functional_sdc
 } else {
   puts "ECO nothing fails, so the routed design stands"
 }

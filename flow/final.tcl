@@ -1,9 +1,8 @@
 set corners {SS FF}
 source flow/libraries.tcl
 source flow/stage_report.tcl
+source flow/func_sdc.tcl
 read_db $::env(FLOW_DIR)/11_eco.odb
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 source flow/rc.tcl
 
 set final $::env(FLOW_DIR)/final
@@ -71,7 +70,10 @@ write_verilog -remove_cells $fillers $final/fse_table_stage.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final/fse_table_stage.spef
 read_spef $final/fse_table_stage.spef
+read_functional_sdc held
 set figures [stage_report 12_final]
+# The core clock's inputs at FF, to set beside sign-off's reading of the same paths.
+puts "TIMING core_clk inputs: hold at FF [core_input_hold FF $::env(FLOW_DIR)/reports/12_final_inputs_hold.rpt] ps"
 
 # ELECTRICAL LIMITS
 # The stage stops on any pin over its slew or load limit with the extracted parasitics: on run 21's layout the

@@ -2,10 +2,8 @@ set corners {SS FF}
 source flow/libraries.tcl
 source flow/stage_report.tcl
 source flow/scan_enable.tcl
+source flow/func_sdc.tcl
 read_db $::env(FLOW_DIR)/8_cts.odb
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-unset_case_analysis [get_ports {scan_en test_mode}]
 source flow/rc.tcl
 set_wire_rc -clock -layer M5
 
@@ -23,6 +21,7 @@ global_route -congestion_report_file $reports/9_congestion.rpt -congestion_itera
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
+read_functional_sdc
 stage_report 9_global_route_before_repair
 global_route -start_incremental
 hold_scan_enable 0
@@ -65,6 +64,7 @@ if {$rules} {
 }
 
 estimate_parasitics -global_routing
+read_functional_sdc
 stage_report 9_global_route
 
 write_db $::env(FLOW_DIR)/9_global_route.odb

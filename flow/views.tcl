@@ -12,11 +12,12 @@ set ::clock_tree_built 1
 # The model would count the ports' driving cell into every arc, so the SDC's set_driving_cell is skipped here; the top gives its own drivers.
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
-read_sdc constraints/func.sdc
 source flow/rc.tcl
 # ASAP7 has one set of extraction rules, so the final stage writes one SPEF, which serves every corner.
-# With one corner in the session, read_spef annotates it.
+# With one corner in the session, read_spef annotates it. The SDC follows, so that its port budgets count from the
+# routed tree's registers (flow/func_sdc.tcl).
 read_spef $final/fse_table_stage.spef
+read_sdc constraints/func.sdc
 
 # TIMING MODEL
 write_timing_model -library_name fse_table_stage_$corner $out/fse_table_stage_$corner.lib
