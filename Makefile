@@ -29,7 +29,7 @@ GDS_ALLOW_EMPTY = fake.*
 export FLOW_HOME FLOW_DIR MEMORY_LIST
 export NETLIST = $(FLOW_DIR)/1_synth.v
 
-.PHONY: all setup synth floorplan pdn scan place chains detail timing cts groute route eco final gds views views-commit picture \
+.PHONY: all setup synth floorplan pdn scan spares place chains detail timing cts groute route eco final gds views views-commit picture \
         check-views check-views-selftest \
         ci-flow check-floorplan check-floorplan-selftest equivalence own-checks clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -52,18 +52,19 @@ $(eval $(call stamp,synth,$(RTL_FILES) $(RTL_SOURCES) tools/synth.tcl $(FUNC_SDC
 $(eval $(call stamp,floorplan,$(FLOW_COMMON) flow/floorplan.tcl flow/pin_order.txt $(NETLIST),$(NETLIST)))
 $(eval $(call stamp,pdn,$(FLOW_COMMON) flow/pdn.tcl $(FLOW_DIR)/2_floorplan.odb,$(FLOW_DIR)/2_floorplan.odb))
 $(eval $(call stamp,scan,$(FLOW_COMMON) flow/scan_swap.tcl $(FLOW_DIR)/3_pdn.odb,$(FLOW_DIR)/3_pdn.odb))
-$(eval $(call stamp,place,$(FLOW_COMMON) $(FUNC_SDC) constraints/common.sdc flow/global_place.tcl $(FLOW_DIR)/4_scan_swap.odb,$(FLOW_DIR)/4_scan_swap.odb))
+$(eval $(call stamp,spares,$(FLOW_COMMON) flow/spare_cells.tcl $(FLOW_DIR)/4_scan_swap.odb,$(FLOW_DIR)/4_scan_swap.odb))
+$(eval $(call stamp,place,$(FLOW_COMMON) $(FUNC_SDC) constraints/common.sdc flow/global_place.tcl $(FLOW_DIR)/4_spare_cells.odb,$(FLOW_DIR)/4_spare_cells.odb))
 $(eval $(call stamp,chains,$(FLOW_COMMON) flow/scan_chains.tcl $(FLOW_DIR)/5_global_place.odb,$(FLOW_DIR)/5_global_place.odb))
 $(eval $(call stamp,detail,$(FLOW_COMMON) $(FUNC_SDC) constraints/common.sdc flow/detail_place.tcl $(FLOW_DIR)/6_scan_chains.odb,$(FLOW_DIR)/6_scan_chains.odb))
 $(eval $(call stamp,timing,$(FLOW_COMMON) flow/timing.tcl $(FUNC_SDC) $(SHIFT_SDC) constraints/common.sdc $(FLOW_DIR)/7_detail_place.odb,$(FLOW_DIR)/7_detail_place.odb))
-ROUTE_COMMON = $(FLOW_COMMON) flow/stage_report.tcl flow/scan_enable.tcl $(FUNC_SDC) constraints/common.sdc
+ROUTE_COMMON = $(FLOW_COMMON) flow/stage_report.tcl flow/scan_enable.tcl flow/func_sdc.tcl $(FUNC_SDC) constraints/common.sdc
 $(eval $(call stamp,cts,$(ROUTE_COMMON) flow/cts.tcl $(FLOW_DIR)/7_detail_place.odb,$(FLOW_DIR)/7_detail_place.odb))
 $(eval $(call stamp,groute,$(ROUTE_COMMON) flow/global_route.tcl $(FLOW_DIR)/8_cts.odb,$(FLOW_DIR)/8_cts.odb))
 $(eval $(call stamp,route,$(ROUTE_COMMON) flow/detail_route.tcl $(FLOW_DIR)/9_global_route.odb,$(FLOW_DIR)/9_global_route.odb))
 $(eval $(call stamp,eco,$(ROUTE_COMMON) flow/eco.tcl $(FLOW_DIR)/10_route.odb,$(FLOW_DIR)/10_route.odb))
 $(eval $(call stamp,final,$(ROUTE_COMMON) flow/final.tcl $(FLOW_DIR)/11_eco.odb,$(FLOW_DIR)/11_eco.odb))
-$(eval $(call stamp,gds,Makefile flow/gds.py $(FINAL).def $(GDS_LEFS) $(GDS_CELLS),$(FINAL).def))
-$(eval $(call stamp,views,$(FLOW_COMMON) flow/views.tcl flow/stamp_views.py $(FUNC_SDC) constraints/common.sdc $(FINAL).odb $(FINAL).spef $(FINAL).def,$(FINAL).def))
+$(eval $(call stamp,gds,Makefile flow/gds.py $(FINAL).def $$(GDS_LEFS) $(GDS_CELLS),$(FINAL).def $(MEMORY_LIST)))
+$(eval $(call stamp,views,$(FLOW_COMMON) flow/views.tcl flow/func_sdc.tcl flow/stamp_views.py $(FUNC_SDC) constraints/common.sdc $(FINAL).odb $(FINAL).spef $(FINAL).def,$(FINAL).def))
 $(eval $(call stamp,modes,$(FLOW_COMMON) flow/mode_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC) constraints/common.sdc $(FINAL).odb $(FINAL).spef,$(FINAL).def))
 $(eval $(call stamp,picture,flow/layout_picture.py $(FINAL).def,$(FINAL).def))
 
@@ -82,6 +83,7 @@ $(NETLIST): $(FLOW_DIR)/synth.inputs | $(MEMORY_LIST)
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
 scan: $(FLOW_DIR)/4_scan_swap.odb
+spares: $(FLOW_DIR)/4_spare_cells.odb
 place: $(FLOW_DIR)/5_global_place.odb
 chains: $(FLOW_DIR)/6_scan_chains.odb
 detail: $(FLOW_DIR)/7_detail_place.odb
@@ -98,11 +100,12 @@ define pnr_stage
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(2).inputs $(MEMORY_LIST)
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	$$(call pnr_command,flow/$(3).tcl,$(FLOW_DIR)/logs/$(1).log) > /dev/null 2>&1 || (tail -30 $(FLOW_DIR)/logs/$(1).log; exit 1)
-	@grep -E "^(OUTLINE|MACROS|CHECK|SCAN|PLACE|TIMING|STAGE|CTS|ROUTE|ANTENNA|ECO)" $(FLOW_DIR)/logs/$(1).log || true
+	@grep -E "^(OUTLINE|MACROS|CHECK|SCAN|SPARE|PLACE|TIMING|STAGE|CTS|ROUTE|ANTENNA|ECO)" $(FLOW_DIR)/logs/$(1).log || true
 endef
 $(eval $(call pnr_stage,2_floorplan,floorplan,floorplan))
 $(eval $(call pnr_stage,3_pdn,pdn,pdn))
 $(eval $(call pnr_stage,4_scan_swap,scan,scan_swap))
+$(eval $(call pnr_stage,4_spare_cells,spares,spare_cells))
 $(eval $(call pnr_stage,5_global_place,place,global_place))
 $(eval $(call pnr_stage,6_scan_chains,chains,scan_chains))
 $(eval $(call pnr_stage,7_detail_place,detail,detail_place))

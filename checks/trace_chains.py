@@ -13,7 +13,9 @@ It fails, with a line naming the place, when:
   - a flop output reaches the scan input of two flops (a fork), or a chain loops;
   - a chain does not end at its scan_out port, or a scan_in port starts no chain or two;
   - a chain mixes flops of two clock roots;
-  - a scan flop is on no chain.
+  - a scan flop is on no chain, unless it is a spare flop (named with --spare-prefix) whose
+    scan input and scan enable are both tied low by a spare tie cell: spares stay outside
+    the chains until an ECO takes them, and are counted apart.
 
 It writes the figures the shift bench needs as a SystemVerilog include (--svh) and a
 one-line summary per chain on standard output, ending with
@@ -264,6 +266,7 @@ def main():
     parser.add_argument("--map", help="write every scan flop with its chain and position (1 is next to scan_in)")
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
+    parser.add_argument("--spare-prefix", default="spare_", help="instance name prefix of the spare cells")
     args = parser.parse_args()
 
     try:
@@ -333,7 +336,9 @@ def main():
             if steps > 10000:
                 return "loop", bit, inversions
 
-    flops = [name for cell, name, pins in netlist.instances if SCAN_FLOP.match(base_name(cell))]
+    all_flops = [name for cell, name, pins in netlist.instances if SCAN_FLOP.match(base_name(cell))]
+    spares = [name for name in all_flops if name.lstrip("\\").startswith(args.spare_prefix)]
+    flops = [name for name in all_flops if name not in set(spares)]
     if not flops:
         fail("no scan flops in the netlist")
     scan_in_bits = [bit for bit in netlist.ports if bit.startswith(args.scan_in + "[") or bit == args.scan_in]
@@ -343,8 +348,21 @@ def main():
     index_of = lambda bit: int(bit[bit.index("[") + 1:-1]) if "[" in bit else 0
     chains = sorted(index_of(bit) for bit in scan_out_bits)
 
-    # Links: which flop (or port) feeds each scan input
+    # Spare flops: scan input and enable tied low by a spare tie cell, and on no chain
     problems = []
+    for name in spares:
+        cell, pins = pins_of[name]
+        for pin in ("SI", "SE"):
+            bits = pins.get(pin)
+            if not bits:
+                problems.append(f"spare flop {name} has no {pin} connected")
+                continue
+            kind, what, _ = source(bits[0])
+            tie = what.split(" ")[0].lstrip("\\")
+            if kind != "cell" or not tie.startswith(args.spare_prefix) or "TIELO" not in what:
+                problems.append(f"spare flop {name} has its {pin} driven by {kind} {what}, not by a spare tie-low cell")
+
+    # Links: which flop (or port) feeds each scan input
     following = defaultdict(list)   # flop -> [(next flop, inversions)]
     heads = defaultdict(list)       # scan_in bit -> [(flop, inversions)]
     for name in flops:
@@ -353,7 +371,9 @@ def main():
             problems.append(f"flop {name} has no scan input connected")
             continue
         kind, what, inversions = source(pins["SI"][0])
-        if kind == "flop":
+        if kind == "flop" and what in set(spares):
+            problems.append(f"scan input of flop {name} is driven by spare flop {what}")
+        elif kind == "flop":
             following[what].append((name, inversions))
         elif kind == "port" and what in scan_in_bits:
             heads[what].append((name, inversions))
@@ -447,7 +467,8 @@ def main():
     if problems:
         fail(f"{len(problems)} problems, the first: {problems[0]}")
     lengths = [figures[i][0] for i in figures]
-    print(f"TRACE PASS {len(figures)} chains, {len(on_chain)} scan flops, lengths {min(lengths)} to {max(lengths)}")
+    print(f"TRACE PASS {len(figures)} chains, {len(on_chain)} scan flops, lengths {min(lengths)} to {max(lengths)}, "
+          f"{len(spares)} spare flops outside the chains, tied low")
 
 
 if __name__ == "__main__":

@@ -251,9 +251,22 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
   incr chained $length
 }
+# Spare flip-flops stay outside the chains, with their scan input and enable tied low (specification, Spare cells).
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    foreach pin {SI SE} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net eq "NULL" || ![string match spare_*_tie_net_* [$net getName]]} {
+        violation "spare flop [$inst getName] has its $pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not tied low"
+      }
+    }
+  } else {
+    incr scan_flops
+  }
 }
 if {$chained != $scan_flops} {
   violation "chains hold $chained of $scan_flops scan flops"
@@ -268,8 +281,8 @@ if {![regexp -- {set_routing_layers -signal M(\d)-M(\d) -clock M(\d)-M(\d)} $tex
   violation "flow/rc.tcl does not keep signal and clock routing within M1 to M7"
 }
 
-puts [format "CHECK outline %.1f x %.1f um, core %.2f to %.2f um, utilization %.1f%%, %d macros, %d pins, %d chains with %d flops" \
-  $width $height [um [$core yMin]] [um [$core yMax]] $utilization [expr {[llength $histograms] + [llength $tables]}] [llength $listed] 16 $chained]
+puts [format "CHECK outline %.1f x %.1f um, core %.2f to %.2f um, utilization %.1f%%, %d macros, %d pins, %d chains with %d flops, %d spare flops outside" \
+  $width $height [um [$core yMin]] [um [$core yMax]] $utilization [expr {[llength $histograms] + [llength $tables]}] [llength $listed] 16 $chained $spare_flops]
 if {$violations} {
   puts "CHECK $violations violations"
   exit 1

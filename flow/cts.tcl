@@ -78,12 +78,27 @@ foreach clock [all_clocks] {
 }
 puts "CTS [llength $held_gates] SRAM clock gates held off the tree"
 
+# SPARE FLIP-FLOPS
+# They are sinks of the core clock's tree like any register, but held from every change (flow/spare_cells.tcl), and
+# the tree builder cannot connect a held cell's clock pin. They are free for the build alone.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]] && [$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend spare_flops $inst
+  }
+}
+
 # TREES
 # LVT buffers, as the flops. Skew and clock-pin slew bounds come from the router's own options in CTS_ARGS.
 set tree_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 set_cts_config -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 24 -sink_clustering_max_diameter 30
 clock_tree_synthesis {*}$tree_args
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
+}
+puts "CTS [llength $spare_flops] spare flip-flops on the tree and held again"
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM clock pin gets a copy of the nearest ungated leaf buffer, fed from that buffer's input, so the macro sees the flops' latency.

@@ -32,9 +32,20 @@ while {[llength $next]} {
 }
 set wrong 0
 set checked 0
+set spares 0
 foreach inst [$block getInsts] {
   set pin [$inst findITerm SE]
   if {$pin eq "NULL"} continue
+  # A spare flip-flop or clock gate has its scan enable tied low, outside the chains, until an ECO takes it.
+  if {[string match spare_* [$inst getName]]} {
+    set net [$pin getNet]
+    if {$net eq "NULL" || ![string match spare_*_tie_net_* [$net getName]]} {
+      puts "ERROR scan enable of spare [$inst getName] is not tied"
+      incr wrong
+    }
+    incr spares
+    continue
+  }
   incr checked
   set key "[$inst getName]/SE"
   if {![dict exists $reached $key] || [dict get $reached $key]} {
@@ -47,7 +58,7 @@ foreach inst [$block getInsts] {
 if {$wrong} {
   error "$wrong of $checked scan enables are not driven by scan_en"
 }
-puts "CHECK scan enables: $checked pins driven by scan_en through buffers"
+puts "CHECK scan enables: $checked pins driven by scan_en through buffers, $spares spare ones tied low"
 
 # ROUTED DESIGN
 # The database and DEF go out before extraction, which drops the router's patches.

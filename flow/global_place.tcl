@@ -1,6 +1,6 @@
 source flow/libraries.tcl
 source flow/strict_sdc.tcl
-read_db $::env(FLOW_DIR)/4_scan_swap.odb
+read_db $::env(FLOW_DIR)/4_spare_cells.odb
 source flow/rc.tcl
 
 # CONSTRAINTS

@@ -9,11 +9,12 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
 # SCAN FLOPS BY CLOCK
+# Spare flip-flops (flow/spare_cells.tcl) stay outside the chains: their scan pins are tied low until an ECO uses them.
 proc scan_flops {clock} {
   set flops {}
   foreach cell [all_registers -clock $clock -edge_triggered] {
     set inst [sta::sta_to_db_inst $cell]
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       lappend flops $inst
     }
   }
@@ -22,11 +23,17 @@ proc scan_flops {clock} {
 set core_flops [scan_flops core_clk]
 set ring_flops [scan_flops ring_clk]
 set flop_count 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr flop_count
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr flop_count
+    }
   }
 }
+puts "SCAN $spare_flops spare flops outside the chains"
 if {[llength $core_flops] + [llength $ring_flops] != $flop_count} {
   error "[llength $core_flops] core and [llength $ring_flops] ring flops, but $flop_count scan flops in all"
 }
