@@ -9,7 +9,7 @@ PORT_CLOCK_CORNERS = SS FF TT
 PORT_CLOCK_RESULTS = $(foreach corner,$(PORT_CLOCK_CORNERS),$(STA_CHECKS_DIR)/port_clocks_$(corner).txt)
 
 .PHONY: check-slvt check-slvt-selftest check-port-clocks check-port-clocks-selftest port-clocks-table check-outline \
-        check-outline-selftest
+        check-outline-selftest check-spares check-spares-selftest spare-map
 
 # SLVT SHARE
 # At most 28% of the standard logic cells are SLVT; physical-only cells and macros are counted apart.
@@ -91,3 +91,35 @@ check-outline-selftest:
 	done
 	@grep "^CHECK" $(STA_CHECKS_DIR)/outline_selftest.log
 	@echo "outline check caught the rail, pin, obstruction and GDS shapes beyond the outline"
+
+# SPARE CELLS
+# The spare cells against their conventions: share of the standard-cell area, distance from any cell to a cluster,
+# keep-outs, grid, mix, ties, clock, open inputs, unconnected outputs, FIXED. The memory LEFs are listed by the shell
+# when the recipe runs, as the setup stage writes them.
+SPARES_DEF ?= $(FINAL).def
+SPARES_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(FLOW_DIR)/memories/lef/*.lef
+SPARE_MAP = python3 scripts/spare_map.py --lef $(SPARES_LEFS)
+check-spares:
+	$(SPARE_MAP) --def $(SPARES_DEF)
+
+# Passes only when the check fails on a copy of SPARES_DEF with one spare input taken off its tie net and one cluster
+# moved into a macro's halo (tests/cases/damage_spares.py), and reports both. The copy is removed afterwards.
+check-spares-selftest:
+	@mkdir -p $(STA_CHECKS_DIR)
+	@python3 tests/cases/damage_spares.py $(SPARES_DEF) $(STA_CHECKS_DIR)/spares_damaged.def --lef $(SPARES_LEFS)
+	@if $(SPARE_MAP) --def $(STA_CHECKS_DIR)/spares_damaged.def > $(STA_CHECKS_DIR)/spares_selftest.log 2>&1; then \
+	  rm -f $(STA_CHECKS_DIR)/spares_damaged.def; cat $(STA_CHECKS_DIR)/spares_selftest.log; \
+	  echo "spare check passed a floating spare input and a cluster in a macro's halo"; exit 1; fi
+	@rm -f $(STA_CHECKS_DIR)/spares_damaged.def
+	@grep -q "^SPARE FAIL open .*floating" $(STA_CHECKS_DIR)/spares_selftest.log || \
+	  (cat $(STA_CHECKS_DIR)/spares_selftest.log; echo "spare check missed the floating spare input"; exit 1)
+	@grep -q "^SPARE FAIL keepout .*halo of macro" $(STA_CHECKS_DIR)/spares_selftest.log || \
+	  (cat $(STA_CHECKS_DIR)/spares_selftest.log; echo "spare check missed the cluster in a macro's halo"; exit 1)
+	@grep "^CHECK" $(STA_CHECKS_DIR)/spares_selftest.log
+	@echo "spare check caught the floating spare input and the cluster in a macro's halo"
+
+# The Spare cells section of doc/integration.rst, from SPARES_DEF; fails, after writing it, when the check fails.
+SPARE_MAP_RST ?= build/spare_map.rst
+spare-map:
+	@mkdir -p $(dir $(SPARE_MAP_RST))
+	$(SPARE_MAP) --def $(SPARES_DEF) --rst $(SPARE_MAP_RST) --target spare-map
