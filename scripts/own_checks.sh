@@ -23,6 +23,8 @@ case "$scope" in
       "port_clocks_selftest|check-port-clocks-selftest"
       "outline|check-outline OUTLINE_DEF=build/flow/6_scan_chains.def OUTLINE_LEF= OUTLINE_GDS="
       "outline_selftest|check-outline-selftest"
+      "spares|check-spares SPARES_DEF=build/flow/6_scan_chains.def"
+      "spares_selftest|check-spares-selftest SPARES_DEF=build/flow/6_scan_chains.def"
     )
     ;;
   signoff)
@@ -41,6 +43,8 @@ case "$scope" in
       "views_selftest|check-views-selftest"
       "outline|check-outline"
       "outline_selftest|check-outline-selftest"
+      "spares|check-spares"
+      "spares_selftest|check-spares-selftest"
     )
     ;;
   *)
