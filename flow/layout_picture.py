@@ -1,4 +1,4 @@
-"""Draw the block's floorplan picture from the final DEF: macros, standard-cell density and the pin edges.
+"""Draw the block's floorplan picture from the final DEF: macros, standard-cell density, spare cells, pin edges.
 
 Signal and supply wiring are left out, so that the macros, the standard-cell area and the pins can be told
 apart at the size of the README. The picture is committed as a generated file (doc/layout.png); make picture
@@ -8,7 +8,8 @@ draws it again.
 
 Colours: standard-cell density from dark (empty or filler) to light grey (dense); histogram register files
 orange, state-table memories blue, symbol-transform memories green; pins of the sequence link yellow, of the
-descriptor magenta, of the table stream cyan, of the ring and clocks white, of scan red.
+descriptor magenta, of the table stream cyan, of the ring and clocks white, of scan red; spare cell clusters
+outlined in lime at their bounding box, at least SPARE_MIN pixels a side (their cells count in the density).
 """
 
 import re
@@ -33,6 +34,10 @@ PIN_COLOURS = [
     ("scan_", (240, 60, 60)),
 ]
 OTHER_PIN = (255, 255, 255)
+# Spare cell clusters: instances spare_c<c>r<rr>_*, outlined at their bounding box, grown to a visible size.
+SPARE_CLUSTER = re.compile(r"^(spare_c\d+r\d+)_")
+SPARE_COLOUR = (150, 255, 40)
+SPARE_MIN = 5         # pixels
 
 
 def read_sizes(paths):
@@ -141,6 +146,7 @@ def main():
     rows = int(die_height / BIN) + 1
     area = [0.0] * (columns * rows)
     macros = []
+    spares = {}
     missing = set()
     for name, cell, x, y, orient in components:
         if cell not in sizes:
@@ -152,6 +158,11 @@ def main():
         if any(cell.startswith(prefix) for prefix, _ in MACRO_COLOURS):
             macros.append((cell, x, y, cell_width, cell_height))
             continue
+        cluster = SPARE_CLUSTER.match(name)
+        if cluster:
+            box = spares.get(cluster.group(1), (x, y, x + cell_width, y + cell_height))
+            spares[cluster.group(1)] = (min(box[0], x), min(box[1], y),
+                                        max(box[2], x + cell_width), max(box[3], y + cell_height))
         if "FILLER" in cell or "TAP" in cell or "DECAP" in cell:
             continue
         column = int((x + cell_width / 2 - die[0]) / BIN)
@@ -178,6 +189,24 @@ def main():
             for px in range(left, right):
                 border = py in (top, bottom - 1) or px in (left, right - 1)
                 put(px, py, edge if border else colour)
+
+    # SPARE CELL CLUSTERS
+    # An outline at each cluster's bounding box, centred and grown to SPARE_MIN pixels where the box is smaller.
+    for x0, y0, x1, y1 in spares.values():
+        left, top = to_pixel(x0, y1)
+        right, bottom = to_pixel(x1, y0)
+        if right - left < SPARE_MIN:
+            left = (left + right - SPARE_MIN) // 2
+            right = left + SPARE_MIN
+        if bottom - top < SPARE_MIN:
+            top = (top + bottom - SPARE_MIN) // 2
+            bottom = top + SPARE_MIN
+        for px in range(left, right):
+            put(px, top, SPARE_COLOUR)
+            put(px, bottom - 1, SPARE_COLOUR)
+        for py in range(top, bottom):
+            put(left, py, SPARE_COLOUR)
+            put(right - 1, py, SPARE_COLOUR)
 
     # DIE OUTLINE
     left, top = to_pixel(die[0], die[3])
@@ -207,7 +236,8 @@ def main():
                 put(px, bottom + step, colour)
 
     write_png(out_path, width, height, pixels)
-    print(f"PICTURE {out_path}: {width} x {height} pixels, {len(macros)} macros, {len(pins)} pins")
+    print(f"PICTURE {out_path}: {width} x {height} pixels, {len(macros)} macros, {len(spares)} spare clusters, "
+          f"{len(pins)} pins")
 
 
 if __name__ == "__main__":
