@@ -118,7 +118,7 @@ check-spares-selftest:
 	@grep "^CHECK" $(STA_CHECKS_DIR)/spares_selftest.log
 	@echo "spare check caught the floating spare input and the cluster in a macro's halo"
 
-# The Spare cells section of doc/integration.rst, from SPARES_DEF; fails, after writing it, when the check fails.
+# The Spare cells section of the integration notes, from SPARES_DEF; fails, after writing it, when the check fails.
 SPARE_MAP_RST ?= build/spare_map.rst
 spare-map:
 	@mkdir -p $(dir $(SPARE_MAP_RST))
