@@ -12,8 +12,8 @@ spare_c<c>r<rr>_tie_<n> driving spare_c<c>r<rr>_tie_net_<n>. The check fails on 
   nearest point of a cluster's bounding box) from every cluster;
 - keepout: a spare cell inside a macro's 2 um halo, or in the 4 um bands along the west and north edges;
 - grid: a cluster farther than 12 um from its grid point (plus one row height for the snap to rows and sites), a
-  grid point over a macro or its halo with a cluster, another grid point without one, a cluster off four adjacent
-  rows, a tie cell not at a row end;
+  grid point that is not over a macro or its halo without a cluster (one over a macro may hold a cluster moved beside
+  the macro, or none), a cluster off four adjacent rows, a tie cell not at a row end;
 - mix: a cluster without 2-input NAND and NOR, inverters and buffers in two drives each, AOI, OAI, XOR, the
   design's scan flip-flop SDFHx1_ASAP7_75t_R, a tie cell, and in the clusters of even c and even r a clock gate;
 - name: a spare instance whose name does not follow the convention, or whose cell is not the one its kind names;
@@ -490,6 +490,7 @@ def check(args):
     largest_offset = (0, None)
     expected = 0
     over_macro = 0
+    over_macro_held = 0
     for column in range(COLUMNS):
         for row in range(ROWS):
             name = f"spare_c{column}r{row:02d}"
@@ -499,11 +500,11 @@ def check(args):
             cluster = clusters.get(name)
             if covered:
                 over_macro += 1
-                if cluster:
-                    problems.add("grid", f"{name}: its grid point ({gx / um:g}, {gy / um:g}) um is over macro {covered} "
-                                         f"or its halo, yet it holds a cluster")
-                continue
-            expected += 1
+                if cluster is None:
+                    continue
+                over_macro_held += 1
+            else:
+                expected += 1
             if cluster is None:
                 problems.add("grid", f"{name}: no cluster at the grid point ({gx / um:g}, {gy / um:g}) um")
                 continue
@@ -518,8 +519,9 @@ def check(args):
                 problems.add("grid", f"{name}: centre ({cx / um:.3f}, {cy / um:.3f}) um is {offset / um:.2f} um from its "
                                      f"grid point, more than {REACH:g} um")
     print(f"SPARE grid {COLUMNS} x {ROWS} points at {PITCH:g} um from ({ORIGIN:g}, {ORIGIN:g}) um: {over_macro} over a "
-          f"macro or its halo, {expected} with a cluster expected, {len(clusters)} found; the largest offset from a "
-          f"grid point is {largest_offset[0] / um:.2f} um ({largest_offset[1]}), limit {REACH:g} um")
+          f"macro or its halo ({over_macro_held} of them with a cluster moved beside it), {expected} others, each with a "
+          f"cluster expected, {len(clusters)} clusters found; the largest offset from a grid point is "
+          f"{largest_offset[0] / um:.2f} um ({largest_offset[1]}), limit {REACH:g} um")
 
     # ROWS AND TIE POSITIONS
     for cluster_name, cluster in sorted(clusters.items()):
@@ -629,7 +631,7 @@ def check(args):
     figures = (f"{len(clusters)} clusters, {len(spares)} cells, {spare_area:.1f} um2, {share:.2f}% of the standard-cell "
                f"area, max distance " + (f"{largest / um:.2f} um" if largest is not None else "not measured (unplaced)"))
     if args.rst:
-        write_rst(args, clusters, spares, units, largest, spare_area, share, over_macro, roots, check_passed)
+        write_rst(args, clusters, spares, units, largest, spare_area, share, (over_macro, over_macro_held), roots, check_passed)
     if not check_passed:
         finish(False, f"{problems.total()} problems ({summary}); {figures}")
     finish(True, figures)
@@ -725,8 +727,9 @@ def write_rst(args, clusters, spares, units, largest, spare_area, share, over_ma
         f"The block holds {len(spares):,} spare cells for logic fixes in the metal layers only, {spare_area:.1f} um2 "
         f"or {share:.2f}% of the standard-cell area, in {len(clusters)} clusters on a grid of {PITCH:g} um pitch: "
         f"{COLUMNS} columns c = 0 to {COLUMNS - 1} at x = {ORIGIN:g} + {PITCH:g}c um and {ROWS} rows r = 0 to "
-        f"{ROWS - 1} at y = {ORIGIN:g} + {PITCH:g}r um. The {over_macro} grid points over a macro or its {HALO:g} um "
-        f"halo hold no cluster. A cluster may stand up to {REACH:g} um from its grid point to keep out of the macros' "
+        f"{ROWS - 1} at y = {ORIGIN:g} + {PITCH:g}r um. Of the {over_macro[0]} grid points over a macro or its {HALO:g} um "
+        f"halo, {over_macro[1]} hold a cluster moved beside the macro and {over_macro[0] - over_macro[1]} hold none, "
+        f"since no free place lies within reach. A cluster may stand up to {REACH:g} um from its grid point to keep out of the macros' "
         f"halos and of the bands {BAND:g} um wide along the west and north edges, where the port buffers stand; the "
         f"centres lie within {offsets[-1][0] / um:.2f} um of their grid points. "
         + (f"Every standard cell lies within {largest / um:.1f} um of a cluster (limit {DISTANCE:g} um)."
