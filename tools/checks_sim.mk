@@ -93,6 +93,8 @@ endef
 # Self-test: two damaged copies of the netlist, one flop of chain SELFTEST_CHAIN each. The check
 # must fail on both, each for its own reason: the trace must report the cut scan input, and the
 # shift simulation must report the flop whose scan enable is tied low, on that chain alone.
+# A third copy ties the scan input of a spare flop (outside the chains) to a constant instead of
+# its spare tie-low cell, which the trace must report for that flop.
 SCAN_SELFTEST = $(SIM_CHECKS_DIR)/scan_flush_selftest
 
 check-scan-flush-selftest: check-cell-models
@@ -105,6 +107,15 @@ check-scan-flush-selftest: check-cell-models
 	    { echo "CHECK scan_flush_selftest FAIL cannot write the $$kind netlist"; exit 1; }; \
 	  cat $(SCAN_SELFTEST)/$$kind.damage; \
 	done
+	@python3 tests/cases/cut_scan_chain.py $(SCAN_NETLIST) $(SCAN_SELFTEST)/good/chain_map.txt $(SCAN_SELFTEST)/spare.v \
+	  --kind spare > $(SCAN_SELFTEST)/spare.damage || { echo "CHECK scan_flush_selftest FAIL cannot write the spare netlist"; exit 1; }; \
+	cat $(SCAN_SELFTEST)/spare.damage; \
+	flop=$$(sed -n 's/.* flop //p' $(SCAN_SELFTEST)/spare.damage); \
+	if ( $(call scan_flush_run,$(SCAN_SELFTEST)/spare.v,$(SCAN_SELFTEST)/spare) ) > $(SCAN_SELFTEST)/spare.log 2>&1; then \
+	  echo "CHECK scan_flush_selftest FAIL the check passed a spare flop whose scan input is not on a spare tie cell"; exit 1; fi; \
+	if grep -qF "BROKEN spare flop $$flop has its SI driven by constant" $(SCAN_SELFTEST)/spare.log; then \
+	  grep -m1 -F "BROKEN spare flop" $(SCAN_SELFTEST)/spare.log; \
+	else tail -5 $(SCAN_SELFTEST)/spare.log; echo "CHECK scan_flush_selftest FAIL the spare flop failed for another reason"; exit 1; fi
 	@flop=$$(sed -n 's/.* flop //p' $(SCAN_SELFTEST)/cut.damage); \
 	if ( $(call scan_flush_run,$(SCAN_SELFTEST)/cut.v,$(SCAN_SELFTEST)/cut) ) > $(SCAN_SELFTEST)/cut.log 2>&1; then \
 	  echo "CHECK scan_flush_selftest FAIL the check passed a cut chain"; exit 1; fi; \
@@ -117,7 +128,7 @@ check-scan-flush-selftest: check-cell-models
 	   grep -q '^CHECK scan_flush FAIL 1 of [0-9]* chains: chain $(SELFTEST_CHAIN)$$' $(SCAN_SELFTEST)/scan_enable.log; then \
 	  grep -E '^chain +$(SELFTEST_CHAIN) .*compared|^CHECK' $(SCAN_SELFTEST)/scan_enable.log; \
 	else tail -5 $(SCAN_SELFTEST)/scan_enable.log; echo "CHECK scan_flush_selftest FAIL the scan enable fault failed for another reason"; exit 1; fi
-	@echo "CHECK scan_flush_selftest PASS the check caught the cut chain and the flop that does not shift, on chain $(SELFTEST_CHAIN)"
+	@echo "CHECK scan_flush_selftest PASS the check caught the cut chain and the flop that does not shift, on chain $(SELFTEST_CHAIN), and the spare flop off its tie cell"
 
 # CHECK 2: SHORT FOUR-STATE RESET SIMULATION
 # $(1) label, $(2) work folder, $(3) sources and options. The scan outputs are counted as test
