@@ -8,9 +8,12 @@ for the good netlist. Two kinds of damage:
                chain trace must report;
   scan_enable  its scan enable (SE) is tied to 1'b0: the chain still looks whole, but the
                flop captures its functional input while shifting, which only the shift
-               simulation can see.
+               simulation can see;
+  spare        the first spare flop of the netlist (outside the chains, its scan input on a
+               spare tie-low cell) gets its scan input tied to 1'b0 instead, which the chain
+               trace must report, since only a spare tie cell may hold it.
 
-Prints one line: DAMAGED <kind> chain <c> position <p> flop <name>.
+Prints one line: DAMAGED <kind> chain <c> position <p> flop <name>, or for a spare: DAMAGED spare outside the chains flop <name>.
 """
 
 import argparse
@@ -23,36 +26,44 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("chain_map")
     parser.add_argument("output")
-    parser.add_argument("--kind", choices=("cut", "scan_enable"), required=True)
+    parser.add_argument("--kind", choices=("cut", "scan_enable", "spare"), required=True)
     parser.add_argument("--chain", type=int, default=7)
     parser.add_argument("--position", type=int, default=1000)
     args = parser.parse_args()
 
+    with open(args.netlist) as handle:
+        text = handle.read()
+
     flop = None
-    with open(args.chain_map) as handle:
-        for line in handle:
-            chain, position, name = line.split(" ", 2)
-            if int(chain) == args.chain and int(position) == args.position:
-                flop = name.strip()
-                break
+    if args.kind == "spare":
+        found = re.search(r"\n\s*SDF\w+\s+(spare_\S+)\s*\(", text)
+        flop = found.group(1) if found else None
+        if flop is None:
+            sys.exit(f"no spare flop in {args.netlist}")
+    else:
+        with open(args.chain_map) as handle:
+            for line in handle:
+                chain, position, name = line.split(" ", 2)
+                if int(chain) == args.chain and int(position) == args.position:
+                    flop = name.strip()
+                    break
     if flop is None:
         sys.exit(f"no flop at chain {args.chain} position {args.position} in {args.chain_map}")
 
-    with open(args.netlist) as handle:
-        text = handle.read()
     # The instance: cell name, instance name, then its connections up to the semicolon.
     found = re.search(r"\n\s*SDF\w+\s+" + re.escape(flop) + r"\s*\(", text)
     if not found:
         sys.exit(f"instance {flop} not found in {args.netlist}")
     end = text.index(";", found.end())
     block = text[found.end():end]
-    pin = "SI" if args.kind == "cut" else "SE"
+    pin = "SE" if args.kind == "scan_enable" else "SI"
     damaged, count = re.subn(r"\." + pin + r"\s*\([^()]*\)", "." + pin + "(1'b0)", block)
     if count != 1:
         sys.exit(f"pin {pin} of {flop} found {count} times")
     with open(args.output, "w") as handle:
         handle.write(text[:found.end()] + damaged + text[end:])
-    print(f"DAMAGED {args.kind} chain {args.chain} position {args.position} flop {flop}")
+    where = "outside the chains" if args.kind == "spare" else f"chain {args.chain} position {args.position}"
+    print(f"DAMAGED {args.kind} {where} flop {flop}")
 
 
 if __name__ == "__main__":
