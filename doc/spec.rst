@@ -336,6 +336,53 @@ The outline is a rectangle 1.5 times as tall as it is wide, with the long edge t
 * The builders and assembly arrays fill the centre, east of the table group, with stage A and the splitter north of them, and the ring node by the north edge.
 * Signals route on M1 to M7. The grid has M1 and M2 followpins, M5 and M6 straps, and an M8 and M9 mesh, with the block's supply pins on M9.
 
+Spare cells
+-----------
+
+From release 1.3 the layout carries spare cells, so that a logic fix found after the base layers are made can be built by changing metal and via layers only. They are part of the layout, not of the RTL: synthesis, the bench and the equivalence reference do not see them.
+
+**Mix.** Every cluster holds the same cells, chosen for the fixes that a control change usually needs: a changed condition, one more term of an enable, an inverted bit, a compare, or one more register stage.
+
+=============  ===================  =====  ==============================================================
+Kind           Cell                 Count  Why
+=============  ===================  =====  ==============================================================
+``nand2``      NAND2x1 (RVT)        4      any function, by the two universal gates
+``nor2``       NOR2x1 (RVT)         4
+``aoi21``      AOI21x1 (RVT)        2      an AND-OR term of a condition in one stage, and its dual
+``oai21``      OAI21x1 (RVT)        2
+``aoi22``      AOI22x1 (RVT)        2      a two-way select or a wider term
+``oai22``      OAI22x1 (RVT)        2
+``xor2``       XOR2x2 (RVT)         2      compares, parity and inverting a bit under control
+``xnor2``      XNOR2x2 (RVT)        1
+``inv1``       INVx1 (RVT)          3      polarity, the design's most common cell
+``inv3``       INVx3 (RVT)          2      polarity into a larger load
+``buf2``       BUFx2 (RVT)          2      re-driving an ECO net, in two drives
+``buf4``       BUFx4 (RVT)          2
+``dff``        SDFHx1 (RVT)         2      a register bit, the cell that the design's registers become
+                                           after the scan swap
+``icg``        ICGx1 (LVT)          1      a clock gate of the design's kind, in every fourth cluster
+                                           (even column and even row of the grid)
+``tie``        TIELOx1 (RVT)        5      the tie-low cells that hold every input of the cluster
+=============  ===================  =====  ==============================================================
+
+Regular-Vt cells are used because most of the design's logic is regular-Vt, so a spare has the delay of the cells around it; the clock gate is the low-Vt one that the design uses. A cluster covers about 3.8 um2 (4.0 um2 with the clock gate), in four adjacent rows about 3.6 um wide.
+
+**Grid.** Cluster ``spare_c<c>r<rr>`` belongs to the grid point at x = 12 + 24 c um and y = 12 + 24 r um, for c = 0 to 7 and r = 0 to 11: a 24 um pitch in both directions, 96 points over the whole die. Any point of the die lies within 24 um (Manhattan) of a grid point, so with the clusters' own size and their moves around keep-outs every standard cell lies within 30 um of a cluster. A cluster may move up to 12 um (Manhattan) from its grid point to leave a keep-out: the macros with a 2 um halo, as the taps and the macro grid keep it, and a band 4 um wide along the west edge, where the port buffers of the sequence link and the streams stand, and along the north edge, where those of the ring, clock, reset and scan pins stand. A grid point over a macro or its halo with no free place within that reach gets no cluster; no logic stands there, and the neighbouring clusters cover the channels beside the macro. The spare cells take 1% to 2% of the routed standard-cell area.
+
+**Placement.** A flow stage of its own, after the scan swap and before global placement, inserts the clusters: it reads the rows, the taps, the macros and any blockage from the database, finds for each cluster the nearest place where each of its four rows has a free segment, and places the cells there with the row's orientation. The cells are fixed (FIRM), so the placer packs the logic around them, and every spare cell and tie net is marked dont_touch, so no repair, resizing or buffering step of a later stage touches them. The clock tree stage lifts the mark from the spare flip-flops for the tree build alone, since the tree builder cannot connect a held cell's clock pin, and sets it again after.
+
+**Tie-off.** Every spare input is held low by a tie-low cell of its cluster, at most 16 inputs to a tie cell, never by a rail; every output is left unconnected. The ties stand at the ends of the cluster's rows.
+
+**Spare flip-flops: clock and scan.** The spare flip-flops' clock pins are on the core clock's tree, as sinks that the tree builder balances with the registers around them, and their data, scan input and scan enable are tied low.
+
+* The timer sees a clocked register whose data is constant, which is no endpoint. With the clock tied off it would be an unclocked register, which the constraint check of the scan stitching stage (every register clocked, every endpoint constrained) and sign-off's ``constrained`` check both stop on.
+* A metal-only ECO cannot build a balanced clock branch, and a register hung on a leaf net by a new wire adds skew that the hold check of its paths has to absorb. On the tree, a spare flip-flop's clock already arrives within the tree's skew, so the ECO connects only its data input and its output.
+* The cost is the clock power of 188 clock pins that toggle on every edge, about 0.6% of the design's flip-flops; sign-off's power figure includes it.
+* The flip-flops stay outside the scan chains. Chain stitching leaves them out, and the chain checks count them apart and fail if one has its scan input or enable on anything but a spare tie cell. A flip-flop that an ECO takes into use stays outside the chains unless the ECO also stitches it, and then its chain's length changes; an unstitched one is a register that the scan test does not observe, which the ECO's record must list.
+* The spare clock gate has its clock, enable and test enable tied low, so it draws no clock power. An ECO that uses it connects its clock to a leaf net of the core clock's tree and its enable to the new logic, and must then time the gated branch.
+
+**Names and how an ECO finds a spare.** Every spare cell's name starts with ``spare_``: cells are ``spare_c<c>r<rr>_<kind>_<n>``, tie cells ``spare_c<c>r<rr>_tie_<n>`` and their nets ``spare_c<c>r<rr>_tie_net_<n>``. An ECO script finds the cells by query of the routed database: the instances whose names match ``spare_*_<kind>_*`` and whose output is unconnected are free, and the one nearest the logic to change is taken (the integration notes give each cluster's place and contents). To connect one, the script clears its dont_touch mark, disconnects each input that it needs from the tie net and connects it to the new logic, connects the output, and routes the changed nets incrementally; the tie net keeps the inputs that stay tied. A spare flip-flop keeps its clock pin as it is.
+
 Sizes
 -----
 
