@@ -79,13 +79,21 @@ foreach clock [all_clocks] {
 puts "CTS [llength $held_gates] SRAM clock gates held off the tree"
 
 # SPARE FLIP-FLOPS
-# They are sinks of the core clock's tree like any register, but held from every change (flow/spare_cells.tcl), and
-# the tree builder cannot connect a held cell's clock pin. They are free for the build alone.
+# Their clock pins leave the clock net for the build and are hung afterwards on the nearest leaf net of the tree, the
+# net of a leaf buffer or clock gate that clocks registers, so that a spare's clock arrives with the registers around
+# it. As sinks of the build, the 188 spare flip-flops, spread over their grid, gave the tree 287 more buffers and one
+# more level, and the port registers 58 ps more clock insertion at SS (run 32 in runs/); and with most registers
+# behind clock gates, the nearest ungated leaf lay 20 um away for half of them and up to 124 um. A spare that an ECO
+# puts into a register group takes that group's leaf net instead, which is a change of metal only. The spares are
+# held from every change (flow/spare_cells.tcl), so the hold is lifted while their clock pins are moved.
 set spare_flops {}
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]] && [$inst isDoNotTouch]} {
+  if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    set iterm [$inst findITerm CLK]
+    lappend spare_flops [list $inst [$iterm getNet]]
     $inst setDoNotTouch 0
-    lappend spare_flops $inst
+    $iterm disconnect
+    $inst setDoNotTouch 1
   }
 }
 
@@ -95,10 +103,6 @@ set tree_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 set_cts_config -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 24 -sink_clustering_max_diameter 30
 clock_tree_synthesis {*}$tree_args
-foreach inst $spare_flops {
-  $inst setDoNotTouch 1
-}
-puts "CTS [llength $spare_flops] spare flip-flops on the tree and held again"
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM clock pin gets a copy of the nearest ungated leaf buffer, fed from that buffer's input, so the macro sees the flops' latency.
@@ -177,6 +181,41 @@ foreach entry $held_gates {
   $iterm connect [[$nearest findITerm A] getNet]
   puts [format "CTS %s from the input of %s, %.1f um away" [[$iterm getInst] getName] [$nearest getName] [expr {double($best) / $micron}]]
 }
+
+# Leaf nets: those that clock registers of the design, with their driver's place.
+set leaf_nets {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] || ![is_register [$inst getMaster]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [dict exists $leaf_nets $net]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  dict set leaf_nets $net [[$driver getInst] getLocation]
+}
+set farthest 0
+foreach entry $spare_flops {
+  lassign $entry inst clock_net
+  lassign [$inst getLocation] pin_x pin_y
+  set nearest ""
+  set best 1e30
+  dict for {net place} $leaf_nets {
+    lassign $place x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $net
+    }
+  }
+  if {$nearest eq ""} {
+    error "no leaf net for spare [$inst getName]"
+  }
+  $inst setDoNotTouch 0
+  [$inst findITerm CLK] connect $nearest
+  $inst setDoNotTouch 1
+  set farthest [expr {max($farthest, $best)}]
+}
+puts [format "CTS %d spare flip-flops on the nearest of %d leaf nets, at most %.1f um from the leaf's driver" \
+  [llength $spare_flops] [dict size $leaf_nets] [expr {double($farthest) / $micron}]]
 global_connect
 
 # CONSTRAINTS AFTER THE TREE
