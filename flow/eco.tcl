@@ -22,10 +22,15 @@ set before [stage_report 11_eco_before]
 # routing takes up to 4 ps of it at FF on short register-to-register and memory-input paths (run 11 in runs/), so
 # the round also mends every hold path below that target.
 set hold_target 15
+# Setup is mended below the specification's release target at SS (+50 ps) with 5 ps to spare, as at global route.
+set setup_target 55
 set electrical [sta::max_slew_violation_count]
 incr electrical [sta::max_capacitance_violation_count]
 set failing [expr {[dict get $before failing_setup] + [dict get $before failing_hold] + $electrical}]
 if {[dict get $before hold_wns_FF_ps] < $hold_target} {
+  incr failing
+}
+if {[dict get $before setup_wns_ps] < $setup_target - 5} {
   incr failing
 }
 if {$failing} {
@@ -39,7 +44,7 @@ if {$failing} {
   repair_design
   hold_scan_enable 1
   set_case_analysis 0 [get_ports {scan_en test_mode}]
-  repair_timing -setup -setup_margin 5
+  repair_timing -setup -setup_margin $setup_target
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_timing -hold -hold_margin $hold_target
   mend_scan_enable
