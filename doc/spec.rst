@@ -369,15 +369,15 @@ Regular-Vt cells are used because most of the design's logic is regular-Vt, so a
 
 **Grid.** Cluster ``spare_c<c>r<rr>`` belongs to the grid point at x = 12 + 24 c um and y = 12 + 24 r um, for c = 0 to 7 and r = 0 to 11: a 24 um pitch in both directions, 96 points over the whole die. Any point of the die lies within 24 um (Manhattan) of a grid point, so with the clusters' own size and their moves around keep-outs every standard cell lies within 30 um of a cluster. A cluster may move up to 12 um (Manhattan) from its grid point to leave a keep-out: the macros with a 2 um halo, as the taps and the macro grid keep it, and a band 4 um wide along the west edge, where the port buffers of the sequence link and the streams stand, and along the north edge, where those of the ring, clock, reset and scan pins stand. A grid point over a macro or its halo with no free place within that reach gets no cluster; no logic stands there, and the neighbouring clusters cover the channels beside the macro. The spare cells take 1% to 2% of the routed standard-cell area.
 
-**Placement.** A flow stage of its own, after the scan swap and before global placement, inserts the clusters: it reads the rows, the taps, the macros and any blockage from the database, finds for each cluster the nearest place where each of its four rows has a free segment, and places the cells there with the row's orientation. The cells are fixed (FIRM), so the placer packs the logic around them, and every spare cell and tie net is marked dont_touch, so no repair, resizing or buffering step of a later stage touches them. The clock tree stage lifts the mark from the spare flip-flops for the tree build alone, since the tree builder cannot connect a held cell's clock pin, and sets it again after.
+**Placement.** A flow stage of its own, after the scan swap and before global placement, inserts the clusters: it reads the rows, the taps, the macros and any blockage from the database, finds for each cluster the nearest place where each of its four rows has a free segment, and places the cells there with the row's orientation. The cells are fixed (FIRM), so the placer packs the logic around them, and every spare cell and tie net is marked dont_touch, so no repair, resizing or buffering step of a later stage touches them. The clock tree stage lifts the mark from the spare flip-flops only while it moves their clock pins (below).
 
 **Tie-off.** Every spare input is held low by a tie-low cell of its cluster, at most 16 inputs to a tie cell, never by a rail; every output is left unconnected. The ties stand at the ends of the cluster's rows.
 
-**Spare flip-flops: clock and scan.** The spare flip-flops' clock pins are on the core clock's tree, as sinks that the tree builder balances with the registers around them, and their data, scan input and scan enable are tied low.
+**Spare flip-flops: clock and scan.** The spare flip-flops' clock pins are on the core clock's tree: the clock tree stage takes them off the clock net for the tree build and then hangs each on the nearest leaf net, the output of a leaf buffer or clock gate that clocks registers of the design. Their data, scan input and scan enable are tied low.
 
 * The timer sees a clocked register whose data is constant, which is no endpoint. With the clock tied off it would be an unclocked register, which the constraint check of the scan stitching stage (every register clocked, every endpoint constrained) and sign-off's ``constrained`` check both stop on.
-* A metal-only ECO cannot build a balanced clock branch, and a register hung on a leaf net by a new wire adds skew that the hold check of its paths has to absorb. On the tree, a spare flip-flop's clock already arrives within the tree's skew, so the ECO connects only its data input and its output.
-* The cost is the clock power of 188 clock pins that toggle on every edge, about 0.6% of the design's flip-flops; sign-off's power figure includes it.
+* On a leaf net, a spare's clock arrives with the registers around it, so an ECO that takes it into a group clocked by that leaf connects only its data input and its output. A metal-only ECO cannot build a balanced clock branch; a spare that joins another register group takes that group's leaf net, which is a metal change of a few micrometres, since every cluster lies within reach of many leaves.
+* Sinks of the tree build instead, the 188 spare flip-flops, spread over their grid, gave the tree 287 more buffers and one more level, and the port registers 58 ps more clock insertion at SS (run 32); and an ungated leaf lay 20 um or more away for half of them, since most registers sit behind clock gates. Hung on the nearest leaf, they add no tree buffer, and their clock pins cost the power of 188 small loads on leaf nets, most of them gated, which sign-off's power figure includes.
 * The flip-flops stay outside the scan chains. Chain stitching leaves them out, and the chain checks count them apart and fail if one has its scan input or enable on anything but a spare tie cell. A flip-flop that an ECO takes into use stays outside the chains unless the ECO also stitches it, and then its chain's length changes; an unstitched one is a register that the scan test does not observe, which the ECO's record must list.
 * The spare clock gate has its clock, enable and test enable tied low, so it draws no clock power. An ECO that uses it connects its clock to a leaf net of the core clock's tree and its enable to the new logic, and must then time the gated branch.
 

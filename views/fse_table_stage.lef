@@ -1,4 +1,4 @@
-# Generated file, do not edit: written by flow/views.tcl (make views) from the routed layout build/flow/final/fse_table_stage.def (sha256 314eed0976db5d2b).
+# Generated file, do not edit: written by flow/views.tcl (make views) from the routed layout build/flow/final/fse_table_stage.def (sha256 d99230c07ea40050).
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
