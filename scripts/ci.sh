@@ -15,10 +15,12 @@ step() {
 }
 
 # FUNCTION LANE
-# The model, then the sign-off checks of the RTL and the bench, coverage and mutants, with six cores.
+# The model, the project's bench with its probes inside the design (which sign-off's bench build leaves out), then
+# the sign-off checks of the RTL and the bench, coverage and mutants, with six cores.
 (
   step model make model-check
   step model_fault make model-fault
+  step bench make bench
   step signoff_function signoff run signoff/fse_table_stage.toml -j 6 --only "${SIGNOFF_ONLY:-lock,design,bench,coverage,mutants}" --out build/signoff/ci_function
 ) &
 function_lane=$!
@@ -35,7 +37,7 @@ wait "$function_lane"
 
 passed=0
 failed=0
-for name in model model_fault signoff_function flow own_checks equivalence signoff_early; do
+for name in model model_fault bench signoff_function flow own_checks equivalence signoff_early; do
   result=$(cat "build/ci/$name.result" 2>/dev/null || echo fail)
   echo "=== $name: $result"
   if [ "$result" = pass ]; then
