@@ -132,6 +132,16 @@ Drain against stream on a table memory
 Ring write against a block boundary
   A configuration write on the ring reaches the core by a handshake, and the core applies the new configuration at the next block boundary (after the close of the open block, before the first sequence of the next one), or at once while the open block has no sequence. Every block uses one configuration from its first sequence to its close. A split never changes the configuration, because the new block already holds the priced chunk, so a word that arrives during a run of split blocks is applied after the next close by a closing sequence. A read of a configuration register returns the value last written, which the core uses from the next block boundary on. After a core reset the core uses the default configuration until the ring side's word arrives (Resets).
 
+  Arrival bound. Let W be the rising edge of ``ring_clk`` at which the data word of a configuration write (to CHUNK_SIZE, TABLE_LOG, SPLIT_PENALTY or CONTROL) is sampled at ``ring_in``. The core holds the new word, ready to apply it at the next block boundary, at the latest at the fourth rising edge of ``core_clk`` after edge W + 8: within 8 ring_clk cycles plus 4 core_clk cycles of edge W, provided that neither domain is reset in between. With no handshake in flight the bound is 1 ring_clk cycle plus 4 core_clk cycles. The bounds arise from the stages of the four-phase handshake, at the clocks of this interface, where four core_clk cycles are shorter than one ring_clk cycle:
+
+  * Ring-side register. At edge W the write sets the ring side's pending flag. At edge W + 1 the ring side loads the registers' word into its offer register and raises its request.
+  * Request synchronizer. The request passes two flip-flops on ``core_clk``: the first takes it at the first core_clk edge after it rises, the second at the next edge.
+  * Capture. At the next core_clk edge the core loads the offer into its received word and raises its acknowledge. With no handshake in flight, the word is held at the third core_clk edge after edge W + 1.
+  * Handshake in flight. The write waits longest when the ring side loads an earlier word into its offer at edge W itself: the new word then waits for that handshake to finish. The core takes the earlier word at the third core_clk edge after edge W, before edge W + 1. The acknowledge passes two flip-flops on ``ring_clk`` (edges W + 1 and W + 2), and the ring side drops its request at edge W + 3. The core sees the request fall through its synchronizer and drops its acknowledge at the third core_clk edge after edge W + 3, before edge W + 4. The ring side's synchronizer takes the low acknowledge at edges W + 4 and W + 5, and at edge W + 6 the ring side loads the new word and raises its request, which the core takes at the third core_clk edge after edge W + 6: 6 ring_clk cycles plus 3 core_clk cycles.
+  * Synchronizer uncertainty. A synchronizer's first flip-flop may take a level that changes close to its edge only one edge later. This adds one ring_clk cycle at each of the two crossings into the ring side and one core_clk cycle at the last crossing into the core. At the two earlier crossings into the core the extra core_clk cycle ends before the next ring_clk edge and adds nothing. Hence 8 ring_clk cycles plus 4 core_clk cycles, and 1 ring_clk cycle plus 4 core_clk cycles with no handshake in flight.
+
+  A write that arrives while an offer is in flight is kept in the registers and goes with the next offer, so the bound is counted from each write's own data word. A write to a read-only or unused address starts no handshake. The word is applied at the next block boundary after it arrives, as stated above.
+
 Descriptor and table stream back-pressure
   While ``desc_ready`` or ``tbl_ready`` is held low, the pipeline fills and then refuses closing sequences by the rule above. Ordinary sequences are still taken, and blocks grow up to the next closing sequence, so no block is lost.
 
@@ -179,4 +189,4 @@ Registers
   0x14      STALLS         R       0        cycles with seq_valid high and seq_ready low, modulo 2^16
   ========  =============  ======  =======  ===========================================================
 
-Unused bits read as zero. The counters are kept in the core and copied to the ring side by a handshake, so a read returns a value that is a few ring_clk cycles old. A read of SEQ_LO also captures SEQ_HI from the same copy, and a read of SEQ_HI returns the captured value. A core reset clears the counters, and a ring reset clears the ring side's copy until the next handshake.
+Unused bits read as zero. A write to a configuration register (0x01 to 0x04) reaches the core within 8 ring_clk cycles plus 4 core_clk cycles of its data word, and the core applies it at the next block boundary (Ring write against a block boundary). The counters are kept in the core and copied to the ring side by a handshake, so a read returns a value that is a few ring_clk cycles old. A read of SEQ_LO also captures SEQ_HI from the same copy, and a read of SEQ_HI returns the captured value. A core reset clears the counters, and a ring reset clears the ring side's copy until the next handshake.
