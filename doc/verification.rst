@@ -1,7 +1,7 @@
 Verification of the table stage
 ===============================
 
-The table stage is verified at its ports by one self-checking testbench, ``tb/fse_table_stage_tb.sv`` (top ``fse_table_stage_tb``), written from the interface document and the specification without reference to the RTL. The bench plays the match finder on the sequence link, the encoder on the descriptor and table stream, and the previous and next nodes of the register ring. A reference model in ``tb/fse_table_model.sv`` recomputes every block that the design reports, and the bench compares every descriptor field and every table beat exactly.
+The table stage is verified at its ports by one self-checking testbench, ``tb/fse_table_stage_tb.sv`` (top ``fse_table_stage_tb``), written from the interface document and the specification without reference to the RTL. Two checks, which ``make bench`` builds in, look inside the design (Checks inside the design). The bench plays the match finder on the sequence link, the encoder on the descriptor and table stream, and the previous and next nodes of the register ring. A reference model in ``tb/fse_table_model.sv`` recomputes every block that the design reports, and the bench compares every descriptor field and every table beat exactly.
 
 The SRAM macros inside the design are simulated with the project's models in ``tb/models/``.
 
@@ -78,14 +78,32 @@ ring words                              every word passed one cycle later, chang
 registers                               reads give the last written value after clamping, ID, and zero
                                         for unused addresses; counters lie within their recent values
 no block lost                           every taken sequence is reported in a block by the end of a run
+ring write arrival                      every configuration write reaches the core's received word within
+                                        8 ring_clk plus 4 core_clk cycles of its data word at ring_in
+                                        (68 core_clk cycles at 1.25 ns); inside the design
+histogram read after write-back         no stage A read of a symbol of the LL, ML or OF histogram in the
+                                        cycle of that symbol's write-back or the cycle after, where the
+                                        histogram forwards the written value; inside the design
 ======================================  ===============================================================
+
+Checks inside the design
+------------------------
+
+Two checks read signals inside the design through hierarchical references. ``make bench`` builds the bench with ``BENCH_PROBES`` defined, which turns them on in every run. Sign-off builds the same bench without it, at the ports alone, as it requires of a bench that also runs on gate netlists, so its runs make neither check and print neither figure. Both checks sample their signals in the middle of a clock cycle.
+
+* Ring write arrival (interface document, Ring write against a block boundary). For every configuration write that the ring monitor sees this engine take, the bench counts core_clk edges from the ring_clk edge that samples the write's data word at ``ring_in`` to the core_clk edge at which the core's received word (in ``u_cfg_core``, loaded where ``take`` is high) loads an offer that holds the write. An offer holds the writes sampled before the ring_clk edge at which the ring side's offer register loads (in ``u_ring.u_config_ring``, where ``load`` is high). The measurement is exact to the edge, at the core-side register; the first block that uses a word would only bound its arrival. A write is left out when a reset of either domain comes before its arrival. A write slower than 8 ring_clk cycles plus 4 core_clk cycles (68 core_clk cycles at 1.25 ns) fails the run, as does one that never arrives, and at every take outside a ring reset the core's word must equal the ring side's registers. Runs with a configuration write print ``FIGURE ring_write_arrival_max_core_cycles``, the slowest arrival in core_clk cycles. A write with no handshake in flight arrives in 11 core_clk cycles, 1 ring_clk cycle plus 3 core_clk cycles. In ring_config three writes with their words back to back and a fourth one idle ring_clk cycle later arrive in 11, 43, 27 and 51 core_clk cycles: the fourth meets the ring side loading the words before it at its own data word's edge and waits for the whole round trip, 6 ring_clk cycles plus 3 core_clk cycles, the worst case without the synchronizers' uncertainty, which the simulation does not model. ring_config requires a write slower than the bound with no handshake in flight (12 core_clk cycles). The slowest write takes 19 core_clk cycles in resets and 11 in ml53, lowprob, split_pressure and mark_after_split; the other runs make no configuration write.
+* Histogram read after write-back (specification, Repeat_Mode: the next block's pass reads each symbol at least 12 cycles after its write). Each block_hist forwards the normalized count to a stage A read of a symbol whose write-back it takes in the same cycle, or took in the cycle before while its write register holds the word for the memory. In every cycle the bench takes each of the three instances' stage A read (``rd_valid``, ``rd_sym``) and write-back (``wb_valid`` with ``wb_en``, ``wb_sym``), and for each read the distance in cycles from the last write-back of its symbol at or before it. A distance of 0 or 1, the forwarding window, fails the run. Every run prints ``FIGURE hist_read_after_writeback_min_cycles``, the closest distance over the three histograms, and a note with each histogram's. The pricing and chunk passes share the memory's read port and come 0 and 1 cycles after a write-back of their symbol in six of the twelve runs, but they read only the count fields and never use the forwarded value, so the check counts stage A's reads alone.
+
+The closest distances are 17 cycles for LL and ML and 19 for OF, all in mark_after_split; the other runs print 21 (close_together), 42 (ml53), 52 (ring_config), 152 (split_pressure), 235 (backpressure), 339 (workload), 435 (repeat), 467 (chunk_edges), 518 (lowprob) and 535 (rle, resets).
+
+Each check has a self-test through a plusarg that exists only for it. ``+ring_arrival_limit=50`` sets the arrival bound to 50 core_clk cycles, and ring_config then fails on its fourth back-to-back write: "ring write 14 (register 04, data 0001) reached the core 51 core_clk cycles after its data word at ring_in, above the bound of 50 (8 ring_clk plus 4 core_clk cycles)". ``+hist_window=20`` widens the forwarding window to 20 cycles, and mark_after_split then fails on the first read 17 cycles after its write-back: "LL histogram read of symbol 52 17 cycles after its write-back, within the forwarding window of 20". The eleven other runs pass with that window, their reads coming 21 cycles or more after a write-back; at 21 cycles close_together fails as well.
 
 Runs
 ----
 
-Every run prints ``FIGURE cycles`` and, once it has closed a block, ``FIGURE close_to_desc_cycles`` (the longest close-to-descriptor time among blocks without back-pressure; a split block counts from 55 cycles after its priced chunk's last sequence, a merged block from its closing sequence). The last line is ``BENCH PASS`` or ``BENCH FAIL`` with the first failure.
+Every run prints ``FIGURE cycles`` and, once it has closed a block, ``FIGURE close_to_desc_cycles`` (the longest close-to-descriptor time among blocks without back-pressure; a split block counts from 55 cycles after its priced chunk's last sequence, a merged block from its closing sequence). Built by ``make bench``, every run also prints ``FIGURE hist_read_after_writeback_min_cycles``, and a run with a configuration write ``FIGURE ring_write_arrival_max_core_cycles`` (Checks inside the design). The last line is ``BENCH PASS`` or ``BENCH FAIL`` with the first failure.
 
-Sign-off allows twelve runs, and the twelve are taken, so a test added after release 1.1 runs as a phase of an existing run: after the run's own test and before its end, chosen by ``+also=NAME`` among the run's plusargs (``design.json`` and ``make bench`` pass the same ones). The run's own test is unchanged up to its end. The phase's blocks are checked like every other block, against the reference model with the configuration and Repeat_Mode state that the bench follows, and the phase prints no figure, so only the run's ``FIGURE cycles`` grows. workload, whose figures are recorded, rle, which gives the smallest cycle count, and mark_after_split, close to the mutant check's limit of CPU time, take no phase.
+Sign-off allows twelve runs, and the twelve are taken, so a test added after release 1.1 runs as a phase of an existing run: after the run's own test and before its end, chosen by ``+also=NAME`` among the run's plusargs (``design.json`` and ``make bench`` pass the same ones). The run's own test is unchanged up to its end. The phase's blocks are checked like every other block, against the reference model with the configuration and Repeat_Mode state that the bench follows, and the phase prints no figure of its own: the run's ``FIGURE cycles`` grows, and the checks inside the design, the histogram read after write-back and the ring write arrival, watch the phase too, so their figures take in its reads and writes. workload, whose figures are recorded, rle, which gives the smallest cycle count, and mark_after_split, close to the mutant check's limit of CPU time, take no phase.
 
 ==================  ==================================================================  ==============================
 Run                 What it checks                                                      Specification rule
@@ -135,7 +153,11 @@ resets              core reset and ring reset alone in mid-traffic after a ring 
                     takes a word, which the next block must use
 ring_config         register reads, writes and clamps during traffic, read-only and     Register ring, Ring write
                     unused addresses, other engines' words, limits taking effect at     against a block boundary
-                    the next block, counters during traffic and at rest
+                    the next block, counters during traffic and at rest; then three
+                    writes with their words back to back and a fourth one idle
+                    ring_clk cycle later, which meets a handshake in flight and
+                    must arrive within the bound; prints ``FIGURE
+                    ring_write_arrival_max_core_cycles`` (51)
 split_pressure      chunk size 256 with the mix changing every chunk, tbl_ready low     Admission, Closing sequence
                     for 3,200 cycles, where the frame end cancels the split made at     after a split
                     the start of the held traffic; splits only when admitted, no
@@ -175,9 +197,11 @@ With the split cancel in the RTL (commit 4883b29) and the sweeping mark_after_sp
 
 With the phases of_lowprob_repeat in repeat and reset_boundary in resets (commit ffe1d5c), the twelve runs pass in the cycle-based simulator and take 28.6 s together on a shared machine, against 29.1 s for the same runs without the phases measured alongside (run times vary by about half a second with the load); repeat grows from 10,217 to 11,699 cycles (1.07 to 1.23 s) and resets from 15,749 to 21,307 (1.63 to 1.84 s), and every other run prints the same lines as before. Sign-off's bench check takes 29.0 s for the twelve runs. The figures that sign-off records do not move: the workload's, the smallest cycle count (rle, 3,883), the largest (mark_after_split, 166,260) and the close-to-descriptor range (192 to 386). Both phased runs also pass on the routed netlist of release 1.1's sign-off in the cycle-based simulator, as sign-off's gate simulation runs them: from all ones and from three random starts. The twelve runs with the phases pass in the event simulator too (``make bench-sim``), with the same cycle counts.
 
+With the checks inside the design (commits 0213eb7 and c1862cb), the twelve runs pass in ``make bench``. ring_config grows from 7,231 to 7,711 cycles with its writes against a handshake in flight; every other run prints the same figures as before, and the new ones (Checks inside the design). On a shared machine (load about 8 on 15 cores) the twelve runs take 28.1 to 31.2 s together with the checks, against 23.2 to 28.6 s for the bench before them measured alongside. Sign-off's function checks on commit c1862cb, which build the bench without the checks inside the design, pass: the twelve runs take 19.4 s of simulation; coverage is 2,009 of 2,009 lines and 870 of 871 branches, the streamer's else arm left as before; the mutant check catches 27 of 30 over all modules and 20 of 20 in control logic, with the three survivors of release 1.1 (below). The figures that sign-off records do not move.
+
 The two surviving mutants, and why no test at the ports catches them:
 
-* ``u_cfg_core.seen`` stuck at 1 keeps the ring side's pending flag set, so it offers its configuration word to the core again after every handshake. Every copy is the registers' current value, so each block still runs with the configuration it would have had. The only effect is that a write arriving during such a repeat offer waits for one more four-phase round trip, 5 to 7 ring_clk cycles. The interface document bounds no delay from a ring write to the core; it says only that a word is applied at the next block boundary.
+* ``u_cfg_core.seen`` stuck at 1 keeps the ring side's pending flag set, so it offers its configuration word to the core again after every handshake. Every copy is the registers' current value, so each block still runs with the configuration it would have had. The only effect is that a write arriving during such a repeat offer waits for one more four-phase round trip, 5 to 7 ring_clk cycles. The interface document's bound from a ring write to its arrival at the core (Ring write against a block boundary) allows for a handshake in flight, so the extra round trip stays within it.
 * ``build[0]`` stuck at 1 in the start of the LL description packer starts it for a block whose LL stream has no table. Its words go to the LL description area of that block's own buffer, which that block never streams, and the next block that uses the buffer with an LL table writes its own description there first. The stray packer ends about 43 cycles after stage B starts, and the next handover to stage B comes at least 69 cycles after the previous one, so it cannot end a later block's packing. What remains is a few cycles of write-port use in blocks with no LL table, where no timing rule of the interface can see it.
 
 Mutants of release 1.1
@@ -185,7 +209,7 @@ Mutants of release 1.1
 
 The testbench was locked for release 1.1, so the clock-gated RTL ran the bench of release 1.0 unchanged. The twelve runs pass on it with the same figures in the cycle-based and in the event simulator. The edited expressions draw new mutants, and sign-off's mutant check on the RTL of commit d9e11ee catches 25 of 30 over all modules, one short of the bar of 26, and 20 of 20 in control logic. The miss stood in ``signoff/pending`` until the bench was opened again after the release. The survivors, what a test needs, and what the bench does now:
 
-* ``u_block_ml.s1_forward_value[9]`` stuck at 0. The value forwarded to a histogram read that meets the write-back of its own symbol keeps bit 9 low. The bit is set only for a stored count of -1, so a test needs an ML low-probability symbol written back in the cycle in which the next block's pass reads it, or the cycle before. The specification rules that out (Repeat_Mode: the next block's pass reads each symbol at least 12 cycles after its write), and no input reaches it: stage A takes a block only when it is idle, its reads start 12 cycles after it takes the block, and the write-back and the reads both run from symbol 52 down, one symbol a cycle, so their distance is the same for every symbol of a block. Over the twelve runs a monitor on the histogram's read and write-back, built apart from the bench, saw no read closer than 17 cycles to the write-back of its symbol (in mark_after_split; 21 in close_together). The forwarding covers a case that the pipeline never makes, and the mutant survives.
+* ``u_block_ml.s1_forward_value[9]`` stuck at 0. The value forwarded to a histogram read that meets the write-back of its own symbol keeps bit 9 low. The bit is set only for a stored count of -1, so a test needs an ML low-probability symbol written back in the cycle in which the next block's pass reads it, or the cycle before. The specification rules that out (Repeat_Mode: the next block's pass reads each symbol at least 12 cycles after its write), and no input reaches it: stage A takes a block only when it is idle, its reads start 12 cycles after it takes the block, and the write-back and the reads both run from symbol 52 down, one symbol a cycle, so their distance is the same for every symbol of a block. The bench asserts this in every run (Checks inside the design): no stage A read of a symbol of the LL, ML or OF histogram comes in the cycle of that symbol's write-back or the cycle after. Over the twelve runs the closest read comes 17 cycles after the write-back of its symbol (LL and ML in mark_after_split, OF 19 there; 21 in close_together), and a window widened to 20 cycles fails mark_after_split. The forwarding covers a case that the pipeline never makes, and the mutant survives.
 * ``shift_places`` bit 10 of OF symbol 29 stuck at 0 on its way into the stored counts. The sign of OF symbol 29's stored count for Repeat_Mode is lost. A test needs a block whose new OF table gives symbol 29 the count -1, followed by a block that repeats it. The phase ``of_lowprob_repeat`` of run repeat does that, and with the mutant it fails on the repeat block: "repeat block 15 (sequences 600, config chunk 512 limits 9/9/8 penalty 1024 split 1): OF field expected 7, got 8", with the OF description and state table beats differing and the description decoded to symbol 29 at 0 and symbol 30 at -1.
 * ``u_cfg_core.fresh`` stuck at 1 in the enable of the working configuration's gate. The gate stays open, so at each block boundary the core copies its received word again. After a core reset the ring side offers its word again before the first boundary in every run, so the copy equals the working value. A test needs a core reset with the ring side unable to answer (ring in reset) and a block boundary before its word arrives. The interface document (Resets) now says what the core applies there: the default configuration, never a word received before the core reset. The phase ``reset_boundary`` of run resets programs limits 6/6/5 and a chunk size of 256, holds the ring side in reset across a core reset, and checks that every configuration the block may use is the default one; with the mutant it fails on the block after the core reset: "resets block 0 (sequences 1100, config chunk 512 limits 9/9/8 penalty 1024 split 1): LL table log expected 9, got 6".
 * ``build[0]`` stuck at 1 in the start of the LL description packer, the survivor of release 1.0 (above). With the mutant on, runs ml53, close_together, lowprob, rle, repeat and backpressure print the same blocks, figures and verdicts as without it, and it survives.
