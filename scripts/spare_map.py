@@ -749,9 +749,11 @@ def write_rst(args, clusters, spares, units, largest, spare_area, share, over_ma
         + (f"{min(ties)}" if min(ties) == max(ties) else f"{min(ties)} to {max(ties)}")
         + f" a cluster, {cell_of('tie')}), at most {TIE_FANOUT} inputs on a tie net "
         f"``spare_c<c>r<rr>_tie_net_<n>``, the clock gate's clock and enables among them. The {flops} flip-flops have "
-        f"their clock on the core clock's tree (``{args.clock}``), so they are sinks that the tree balances and an "
-        f"ECO connects only their data pins; their scan enable and scan input are tied low, so they stand outside "
-        f"the scan chains. Every output is unconnected, and every spare cell is fixed.")
+        f"their clock on the core clock's tree (``{args.clock}``), each on the nearest leaf net (the output of a leaf "
+        f"buffer or clock gate that clocks registers), so its clock arrives with the registers around it; an ECO "
+        f"connects its data pins, and moves its clock pin to another leaf net only where the new register joins "
+        f"another register group. Their scan enable and scan input are tied low, so they stand outside the scan "
+        f"chains. Every output is unconnected, and every spare cell is fixed.")
     lines.append("")
     lines.append(
         "An ECO finds a cell by name: cluster ``spare_c<c>r<rr>`` is the one of grid column c and row rr (two "
