@@ -231,9 +231,11 @@ Check                       What it does                                        
 ==========================  ====================================================================  =================================
 scan shift                  ``checks/trace_chains.py`` traces each chain of the netlist from      one chain cut at flop 1000 of chain
                             ``scan_in[i]`` to ``scan_out[i]`` through buffers and inverters,      7 (the trace fails), and that
-                            with its length and polarity; ``checks/scan_flush_tb.sv`` shifts      flop's scan enable tied low (the
-                            7,290 cycles of random data and a 0011 pattern into all 16 chains     simulation fails on chain 7 alone)
-                            at 100 MHz and compares every bit out, unknowns failing
+                            with its length and polarity, and counts the spare flip-flops         flop's scan enable tied low (the
+                            apart, each with its scan input and enable on a spare tie-low cell;   simulation fails on chain 7 alone);
+                            ``checks/scan_flush_tb.sv`` shifts 7,290 cycles of random data and    a spare flip-flop's scan input
+                            a 0011 pattern into all 16 chains at 100 MHz and compares every bit   tied to a constant instead of its
+                            out, unknowns failing                                                 tie cell (the trace fails)
 four-state reset            ``checks/reset_x_tb.sv`` drives every input to a known value,         the streamer without the reset of
                             applies both resets and runs 600 core cycles; ``seq_ready``,          its beat flags: ``tbl_valid``
                             ``desc_valid``, ``tbl_valid``, ``tbl_last`` and ``ring_out_valid``    unknown
@@ -253,6 +255,12 @@ port registers              propagated clock arrival at the first register behin
                             and the last before every output, by port group; it fails on an
                             unregistered port, a clock with no tree, or a group mean more than
                             10 ps from the table in the integration notes
+spare cells                 ``scripts/spare_map.py`` reads the DEF: the spare cells' share of     one spare input taken off its tie
+                            the standard-cell area (1% to 2%), every standard cell within 30 um   net and one cluster moved 1 um
+                            of a cluster, the keep-outs, each cluster's mix, names and grid       into a macro's halo
+                            point, every spare input on a spare tie-low net (the flip-flops'
+                            clocks on a clock net), every output unconnected, every cell fixed;
+                            it also writes the spare-cell map of the integration notes
 ==========================  ====================================================================  =================================
 
 The first reset simulation of the routed netlist judged the scan outputs as control outputs and failed: each shows the last flop of its chain, a data register without reset (for chain 0, ``u_stage_b.u_streamer.slot_data[137]``), which stays unknown while the block is idle. The interface document now defines the scan outputs as test data, valid in shift mode only, where the scan shift check compares every bit; the reset simulation counts them and does not judge them. Skew at the port registers is not among these checks: sign-off's clocks check measures it.
