@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The table stage is delivered as one hard macro, ``fse_table_stage``, which the controller top places four times, once for each compression engine. All four copies come from one GDS and differ only in the value tied to ``engine_id``. Releases 1.1 and 1.2 deliver the same layout, run 26's: release 1.2 rebuilds it from its own commit to the same DEF and signs it off (run 30), so every figure below that names run 26 holds for both.
+The table stage is delivered as one hard macro, ``fse_table_stage``, which the controller top places four times, once for each compression engine. All four copies come from one GDS and differ only in the value tied to ``engine_id``. Release 1.3 delivers the layout of run 35, which carries spare cells for metal-only ECOs (Spare cells, below); every figure below names the run that made it. Releases 1.1 and 1.2 delivered run 26's layout, with the same ports, pin order, outline, supply pins and feed points.
 
 Hand-off views
 --------------
@@ -68,26 +68,26 @@ Interface                                Outside the block      Clock
 
 ``seq_ready`` depends combinationally on ``seq_data[18:17]`` in the same cycle (interface document, Sequence link). Its budget therefore covers the path from the match finder's flags through the block to the match finder's ready input, and the top must leave that path 1.25 ns less both 450 ps budgets, that is 350 ps, less the clock uncertainty.
 
-The timing models of run 26 (``views/``), read by ``make check-views`` against these budgets from each model's mean clock arrival, give at the slow corner (SS) the worst figures below; every arc meets its budget at SS, TT and FF.
+The timing models of run 35 (``views/``), read by ``make check-views`` against these budgets from each model's mean clock arrival, give at the slow corner (SS) the worst figures below; every arc meets its budget at SS, TT and FF.
 
 =====================================================  ===============  ================
 Arc (SS)                                               Inside           Margin
 =====================================================  ===============  ================
-``seq_data[17]`` setup to core_clk                     318.4 ps         +139.5 ps
-``seq_data[18]`` to ``seq_ready``, combinational       141.5 ps         +168.5 ps
-``seq_ready`` clock-to-output, max                     719.7 ps         +342.3 ps
-``desc_valid`` clock-to-output, max                    733.9 ps         +278.2 ps
-``tbl_data[104]`` clock-to-output, max                 826.0 ps         +186.0 ps
-``desc_ready``, ``tbl_ready`` setup                    97.0, 120.2 ps   +311.0, +287.8 ps
-``ring_out_valid`` clock-to-output, max                360.3 ps         +4,925.6 ps
+``seq_data[17]`` setup to core_clk                     306.3 ps         +149.7 ps
+``seq_data[18]`` to ``seq_ready``, combinational       133.9 ps         +176.1 ps
+``seq_ready`` clock-to-output, max                     701.1 ps         +362.9 ps
+``desc_data[53]`` clock-to-output, max                 623.1 ps         +390.9 ps
+``tbl_valid`` clock-to-output, max                     731.2 ps         +282.8 ps
+``desc_ready``, ``tbl_ready`` setup                    101.7, 156.7 ps  +304.3, +249.3 ps
+``ring_out_valid`` clock-to-output, max                406.5 ps         +4,879.4 ps
 =====================================================  ===============  ================
 
-The clock-to-output figures count from the clock pin, so they include the block's clock insertion (the table at the end of this document). Hold is smallest at FF: ``ring_in_valid`` keeps +22.2 ps and ``scan_in[15]`` +32.0 ps against ring_clk, ``seq_data[12]`` +35.6 ps and ``scan_in[3]`` +39.5 ps against core_clk. The minimum period inside the block is 1,192.0 ps at SS against 1,250 ps. The models hold the functional mode; shift-mode timing at the top uses the shift-mode SDC (``make views``). Paths into and out of the SRAM macros rest on their typical-only timing views, so those figures are estimates.
+The clock-to-output figures count from the clock pin, so they include the block's clock insertion (the table at the end of this document). Hold is smallest at FF: ``ring_in_valid`` keeps +24.8 ps and ``scan_in[15]`` +26.9 ps against ring_clk, ``scan_in[14]`` +41.8 ps and ``seq_data[3]`` +45.3 ps against core_clk. The minimum period inside the block is 1,164.8 ps at SS against 1,250 ps. The models hold the functional mode; shift-mode timing at the top uses the shift-mode SDC (``make views``). Paths into and out of the SRAM macros rest on their typical-only timing views, so those figures are estimates.
 
 Test
 ----
 
-The block has 16 scan chains, stitched by location after placement: chains 0 to 14 on ``core_clk`` through ``scan_in[0..14]`` and ``scan_out[0..14]``, and chain 15 on ``ring_clk``. Shift mode holds ``scan_en`` and ``test_mode`` high and runs both clocks at 100 MHz; functional mode holds both low. The scan flip-flops of the kit have only an inverting output, so a chain inverts at every stage, and a bit leaves a chain with an odd number of stages inverted. ``checks/trace_chains.py`` traces the chains of a netlist and writes each flop's chain and position (``--map``), which is the chain description for pattern generation, in the order from ``scan_in`` to ``scan_out``. In the routed netlist of run 26 chains 2, 5, 8, 11 and 14 hold 2,160 flops each and give their data out as shifted in, the other ten core_clk chains hold 2,159 each and give it out inverted, and chain 15 holds 215 and inverts: 32,605 scan flops in all. The project's scan shift check flushes every chain of the routed netlist at 100 MHz and compares every bit. Every clock gate, those of the SRAM macros included, takes ``scan_en`` on its test enable, so in shift mode every flop and macro is clocked on every edge. ``scan_out`` is test data, valid in shift mode only.
+The block has 16 scan chains, stitched by location after placement: chains 0 to 14 on ``core_clk`` through ``scan_in[0..14]`` and ``scan_out[0..14]``, and chain 15 on ``ring_clk``. Shift mode holds ``scan_en`` and ``test_mode`` high and runs both clocks at 100 MHz; functional mode holds both low. The scan flip-flops of the kit have only an inverting output, so a chain inverts at every stage, and a bit leaves a chain with an odd number of stages inverted. ``checks/trace_chains.py`` traces the chains of a netlist and writes each flop's chain and position (``--map``), which is the chain description for pattern generation, in the order from ``scan_in`` to ``scan_out``. In the routed netlist of run 35 chains 2, 5, 8, 11 and 14 hold 2,160 flops each and give their data out as shifted in, the other ten core_clk chains hold 2,159 each and give it out inverted, and chain 15 holds 215 and inverts: 32,605 scan flops in all. The project's scan shift check flushes every chain of the routed netlist at 100 MHz and compares every bit. Every clock gate of the design, those of the SRAM macros included, takes ``scan_en`` on its test enable (the spare clock gates, unconnected, have theirs tied low), so in shift mode every flop and macro is clocked on every edge. ``scan_out`` is test data, valid in shift mode only. The 188 spare flip-flops (Spare cells) stand outside the chains, with their scan input and scan enable tied low; the chain trace counts them apart and fails on any other flop that is on no chain.
 
 Supply and IR drop
 ------------------
@@ -108,6 +108,116 @@ Memory map
 
 The block holds eleven SRAM macros (three 64x64 register files for the block histograms, six 256x64 for the state tables, two 256x34 for the symbol transforms), none of the withdrawn 128x64 shape. The specification (Memory map) gives each instance, its contents and its addressing; the macros are inside the block and the top sees none of them. Since release 1.1 each macro's clock passes a clock gate in its wrapper, open only in a cycle with an access and in shift mode.
 
+Spare cells
+-----------
+
+This section is generated: ``scripts/spare_map.py`` (``make spare-map``) writes it from the layout ``build/flow/final/fse_table_stage.def`` (sha256 ``d99230c07ea40050``); change the script or the layout, not the text.
+
+The block holds 3,312 spare cells for logic fixes in the metal layers only, 363.5 um2 or 1.49% of the standard-cell area, in 94 clusters on a grid of 24 um pitch: 8 columns c = 0 to 7 at x = 12 + 24c um and 12 rows r = 0 to 11 at y = 12 + 24r um. Of the 7 grid points over a macro or its 2 um halo, 5 hold a cluster moved beside the macro and 2 hold none, since no free place lies within reach. A cluster may stand up to 12 um from its grid point to keep out of the macros' halos and of the bands 4 um wide along the west and north edges, where the port buffers stand; the centres lie within 12.13 um of their grid points. Every standard cell lies within 23.4 um of a cluster (limit 30 um).
+
+Each cluster fills 4 adjacent rows and holds 4 NAND2x1_ASAP7_75t_R (``nand2``), 4 NOR2x1_ASAP7_75t_R (``nor2``), 3 INVx1_ASAP7_75t_R (``inv1``), 2 INVx3_ASAP7_75t_R (``inv3``), 2 BUFx2_ASAP7_75t_R (``buf2``), 2 BUFx4_ASAP7_75t_R (``buf4``), 2 AOI21x1_ASAP7_75t_R (``aoi21``), 2 OAI21x1_ASAP7_75t_R (``oai21``), 2 AOI22x1_ASAP7_75t_R (``aoi22``), 2 OAI22x1_ASAP7_75t_R (``oai22``), 2 XOR2x2_ASAP7_75t_R (``xor2``), 1 XNOR2x2_ASAP7_75t_R (``xnor2``), 2 SDFHx1_ASAP7_75t_R (``dff``). The clusters of even c and even r hold 1 ICGx1_ASAP7_75t_L (``icg``, a clock gate) besides. Every input is tied low by tie cells at the ends of the cluster's rows (5 a cluster, TIELOx1_ASAP7_75t_R), at most 16 inputs on a tie net ``spare_c<c>r<rr>_tie_net_<n>``, the clock gate's clock and enables among them. The 188 flip-flops have their clock on the core clock's tree (``core_clk``), each on the nearest leaf net (the output of a leaf buffer or clock gate that clocks registers), so its clock arrives with the registers around it; an ECO connects its data pins, and moves its clock pin to another leaf net only where the new register joins another register group. Their scan enable and scan input are tied low, so they stand outside the scan chains. Every output is unconnected, and every spare cell is fixed.
+
+An ECO finds a cell by name: cluster ``spare_c<c>r<rr>`` is the one of grid column c and row rr (two digits), and its cells are ``spare_c<c>r<rr>_<kind>_<n>``, n from 0, with kind ``nand2``, ``nor2``, ``inv1``, ``inv3``, ``buf2``, ``buf4``, ``aoi21``, ``oai21``, ``aoi22``, ``oai22``, ``xor2``, ``xnor2``, ``dff``, ``icg``; or by a query of the layout database for the instances named ``spare_*`` that are FIXED and whose outputs are unconnected, which leaves out the cells that earlier ECOs have used. A used cell's input comes off its tie net, which keeps its other inputs. The table gives each cluster's centre and bounding box in um and its cells by kind.
+
+===========  ======  ======  ===========================  =====  ====  ====  ====  ====  ====  =====  =====  =====  =====  ====  =====  ===  ===  ===
+Cluster      x       y       Box x0 y0 x1 y1              nand2  nor2  inv1  inv3  buf2  buf4  aoi21  oai21  aoi22  oai22  xor2  xnor2  dff  icg  tie
+===========  ======  ======  ===========================  =====  ====  ====  ====  ====  ====  =====  =====  =====  =====  ====  =====  ===  ===  ===
+spare_c0r00  12.12   11.88   10.15 11.34 14.09 12.42      4      4     3     2     2     2     2      2      2      2      2     1      2    1    5
+spare_c1r00  36.94   11.88   35.10 11.34 38.77 12.42      4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c3r00  84.13   11.88   82.30 11.34 85.97 12.42      4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c4r00  108.14  11.88   106.16 11.34 110.11 12.42    4      4     3     2     2     2     2      2      2      2      2     1      2    1    5
+spare_c5r00  132.14  11.88   130.30 11.34 133.97 12.42    4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c6r00  156.11  11.88   154.17 11.34 158.06 12.42    4      4     3     2     2     2     2      2      2      2      2     1      2    1    5
+spare_c7r00  180.14  11.88   178.31 11.34 181.98 12.42    4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c0r01  12.15   35.91   10.31 35.37 13.99 36.45      4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c1r01  36.94   35.91   35.10 35.37 38.77 36.45      4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c2r01  72.04   35.91   70.20 35.37 73.87 36.45      4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c3r01  84.13   35.91   82.30 35.37 85.97 36.45      4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c4r01  108.16  35.91   106.33 35.37 110.00 36.45    4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c5r01  132.14  35.91   130.30 35.37 133.97 36.45    4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c6r01  156.11  35.91   154.28 35.37 157.95 36.45    4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c7r01  180.14  35.91   178.31 35.37 181.98 36.45    4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c0r02  12.12   59.94   10.15 59.40 14.09 60.48      4      4     3     2     2     2     2      2      2      2      2     1      2    1    5
+spare_c1r02  36.94   59.94   35.10 59.40 38.77 60.48      4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c3r02  84.13   59.94   82.30 59.40 85.97 60.48      4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c4r02  108.14  59.94   106.16 59.40 110.11 60.48    4      4     3     2     2     2     2      2      2      2      2     1      2    1    5
+spare_c5r02  132.14  59.94   130.30 59.40 133.97 60.48    4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c6r02  156.11  59.94   154.17 59.40 158.06 60.48    4      4     3     2     2     2     2      2      2      2      2     1      2    1    5
+spare_c7r02  180.14  59.94   178.31 59.40 181.98 60.48    4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c0r03  12.15   83.97   10.31 83.43 13.99 84.51      4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c1r03  36.94   83.97   35.10 83.43 38.77 84.51      4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c2r03  55.13   87.21   53.30 86.67 56.97 87.75      4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c3r03  84.13   83.97   82.30 83.43 85.97 84.51      4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c4r03  108.16  83.97   106.33 83.43 110.00 84.51    4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c5r03  132.14  83.97   130.30 83.43 133.97 84.51    4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c6r03  156.11  83.97   154.28 83.43 157.95 84.51    4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c7r03  180.14  83.97   178.31 83.43 181.98 84.51    4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c0r04  12.12   108.00  10.15 107.46 14.09 108.54    4      4     3     2     2     2     2      2      2      2      2     1      2    1    5
+spare_c1r04  36.94   108.00  35.10 107.46 38.77 108.54    4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c2r04  54.97   108.00  53.03 107.46 56.92 108.54    4      4     3     2     2     2     2      2      2      2      2     1      2    1    5
+spare_c3r04  84.13   108.00  82.30 107.46 85.97 108.54    4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c4r04  108.14  108.00  106.16 107.46 110.11 108.54  4      4     3     2     2     2     2      2      2      2      2     1      2    1    5
+spare_c5r04  132.14  108.00  130.30 107.46 133.97 108.54  4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c6r04  156.11  108.00  154.17 107.46 158.06 108.54  4      4     3     2     2     2     2      2      2      2      2     1      2    1    5
+spare_c7r04  180.14  108.00  178.31 107.46 181.98 108.54  4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c0r05  12.15   132.03  10.31 131.49 13.99 132.57    4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c1r05  36.94   132.03  35.10 131.49 38.77 132.57    4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c2r05  55.13   132.03  53.30 131.49 56.97 132.57    4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c3r05  84.13   132.03  82.30 131.49 85.97 132.57    4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c4r05  108.16  132.03  106.33 131.49 110.00 132.57  4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c5r05  132.14  132.03  130.30 131.49 133.97 132.57  4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c6r05  156.11  132.03  154.28 131.49 157.95 132.57  4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c7r05  180.14  132.03  178.31 131.49 181.98 132.57  4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c0r06  12.12   156.06  10.15 155.52 14.09 156.60    4      4     3     2     2     2     2      2      2      2      2     1      2    1    5
+spare_c1r06  36.94   156.06  35.10 155.52 38.77 156.60    4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c2r06  54.97   156.06  53.03 155.52 56.92 156.60    4      4     3     2     2     2     2      2      2      2      2     1      2    1    5
+spare_c3r06  84.13   156.06  82.30 155.52 85.97 156.60    4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c4r06  108.14  156.06  106.16 155.52 110.11 156.60  4      4     3     2     2     2     2      2      2      2      2     1      2    1    5
+spare_c5r06  132.14  156.06  130.30 155.52 133.97 156.60  4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c6r06  156.11  156.06  154.17 155.52 158.06 156.60  4      4     3     2     2     2     2      2      2      2      2     1      2    1    5
+spare_c7r06  180.14  156.06  178.31 155.52 181.98 156.60  4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c0r07  12.15   180.09  10.31 179.55 13.99 180.63    4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c1r07  36.13   180.09  34.29 179.55 37.96 180.63    4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c2r07  60.16   180.09  58.32 179.55 61.99 180.63    4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c3r07  84.13   180.09  82.30 179.55 85.97 180.63    4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c4r07  108.16  180.09  106.33 179.55 110.00 180.63  4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c5r07  132.14  180.09  130.30 179.55 133.97 180.63  4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c6r07  156.11  180.09  154.28 179.55 157.95 180.63  4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c7r07  180.14  180.09  178.31 179.55 181.98 180.63  4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c0r08  12.12   204.12  10.15 203.58 14.09 204.66    4      4     3     2     2     2     2      2      2      2      2     1      2    1    5
+spare_c1r08  37.48   204.12  35.64 203.58 39.31 204.66    4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c2r08  58.37   204.12  56.43 203.58 60.32 204.66    4      4     3     2     2     2     2      2      2      2      2     1      2    1    5
+spare_c3r08  83.59   204.12  81.76 203.58 85.43 204.66    4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c4r08  108.14  204.12  106.16 203.58 110.11 204.66  4      4     3     2     2     2     2      2      2      2      2     1      2    1    5
+spare_c5r08  132.14  204.12  130.30 203.58 133.97 204.66  4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c6r08  156.11  204.12  154.17 203.58 158.06 204.66  4      4     3     2     2     2     2      2      2      2      2     1      2    1    5
+spare_c7r08  180.14  204.12  178.31 203.58 181.98 204.66  4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c0r09  12.15   227.88  10.31 227.34 13.99 228.42    4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c1r09  37.48   227.88  35.64 227.34 39.31 228.42    4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c2r09  58.73   227.88  56.81 227.34 60.64 228.42    4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c3r09  83.59   227.88  81.76 227.34 85.43 228.42    4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c4r09  108.16  227.88  106.33 227.34 110.00 228.42  4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c5r09  132.14  227.88  130.30 227.34 133.97 228.42  4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c6r09  156.11  227.88  154.28 227.34 157.95 228.42  4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c7r09  180.14  227.88  178.31 227.34 181.98 228.42  4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c0r10  12.12   251.91  10.15 251.37 14.09 252.45    4      4     3     2     2     2     2      2      2      2      2     1      2    1    5
+spare_c1r10  37.48   251.91  35.64 251.37 39.31 252.45    4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c2r10  58.51   251.91  56.54 251.37 60.48 252.45    4      4     3     2     2     2     2      2      2      2      2     1      2    1    5
+spare_c3r10  83.43   251.91  81.59 251.37 85.27 252.45    4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c4r10  108.14  251.91  106.16 251.37 110.11 252.45  4      4     3     2     2     2     2      2      2      2      2     1      2    1    5
+spare_c5r10  132.14  251.91  130.30 251.37 133.97 252.45  4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c6r10  156.11  251.91  154.17 251.37 158.06 252.45  4      4     3     2     2     2     2      2      2      2      2     1      2    1    5
+spare_c7r10  180.14  251.91  178.31 251.37 181.98 252.45  4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c0r11  12.15   275.94  10.31 275.40 13.99 276.48    4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c1r11  37.48   275.94  35.64 275.40 39.31 276.48    4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c2r11  58.73   275.94  56.81 275.40 60.64 276.48    4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c3r11  83.59   275.94  81.76 275.40 85.43 276.48    4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c4r11  108.16  275.94  106.33 275.40 110.00 276.48  4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c5r11  132.14  275.94  130.30 275.40 133.97 276.48  4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c6r11  156.11  275.94  154.28 275.40 157.95 276.48  4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+spare_c7r11  180.14  275.94  178.31 275.40 181.98 276.48  4      4     3     2     2     2     2      2      2      2      2     1      2    0    5
+===========  ======  ======  ===========================  =====  ====  ====  ====  ====  ====  =====  =====  =====  =====  ====  =====  ===  ===  ===
+
 Clock insertion at the port registers
 -------------------------------------
 
@@ -115,7 +225,7 @@ The top meets each port group at the clock arrival of the registers that capture
 
 ``ring_*`` counts the ring's data ports, not ``ring_clk`` and ``ring_rst_n``. The reserved bits ``seq_data[23:19]`` are connected to nothing and have no register; ``seq_data[18:17]`` reach ``seq_ready`` combinationally as well as their registers.
 
-Measured on the routed design of run 26, ``build/flow/final/fse_table_stage.def`` with ``build/flow/final/fse_table_stage.spef``, on 2026-12-21. ``checks/port_clocks.tcl`` measures each corner and writes ``build/checks_sta/port_clocks_SS.txt``, ``_FF.txt`` and ``_TT.txt``; ``checks/port_clocks.py table`` writes this section from them (``make port-clocks-table``). ``make check-port-clocks`` measures again and fails when a port has no register, the clock has no propagated tree, or a group's mean is more than 10 ps from the figure here.
+Measured on the routed design of run 35, ``build/flow/final/fse_table_stage.def`` with ``build/flow/final/fse_table_stage.spef``, on 2026-12-22. ``checks/port_clocks.tcl`` measures each corner and writes ``build/checks_sta/port_clocks_SS.txt``, ``_FF.txt`` and ``_TT.txt``; ``checks/port_clocks.py table`` writes this section from them (``make port-clocks-table``). ``make check-port-clocks`` measures again and fails when a port has no register, the clock has no propagated tree, or a group's mean is more than 10 ps from the figure here.
 
 .. list-table::
    :header-rows: 1
@@ -129,74 +239,74 @@ Measured on the routed design of run 26, ``build/flow/final/fse_table_stage.def`
    * - ``seq_*`` sequence link
      - core_clk
      - SS
-     - 288.0
-     - 305.4
-     - 315.3
+     - 291.9
+     - 309.8
+     - 321.0
    * - ``seq_*`` sequence link
      - core_clk
      - FF
-     - 168.4
-     - 184.5
-     - 191.7
+     - 167.0
+     - 183.6
+     - 190.1
    * - ``seq_*`` sequence link
      - core_clk
      - TT
-     - 211.7
-     - 227.9
-     - 236.1
-   * - ``desc_*`` descriptor
-     - core_clk
-     - SS
-     - 289.0
-     - 310.9
-     - 317.6
-   * - ``desc_*`` descriptor
-     - core_clk
-     - FF
-     - 171.2
-     - 183.3
-     - 186.4
-   * - ``desc_*`` descriptor
-     - core_clk
-     - TT
-     - 213.6
-     - 229.2
-     - 233.6
-   * - ``tbl_*`` table stream
-     - core_clk
-     - SS
-     - 289.0
-     - 312.3
-     - 318.1
-   * - ``tbl_*`` table stream
-     - core_clk
-     - FF
-     - 171.2
-     - 188.2
-     - 191.6
-   * - ``tbl_*`` table stream
-     - core_clk
-     - TT
-     - 213.6
-     - 232.4
+     - 212.2
+     - 228.9
      - 236.7
+   * - ``desc_*`` descriptor
+     - core_clk
+     - SS
+     - 291.9
+     - 314.0
+     - 318.9
+   * - ``desc_*`` descriptor
+     - core_clk
+     - FF
+     - 167.0
+     - 187.0
+     - 190.3
+   * - ``desc_*`` descriptor
+     - core_clk
+     - TT
+     - 212.2
+     - 232.3
+     - 236.1
+   * - ``tbl_*`` table stream
+     - core_clk
+     - SS
+     - 291.9
+     - 310.5
+     - 316.9
+   * - ``tbl_*`` table stream
+     - core_clk
+     - FF
+     - 167.0
+     - 186.6
+     - 189.9
+   * - ``tbl_*`` table stream
+     - core_clk
+     - TT
+     - 212.2
+     - 230.8
+     - 235.2
    * - ``ring_*`` register ring
      - ring_clk
      - SS
-     - 82.6
-     - 83.5
+     - 80.8
+     - 82.9
      - 84.0
    * - ``ring_*`` register ring
      - ring_clk
      - FF
-     - 49.5
+     - 48.5
      - 50.4
-     - 51.1
+     - 51.5
    * - ``ring_*`` register ring
      - ring_clk
      - TT
-     - 61.4
-     - 62.2
-     - 62.8
+     - 60.1
+     - 62.0
+     - 63.1
 
 Registers measured per group: seq 137, desc 73, tbl 526, ring 85.
