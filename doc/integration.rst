@@ -96,12 +96,12 @@ The block's supply pins are M9 straps over the whole height: 18 for VDD and 18 f
 
 The block's static IR drop figure assumes these feed points, which the controller top must provide for the figure to hold: bump-like pads 16 um wide, one every 43.2 um across and every 50 um up for each rail, the first VDD pad centred at x = 12.9 um, y = 30 um, and the VSS pads offset from the VDD pads by 10.8 um across and 25 um up. Each pad joins every M9 strap of its net that lies under it, with three feed points 6 um apart along each strap. On the die that gives 180 VDD points (6 columns of pads) and 60 VSS points (4 columns). ``flow/power_sources.py`` writes the points from the final DEF into the sign-off configuration.
 
-With 2.5 mW for each SRAM macro (an estimate from the requirements) and the workload run's activity, the whole sign-off of run 26 (release 1.1) and that of the same layout in run 30 (release 1.2) measure a static drop of 0.76% on VDD (5.3 mV, at the ML histogram macro's supply pins) and 1.15% on VSS (8.1 mV, at the LL even state-table macro on the south edge), against 1.72% and 2.11% for release 1.0 (run 15), against the limit of 3% per rail; both figures are estimates, since the macros' power is assumed. The drop in the top's grid, from the bumps to these points, adds to the block's; the block takes that share of the chip's drop limit, and the top keeps its own drop within what remains.
+With 2.5 mW for each SRAM macro (an estimate from the requirements) and the workload run's activity, the whole sign-off of run 35's layout (run 36, release 1.3) measures a static drop of 0.76% on VDD (5.31 mV, at the ML histogram macro's supply pins) and 1.15% on VSS (8.07 mV, at the LL even state-table macro on the south edge), as for releases 1.1 and 1.2 (run 26) and against 1.72% and 2.11% for release 1.0 (run 15), against the limit of 3% per rail; both figures are estimates, since the macros' power is assumed. The drop in the top's grid, from the bumps to these points, adds to the block's; the block takes that share of the chip's drop limit, and the top keeps its own drop within what remains.
 
 Power
 -----
 
-On the bench's workload run at the typical corner, the sign-offs of run 26 and run 30 measure 38.7 mW for the block of releases 1.1 and 1.2 (85.3 mW for release 1.0, run 15), with 100% of its pins annotated with activity; the controller's four copies take 154.7 mW. Of the 38.7 mW, 27.5 mW is the assumed 2.5 mW a macro, 4.3 mW the macros' clock power from their Liberty views behind their clock gates, and 6.9 mW the standard cells (the run record of runs 22 to 26 gives the split by group and unit); glitch power is left out, since the activity comes from a run without cell delays. The macros' share rests on the assumed 2.5 mW each and on their typical-only views, so the figure is an estimate.
+On the bench's workload run at the typical corner, the sign-off of run 35's layout (run 36) measures 38.7 mW for the block of release 1.3 (38.7 mW for releases 1.1 and 1.2, run 26; 85.3 mW for release 1.0, run 15), with 100% of its pins annotated with activity; the controller's four copies take 154.8 mW. Of the 38.7 mW, 27.5 mW is the assumed 2.5 mW a macro, 4.3 mW the macros' clock power from their Liberty views behind their clock gates, and 6.9 mW the standard cells, of which the 3,312 spare cells take 0.016 mW (the run record of runs 31 to 37 gives the split by group and unit); glitch power is left out, since the activity comes from a run without cell delays. The macros' share rests on the assumed 2.5 mW each and on their typical-only views, so the figure is an estimate.
 
 Memory map
 ----------

@@ -469,6 +469,21 @@ IR drop, each rail                       2.7%            0.76%, 1.15%    met
 
 The macro gates take the macros' Liberty power from 31.55 to 4.31 mW. That 27.24 mW is the estimate named above; without it the block would take 65.92 mW, so the total power target does not rest on it. The layout of run 24 missed the hold target on one path, from the scan input of chain 13 to its first flop (+10.5 ps): sign-off reads the scan inputs' hold below the flow, because the flow's stages choose the register that launches the core clock's port budgets before they read the wires' parasitics (run record of runs 27 to 30). Two buffers after each core scan input, in shift paths with over 400 ps of setup margin, bring run 26 to +14.4 ps, on a ring input.
 
+Release 1.3 adds the spare cells (Spare cells) and reads the functional SDC after the parasitics in every stage from the clock tree on, so the flow's hold repair reads the core clock's inputs as sign-off does and the two buffers after each core scan input are gone. Its targets, and the whole sign-off of run 35's layout with ``--record`` (run 36; run record of runs 31 to 37):
+
+=======================================  ====================  ===================  ==========================================
+Figure                                   Target                Release 1.3          Result
+=======================================  ====================  ===================  ==========================================
+setup at SS, sign-off                    +50 ps or more        +90.5 ps             met
+hold at FF, sign-off                     +12.5 ps or more      +14.8 ps             met
+workload power at TT                     40.0 mW or less       38.70 mW             met (release 1.2: 38.68 mW)
+IR drop, each rail                       3%                    0.76%, 1.15%         met
+spare cells, share of the cell area      1% to 2%              1.49% (363.5 um2)    met
+farthest standard cell from a cluster    30 um                 23.4 um              met
+flow against sign-off, core_clk inputs'  within 3 ps           +22.4, +21.6 ps      met, 0.75 ps apart on the same path
+hold at FF
+=======================================  ====================  ===================  ==========================================
+
 RTL freeze
 ----------
 
