@@ -29,3 +29,10 @@ run,date,rtl,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,ce
 28,2026-12-21,d9e11ee (115783 synthesized cells),sign-off function checks of the bench with two phases: bench and coverage PASS; mutants 27 of 30 and 20 of 20 (failing only on its stale pending row),,,,,,,,,runs/27_release_1_2.rst
 29,2026-12-21,d9e11ee (115783 synthesized cells),whole sign-off of run 27's layout with --record: SIGNOFF PASS (29 checks); own checks 14 of 14,65.8,0.0,14.4,3,0,134549,23734,53.2,runs/27_release_1_2.rst
 30,2026-12-21,d9e11ee (115783 synthesized cells),clean clone of 0fd0499 (same DEF); whole sign-off with --release: SIGNOFF PASS (30 checks); own checks 14 of 14; release 1.2,65.8,0.0,14.4,3,0,134549,23734,53.2,runs/27_release_1_2.rst
+31,2026-12-22,d9e11ee (115783 synthesized cells),GDS and views; 89 spare clusters (3135 cells); functional SDC read after the parasitics; no scan-input delay buffers; farthest cell 29.2 um from a cluster,61.4,0.0,15.0,3,0,140900,24381,54.3,runs/31_release_1_3.rst
+32,2026-12-22,d9e11ee (115783 synthesized cells),GDS and views; 94 spare clusters (3312 cells); spare flip-flops as tree sinks: 3532 clock buffers and 9 levels; whole sign-off stopped after structure equiv placement lvs bench PASS,72.3,0.0,15.1,1,0,140078,24382,54.3,runs/31_release_1_3.rst
+33,2026-12-22,d9e11ee (115783 synthesized cells),spare flip-flops on the nearest ungated leaf (83 leaves; up to 124 um away); stopped at the ECO stage,,,,,,,,,runs/31_release_1_3.rst
+34,2026-12-22,d9e11ee (115783 synthesized cells),GDS and views; spare flip-flops on the nearest leaf net (at most 33 um); 3245 clock buffers and 8 levels; setup +42.8 ps in the flow,42.8,0.0,15.2,1,0,141889,24449,54.5,runs/31_release_1_3.rst
+35,2026-12-22,d9e11ee (115783 synthesized cells),GDS and views; setup repaired to 55 ps at global route and in the ECO round; the layout of release 1.3,85.2,0.0,15.2,1,0,141931,24468,54.5,runs/31_release_1_3.rst
+36,2026-12-22,d9e11ee (115783 synthesized cells),whole sign-off of run 35's layout with --record: SIGNOFF PASS (29 checks); own checks 16 of 16,90.5,0.0,14.8,1,0,141931,24468,54.5,runs/31_release_1_3.rst
+37,2026-12-22,d9e11ee (115783 synthesized cells),clean clone of c3b69e2 (same DEF as run 35); whole sign-off with --release: SIGNOFF PASS (30 checks); own checks 16 of 16; release 1.3,90.5,0.0,14.8,1,0,141931,24468,54.5,runs/31_release_1_3.rst
