@@ -238,3 +238,14 @@ Seed  Result                                   Windows together
 
 397 of 580 windows were checked at least once; the other 183 were checked only by the router's own
 check and sign-off's routing check (0 violations).
+
+CI
+~~
+
+CI (``.ci/run``, empty HOME) ran on a clean clone of commit b628f1e: 8 of 8 steps passed in 14
+minutes. The steps are the model and its fault self-test, the project's bench with its two checks
+inside the design (12 of 12), sign-off's function checks (lock, design, bench, coverage, mutants), the
+flow through scan stitching with the floorplan check (188 spare flip-flops outside 16 chains of 32,605),
+the own checks on its netlist and DEF (13 of 13; the spare-cell check reads 1.61% of the placed cell
+area there, before the tree and repair buffers), equivalence of its netlist with the RTL (proved), and
+the early sign-off.
