@@ -51,10 +51,10 @@ Bits       Field        Meaning
 [16:12]    of_code      offset code, 0 to 31
 [17]       frame_end    the block closes after this sequence, and the frame ends
 [18]       mark_128k    the block closes after this sequence (128 KiB of source)
-[23:19]    reserved     ignored, sent as zero
+[23:19]    reserved     sent as zero; from release 1.4 a set bit is recorded in LINK_STATUS
 =========  ===========  ===========================================================
 
-A sequence with ``frame_end`` or ``mark_128k`` set is a closing sequence. A literal-length code above 35 is counted as 35, and a match-length code above 52 as 52. The match finder never sends such codes.
+A sequence with ``frame_end`` or ``mark_128k`` set is a closing sequence. A literal-length code above 35 is counted as 35, and a match-length code above 52 as 52. The match finder never sends such codes; from release 1.4 the core records them in LINK_STATUS (Link status).
 
 ``seq_ready`` is low in exactly these cases:
 
@@ -182,11 +182,18 @@ Registers
   0x02      TABLE_LOG      RW      0x0899   [3:0] literal-length, [7:4] match-length, [11:8] offset table log limits; 6 to 9, 6 to 9 and 5 to 8, clamped
   0x03      SPLIT_PENALTY  RW      1024     [15:0] bits added to the cost of separate coding
   0x04      CONTROL        RW      1        [0] split enable
+  0x0F      REVISION       R       1        design revision; 1 from release 1.4 (reads 0 on earlier releases)
   0x10      BLOCKS         R       0        descriptors sent, modulo 2^16
   0x11      SPLITS         R       0        descriptors sent with by_split set, modulo 2^16
   0x12      SEQ_LO         R       0        sequences taken, bits [15:0]
   0x13      SEQ_HI         R       0        sequences taken, bits [31:16]
   0x14      STALLS         R       0        cycles with seq_valid high and seq_ready low, modulo 2^16
+  0x15      LINK_STATUS    R       0        sticky link flags from release 1.4: [0] ll_code above 35, [1] ml_code above 52, [2] a reserved bit (23 to 19) set
   ========  =============  ======  =======  ===========================================================
 
 Unused bits read as zero. A write to a configuration register (0x01 to 0x04) reaches the core within 8 ring_clk cycles plus 4 core_clk cycles of its data word, and the core applies it at the next block boundary (Ring write against a block boundary). The counters are kept in the core and copied to the ring side by a handshake, so a read returns a value that is a few ring_clk cycles old. A read of SEQ_LO also captures SEQ_HI from the same copy, and a read of SEQ_HI returns the captured value. A core reset clears the counters, and a ring reset clears the ring side's copy until the next handshake.
+
+Link status (from release 1.4)
+  The sequence link's contract excludes a literal-length code above 35, a match-length code above 52 and a set reserved bit (``seq_data[23:19]``). The core clamps such codes as before, counting them as 35 and 52, and also records them in LINK_STATUS. A sequence taken at a core_clk edge (``seq_valid`` and ``seq_ready`` high) sets bit 0 when ``seq_data[5:0]`` is above 35, bit 1 when ``seq_data[11:6]`` is above 52, and bit 2 when any of ``seq_data[23:19]`` is set. A refused sequence (``seq_valid`` high, ``seq_ready`` low) sets nothing, whatever its bits. A set bit stays set until a core reset, across blocks, frames and ring resets.
+
+  The flags are kept in the core and reach the ring side with the counters, in the same handshake. A read of LINK_STATUS whose data word arrives 12 ring_clk cycles or more after the edge that took the sequence returns the bit set; an earlier read may return it clear. A core reset clears the flags in the core, and a read in the 12 ring_clk cycles after E1 may still return the flags from before the reset; later reads return them clear until a new sequence sets one. A ring reset alone clears the ring side's copy: a read in the 12 ring_clk cycles after ``ring_rst_n`` is sampled high may return zero, and later reads return the core's flags again. REVISION and LINK_STATUS are read-only, so a write to either only sets done.

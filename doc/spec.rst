@@ -381,7 +381,95 @@ Regular-Vt cells are used because most of the design's logic is regular-Vt, so a
 * The flip-flops stay outside the scan chains. Chain stitching leaves them out, and the chain checks count them apart and fail if one has its scan input or enable on anything but a spare tie cell. A flip-flop that an ECO takes into use stays outside the chains unless the ECO also stitches it, and then its chain's length changes; an unstitched one is a register that the scan test does not observe, which the ECO's record must list.
 * The spare clock gate has its clock, enable and test enable tied low, so it draws no clock power. An ECO that uses it connects its clock to a leaf net of the core clock's tree and its enable to the new logic, and must then time the gated branch.
 
-**Names and how an ECO finds a spare.** Every spare cell's name starts with ``spare_``: cells are ``spare_c<c>r<rr>_<kind>_<n>``, tie cells ``spare_c<c>r<rr>_tie_<n>`` and their nets ``spare_c<c>r<rr>_tie_net_<n>``. An ECO script finds the cells by query of the routed database: the instances whose names match ``spare_*_<kind>_*`` and whose output is unconnected are free, and the one nearest the logic to change is taken (the integration notes give each cluster's place and contents). To connect one, the script clears its dont_touch mark, disconnects each input that it needs from the tie net and connects it to the new logic, connects the output, and routes the changed nets incrementally; the tie net keeps the inputs that stay tied. A spare flip-flop keeps its clock pin as it is.
+**Names and how an ECO finds a spare.** Every spare cell's name starts with ``spare_``: cells are ``spare_c<c>r<rr>_<kind>_<n>``, tie cells ``spare_c<c>r<rr>_tie_<n>`` and their nets ``spare_c<c>r<rr>_tie_net_<n>``. An ECO script finds the cells by query of the routed database: the instances whose names match ``spare_*_<kind>_*`` and whose output is unconnected are free, and the one nearest the logic to change is taken (the integration notes give each cluster's place and contents). To connect one, the script clears its dont_touch mark, disconnects each input that it needs from the tie net and connects it to the new logic, connects the output, and routes the changed nets incrementally; the tie net keeps the inputs that stay tied. A spare flip-flop that an ECO takes moves its clock pin to the net that its function names, never by default to the leaf it hangs on (ECO of release 1.4).
+
+ECO of release 1.4
+------------------
+
+Release 1.4 adds two read-only registers, LINK_STATUS at 0x15 and REVISION at 0x0F (interface document, Registers and Link status), by a change of metal only on release 1.3's routed layout. The match finder's contract excludes a literal-length code above 35, a match-length code above 52 and a set reserved bit (23 to 19). The intake clamps such codes and ignores those bits, so a faulty match finder gets tables that disagree with the codes the encoder will code, and nothing recorded it. Three sticky flags in the intake now record a taken sequence that breaks each rule. They travel to the ring side in the counter snapshot as bits 82 to 80, and REVISION reads 1 so that software can tell the two releases apart. Counting does not change.
+
+**Base and patch.** The base is release 1.3: ``rtl/`` and the flow scripts stay as they are, and make rebuilds run 35's layout from them. The RTL change (``eco/rtl.patch``) and the bench change (``eco/bench.patch``) are applied by make to a copy of ``rtl/``, ``tb/`` and ``model/`` in ``build/eco/src``. The copy's file list names the copy's own files, and the base synthesis script synthesizes the copy in a folder of its own, ``build/eco/synth``, so the base netlist and DEF are never rebuilt from the patch. The ECO stage stops unless both of these hold:
+
+* The rebuilt base DEF has run 35's SHA-256 (``eco/base_def.sha256``, d99230c0...).
+* The patched netlist differs from the base netlist by exactly the nine new registers (three flags, three snapshot bits, three copy bits) with the cones that feed them, and by the read path of ``ring_out_data`` bits 2 to 0, each of which gains only its copy bit as a source (``scripts/eco_diff.py``). Every other register, macro input and output keeps its structural support and its clock. Synthesis shares the new comparators with the code clamps, which changes the support of 48 end points. Each of them is accepted only where a comparison of decision diagrams proves its logic unchanged.
+
+Each stop was seen to fail once: on a base DEF with one coordinate moved, on the base netlist given as the patched one (the nine registers missing), and on a patched netlist with one register added.
+
+**The logic.** ``eco/link_status.eco`` writes the change by hand as a netlist of the spare types, 66 gates and 9 flip-flops. It names the base nets that it reads by query: the outputs of the input ports' buffers, register pins by the registers' RTL names, and the two synchronized resets, which the script traces in both polarities from their synchronizers. The scan flip-flop has only an inverted output, so each new register keeps the RTL value and its own value comes back through an inverter, as in the synthesized netlist. Equivalence of the ECO netlist with the patched synthesis proves the mapping.
+
+=====================  =====  ==========  ==============================================================
+Group                  Gates  Registers   Function
+=====================  =====  ==========  ==============================================================
+flags                  25     3           code compares, the reserved bits' OR through five new port
+                                          buffers, each flag set by ``take`` and cleared by the core reset
+snapshot               3      3           bits 82 to 80, loaded with the rest of the snapshot
+copy                   12     3           the ring's copy, loaded on the synchronized request while the
+                                          acknowledge is low, cleared by the ring reset
+read path              26     0           address 0x0F or 0x15 on a read's data word, ORed into the
+                                          D inputs of ``ring_out_data`` bits 2 to 0
+=====================  =====  ==========  ==============================================================
+
+The read path can OR into the existing register inputs because both addresses read zero on release 1.3, and a read's data word never coincides with a header that the node answers.
+
+**Choice of spares.** Each gate takes the free spare of its kind nearest the mean place of what it connects to (the drivers of the base nets that it reads, the registers whose pins it takes, and the spares chosen for its neighbours), and two more passes choose each gate again with all its neighbours known. Each flip-flop takes the free spare flip-flop nearest the driver of one of its permitted clock nets, and that net, so that the leaf gains only a short wire and its other registers keep their clock arrival. A first trial gave the snapshot bits the leaf of one named snapshot register, 28 um from their spares: that leaf's arrival rose and the flow read hold at FF at +11.5 ps on a scan path between two snapshot registers, against +15.2 ps before. The ECO uses 75 spares in 9 clusters (integration notes, Spare cells).
+
+**Clocks.** Every new register's clock pin moves to a named net, and the script checks each one and stops otherwise. It was seen to stop on a flag moved to the snapshot's leaf.
+
+* The three flags go on the ungated leaf that clocks the intake's port register (``u_intake.in_valid``), so they count as port registers within the 62.5 ps skew limit.
+* The snapshot bits go on leaves of the snapshot's clock gate (``u_cnt_core.u_snapshot_gate``), so they load on the same edges as the rest of the snapshot.
+* The copy bits go on ``ring_clk`` leaves that clock the ring's counter copy.
+
+**Ports.** Bits 23 to 19 of ``seq_data`` had no port buffer, since nothing read them. Each gets a spare buffer as its port buffer, in the two clusters at the west edge by the sequence link's pins. A path from a port to a flag needs about 50 ps of delay at FF for the +12.5 ps hold target (design review, E2), and spare buffers were budgeted in the path where it falls short. The compares and the flag's own gate give the path that delay, and the flow reads the new logic's hold at FF at +40.3 ps, so no further buffer is needed. The timing models gain five input arcs, one for each of the bits.
+
+**Scan.** Full scan is kept. Each new register joins a chain after the nearest register on its own clock net whose output feeds a scan input, and takes its scan enable from the nearest leaf of the ``scan_en`` tree. The copy bits join the ``ring_clk`` chain. The chain map, lengths and parities are regenerated from the ECO netlist, and the chain trace and the spare-cell check take the ECO's list of used spares (``build/eco/final/used_spares.txt``), so a used spare is checked as a functional register and an unused one as a spare.
+
+**Routing.** Every net that gains or loses a pin loses its wires and is routed again by the incremental global and detailed router on M2 to M7. No other net is released, no cell is added, moved, resized or removed, and M8 and M9 are not touched. The nets that can change are these, counted from the ECO netlist as upper bounds:
+
+=========================================================  =====
+Nets                                                       Bound
+=========================================================  =====
+new nets, one for each used spare's output                 75
+base nets that the new logic reads: 15 port nets or port   40
+buffer outputs, 13 register outputs, ``take``, the ring's
+valid input, up to 7 reset nets, the 3 read-path D nets
+clock nets: a present leaf left and a named net taken,     18
+for each of the 9 registers
+scan nets: the chain net split and the scan enable taken,  18
+for each of the 9 registers
+tie nets: up to 5 in each cluster used, in the 12          60
+clusters of columns 0 to 5 and rows 10 and 11, where all
+the logic's anchors lie
+Total                                                      211
+=========================================================  =====
+
+The sign-off configuration therefore bounds ``nets_rerouted`` at 211. The routed ECO reroutes 166 nets: 75 new, 34 tie nets, 10 clock nets, 5 scan enable nets and 42 other base nets.
+
+**Sign-off.** ``signoff/fse_table_stage_eco.toml`` includes the same locked limits and names a design file of its own (``eco/design.json``: the patched RTL and bench in the copy) and the patched synthesis as ``files.synth``. Its ``[frozen]`` table starts from the base DEF and keeps base_layers (the same cells in the same places, fill included), pins, pin_order and outline. Its layers entry names the layers that must stay as they were, M8, M9 and the vias V7 and V8, so the change may touch only M1 to M7 and V1 to V6. Goals of 0 bound cells_added, cells_removed, cells_moved and cells_resized. A crossing entry lists the new snapshot and copy bits by their spare names, and the unread-input allowance for bits 23 to 19 is gone. The hand-off views are rebuilt from the ECO layout, and the abstract and timing models are committed in ``views/eco`` apart from release 1.3's.
+
+Release 1.4's targets:
+
+=========================================  ==========================================================
+Figure                                     Target
+=========================================  ==========================================================
+sign-off                                   SIGNOFF PASS with ``--release`` on the ECO configuration,
+                                           nothing pending, the project's checks passing on the ECO
+                                           layout
+frozen                                     cells added, removed, moved and resized 0; nets rerouted
+                                           211 or fewer
+setup at SS, sign-off                      +50 ps or more
+hold at FF, sign-off                       +12.5 ps or more
+port register skew                         within 62.5 ps
+workload power at TT                       40.0 mW or less
+IR drop, each rail                         3% or less
+equivalence                                the ECO netlist with the patched synthesis; the rtl check
+                                           with the patched RTL
+scan                                       every functional register in a chain; the shift simulation
+                                           through every chain passing
+coverage                                   90% of lines and branches or more, every new line covered
+mutants                                    26 of 30 and 14 of 20 or more, each survivor with a better
+                                           test or its reason
+DRC draws                                  a union of 376 of the 580 windows or more
+=========================================  ==========================================================
 
 Sizes
 -----
