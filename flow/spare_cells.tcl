@@ -46,10 +46,11 @@ set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
 set tie_fanout 16
 set cluster_rows 4
 
-# The flip-flops hang on the core clock's tree, as sinks the tree builder balances: the ECO then connects only data
-# pins, and the timer sees a clocked register with a constant input instead of an unclocked one. Their scan enable and
-# scan input are tied low, so they stay outside the chains. The spare clock gate's clock is tied low with its enables:
-# it draws no clock power until an ECO connects it.
+# The flip-flops start on the core clock's net. The clock tree stage takes them off it for the build and hangs each on
+# the nearest leaf net afterwards (flow/cts.tcl), so the tree does not balance them and the timer sees a clocked
+# register with a constant input instead of an unclocked one. Their scan enable and scan input are tied low, so they
+# stay outside the chains. The spare clock gate's clock is tied low with its enables: it draws no clock power until an
+# ECO connects it.
 set core_clock [[$block findBTerm core_clk] getNet]
 
 foreach {kind name count} [concat $cluster_cells $gate_cells] {
