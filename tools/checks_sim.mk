@@ -2,22 +2,26 @@
 # Scan shift through every chain of a stitched netlist, and the short four-state reset simulation
 # of the RTL and of gate netlists. Run from the repository root:
 #
-#   make -f tools/checks_sim.mk check-scan-flush [SCAN_NETLIST=build/flow/6_scan_chains.v]
+#   make -f tools/checks_sim.mk check-scan-flush [SCAN_NETLIST=build/flow/6_scan_chains.v] [SCAN_USED=USED]
 #   make -f tools/checks_sim.mk check-scan-flush-ci
 #   make -f tools/checks_sim.mk check-scan-flush-selftest
-#   make -f tools/checks_sim.mk check-reset-x [RESET_NETLIST=build/flow/1_synth.v]
+#   make -f tools/checks_sim.mk check-reset-x [RESET_NETLIST=build/flow/1_synth.v] [RESET_RTL_FILES=rtl/files.f]
 #   make -f tools/checks_sim.mk check-reset-x-selftest
 #
 # Every result goes to build/checks_sim/; the netlists and the kit are only read. Each target ends
 # with a line CHECK <name> PASS|FAIL and fails when the check can't run (missing netlist, compile
-# error, simulator crash, time-out). poppy runs with at most CHECKS_THREADS threads.
+# error, simulator crash, time-out). poppy runs with at most CHECKS_THREADS threads. SCAN_USED names
+# the list of spares an ECO has taken (build/eco/final/used_spares.txt): its spare flops are
+# registers on the chains, the other spare flops stay outside them.
 
 SIM_CHECKS_DIR ?= build/checks_sim
 CHECKS_THREADS ?= 4
 CHECKS_TIMEOUT ?= 1800
 SCAN_NETLIST ?= build/flow/final/fse_table_stage.v
 SCAN_NETLIST_CI ?= build/flow/6_scan_chains.v
+SCAN_USED ?=
 RESET_NETLIST ?= build/flow/final/fse_table_stage.v
+RESET_RTL_FILES ?= rtl/files.f
 SELFTEST_CHAIN ?= 7
 SELFTEST_POSITION ?= 1000
 
@@ -49,7 +53,7 @@ work_of = $(SIM_CHECKS_DIR)/$(1)/$(subst /,_,$(basename $(2)))
 .DELETE_ON_ERROR:
 
 check-scan-flush: check-cell-models
-	@$(call scan_flush_run,$(SCAN_NETLIST),$(call work_of,scan_flush,$(SCAN_NETLIST)))
+	@$(call scan_flush_run,$(SCAN_NETLIST),$(call work_of,scan_flush,$(SCAN_NETLIST)),$(SCAN_USED))
 
 check-scan-flush-ci: check-cell-models
 	@$(call scan_flush_run,$(SCAN_NETLIST_CI),$(call work_of,scan_flush,$(SCAN_NETLIST_CI)))
@@ -68,12 +72,14 @@ $(CELL_DIR)/cells_%.v: $(KIT_CELL_FILES)
 	@test $$(grep -c '^module' $@) -gt 200 || { echo "CHECK cell_models FAIL too few cell models in $@"; exit 1; }
 
 # CHECK 1: SCAN SHIFT THROUGH EVERY CHAIN
-# $(1) netlist, $(2) work folder. The chain trace writes chains.svh, which the bench includes.
+# $(1) netlist, $(2) work folder, $(3) used spares list or nothing. The chain trace writes
+# chains.svh, which the bench includes.
 define scan_flush_run
 mkdir -p $(2); rm -f $(2)/chains.svh $(2)/trace.log $(2)/sim.log; \
 if [ ! -s $(1) ]; then echo "CHECK scan_flush FAIL no netlist $(1)"; exit 1; fi; \
+$(if $(3),if [ ! -s $(3) ]; then echo "CHECK scan_flush FAIL no used spares list $(3)"; exit 1; fi;) \
 start=$$(date +%s); \
-$(TRACE) $(1) $(TRACE_LIB) --svh $(2)/chains.svh --map $(2)/chain_map.txt > $(2)/trace.log 2>&1; code=$$?; \
+$(TRACE) $(1) $(TRACE_LIB) $(if $(3),--used $(3)) --svh $(2)/chains.svh --map $(2)/chain_map.txt > $(2)/trace.log 2>&1; code=$$?; \
 grep -E '^(chain|BROKEN|TRACE)' $(2)/trace.log | head -40; \
 if [ $$code -ne 0 ] || ! grep -q '^TRACE PASS' $(2)/trace.log || [ ! -s $(2)/chains.svh ]; then \
   echo "CHECK scan_flush FAIL $(1): chain trace: $$(grep -m1 'TRACE FAIL' $(2)/trace.log || tail -1 $(2)/trace.log)"; exit 1; fi; \
@@ -94,12 +100,14 @@ endef
 # must fail on both, each for its own reason: the trace must report the cut scan input, and the
 # shift simulation must report the flop whose scan enable is tied low, on that chain alone.
 # A third copy ties the scan input of a spare flop (outside the chains) to a constant instead of
-# its spare tie-low cell, which the trace must report for that flop.
+# its spare tie-low cell, which the trace must report for that flop. With SCAN_USED, the good
+# netlist is traced once more with a copy of the list that leaves out a used spare flop, which
+# the trace must report as a spare flop on a chain.
 SCAN_SELFTEST = $(SIM_CHECKS_DIR)/scan_flush_selftest
 
 check-scan-flush-selftest: check-cell-models
 	@mkdir -p $(SCAN_SELFTEST)
-	@( $(call scan_flush_run,$(SCAN_NETLIST),$(SCAN_SELFTEST)/good) ) > $(SCAN_SELFTEST)/good.log 2>&1 || \
+	@( $(call scan_flush_run,$(SCAN_NETLIST),$(SCAN_SELFTEST)/good,$(SCAN_USED)) ) > $(SCAN_SELFTEST)/good.log 2>&1 || \
 	  { tail -3 $(SCAN_SELFTEST)/good.log; echo "CHECK scan_flush_selftest FAIL the check fails on the good netlist"; exit 1; }
 	@for kind in cut scan_enable; do \
 	  python3 tests/cases/cut_scan_chain.py $(SCAN_NETLIST) $(SCAN_SELFTEST)/good/chain_map.txt $(SCAN_SELFTEST)/$$kind.v \
@@ -108,27 +116,41 @@ check-scan-flush-selftest: check-cell-models
 	  cat $(SCAN_SELFTEST)/$$kind.damage; \
 	done
 	@python3 tests/cases/cut_scan_chain.py $(SCAN_NETLIST) $(SCAN_SELFTEST)/good/chain_map.txt $(SCAN_SELFTEST)/spare.v \
-	  --kind spare > $(SCAN_SELFTEST)/spare.damage || { echo "CHECK scan_flush_selftest FAIL cannot write the spare netlist"; exit 1; }; \
+	  --kind spare $(if $(SCAN_USED),--used $(SCAN_USED)) > $(SCAN_SELFTEST)/spare.damage || { echo "CHECK scan_flush_selftest FAIL cannot write the spare netlist"; exit 1; }; \
 	cat $(SCAN_SELFTEST)/spare.damage; \
 	flop=$$(sed -n 's/.* flop //p' $(SCAN_SELFTEST)/spare.damage); \
-	if ( $(call scan_flush_run,$(SCAN_SELFTEST)/spare.v,$(SCAN_SELFTEST)/spare) ) > $(SCAN_SELFTEST)/spare.log 2>&1; then \
+	if ( $(call scan_flush_run,$(SCAN_SELFTEST)/spare.v,$(SCAN_SELFTEST)/spare,$(SCAN_USED)) ) > $(SCAN_SELFTEST)/spare.log 2>&1; then \
 	  echo "CHECK scan_flush_selftest FAIL the check passed a spare flop whose scan input is not on a spare tie cell"; exit 1; fi; \
 	if grep -qF "BROKEN spare flop $$flop has its SI driven by constant" $(SCAN_SELFTEST)/spare.log; then \
 	  grep -m1 -F "BROKEN spare flop" $(SCAN_SELFTEST)/spare.log; \
 	else tail -5 $(SCAN_SELFTEST)/spare.log; echo "CHECK scan_flush_selftest FAIL the spare flop failed for another reason"; exit 1; fi
 	@flop=$$(sed -n 's/.* flop //p' $(SCAN_SELFTEST)/cut.damage); \
-	if ( $(call scan_flush_run,$(SCAN_SELFTEST)/cut.v,$(SCAN_SELFTEST)/cut) ) > $(SCAN_SELFTEST)/cut.log 2>&1; then \
+	if ( $(call scan_flush_run,$(SCAN_SELFTEST)/cut.v,$(SCAN_SELFTEST)/cut,$(SCAN_USED)) ) > $(SCAN_SELFTEST)/cut.log 2>&1; then \
 	  echo "CHECK scan_flush_selftest FAIL the check passed a cut chain"; exit 1; fi; \
 	if grep -qF "BROKEN scan input of flop $$flop is driven by constant" $(SCAN_SELFTEST)/cut.log; then \
 	  grep -m1 -F "BROKEN scan input of flop" $(SCAN_SELFTEST)/cut.log; grep '^CHECK' $(SCAN_SELFTEST)/cut.log; \
 	else tail -5 $(SCAN_SELFTEST)/cut.log; echo "CHECK scan_flush_selftest FAIL the cut chain failed for another reason"; exit 1; fi
-	@if ( $(call scan_flush_run,$(SCAN_SELFTEST)/scan_enable.v,$(SCAN_SELFTEST)/scan_enable) ) > $(SCAN_SELFTEST)/scan_enable.log 2>&1; then \
+	@if ( $(call scan_flush_run,$(SCAN_SELFTEST)/scan_enable.v,$(SCAN_SELFTEST)/scan_enable,$(SCAN_USED)) ) > $(SCAN_SELFTEST)/scan_enable.log 2>&1; then \
 	  echo "CHECK scan_flush_selftest FAIL the check passed a flop that does not shift"; exit 1; fi; \
 	if grep -q '^TRACE PASS' $(SCAN_SELFTEST)/scan_enable.log && \
 	   grep -q '^CHECK scan_flush FAIL 1 of [0-9]* chains: chain $(SELFTEST_CHAIN)$$' $(SCAN_SELFTEST)/scan_enable.log; then \
 	  grep -E '^chain +$(SELFTEST_CHAIN) .*compared|^CHECK' $(SCAN_SELFTEST)/scan_enable.log; \
 	else tail -5 $(SCAN_SELFTEST)/scan_enable.log; echo "CHECK scan_flush_selftest FAIL the scan enable fault failed for another reason"; exit 1; fi
-	@echo "CHECK scan_flush_selftest PASS the check caught the cut chain and the flop that does not shift, on chain $(SELFTEST_CHAIN), and the spare flop off its tie cell"
+	$(if $(SCAN_USED),@$(scan_used_selftest))
+	@echo "CHECK scan_flush_selftest PASS the check caught the cut chain and the flop that does not shift, on chain $(SELFTEST_CHAIN), and the spare flop off its tie cell$(if $(SCAN_USED),$(comma) and the used spare flop left out of the list)"
+
+comma = ,
+define scan_used_selftest
+python3 tests/cases/drop_used_spare.py $(SCAN_USED) $(SCAN_SELFTEST)/used_short.txt --kind dff > $(SCAN_SELFTEST)/used.damage || \
+  { echo "CHECK scan_flush_selftest FAIL cannot write the short used list"; exit 1; }; \
+cat $(SCAN_SELFTEST)/used.damage; \
+flop=$$(awk '{print $$2}' $(SCAN_SELFTEST)/used.damage); \
+if ( $(call scan_flush_run,$(SCAN_NETLIST),$(SCAN_SELFTEST)/used,$(SCAN_SELFTEST)/used_short.txt) ) > $(SCAN_SELFTEST)/used.log 2>&1; then \
+  echo "CHECK scan_flush_selftest FAIL the check passed a used spare flop left out of the used list"; exit 1; fi; \
+if grep -qE "BROKEN spare flop $$flop is on a scan chain .* not in the used list" $(SCAN_SELFTEST)/used.log; then \
+  grep -m1 -E "BROKEN spare flop $$flop is on a scan chain" $(SCAN_SELFTEST)/used.log; \
+else tail -5 $(SCAN_SELFTEST)/used.log; echo "CHECK scan_flush_selftest FAIL the short used list failed for another reason"; exit 1; fi
+endef
 
 # CHECK 2: SHORT FOUR-STATE RESET SIMULATION
 # $(1) label, $(2) work folder, $(3) sources and options. The scan outputs are counted as test
@@ -150,8 +172,16 @@ endef
 
 check-reset-x: check-reset-x-rtl check-reset-x-gates
 
+# The file list names its files from the repository root or from its own folder; the run reads a copy with every
+# name resolved.
 check-reset-x-rtl:
-	@$(call reset_x_run,rtl,$(SIM_CHECKS_DIR)/reset_x/rtl,tb/models/*.v -f rtl/files.f)
+	@mkdir -p $(SIM_CHECKS_DIR)/reset_x/rtl
+	@test -s $(RESET_RTL_FILES) || { echo "CHECK reset_x FAIL no file list $(RESET_RTL_FILES)"; exit 1; }
+	@for file in $$(sed -e 's/#.*//' -e 's://.*::' $(RESET_RTL_FILES)); do \
+	  if [ -f $$file ]; then echo $$file; elif [ -f $(dir $(RESET_RTL_FILES))$$file ]; then echo $(dir $(RESET_RTL_FILES))$$file; \
+	  else echo "CHECK reset_x FAIL $$file of $(RESET_RTL_FILES) not found" >&2; exit 1; fi; \
+	done > $(SIM_CHECKS_DIR)/reset_x/rtl/files.f
+	@$(call reset_x_run,$(if $(filter rtl/files.f,$(RESET_RTL_FILES)),rtl,$(RESET_RTL_FILES)),$(SIM_CHECKS_DIR)/reset_x/rtl,tb/models/*.v -f $(SIM_CHECKS_DIR)/reset_x/rtl/files.f)
 
 check-reset-x-gates: check-cell-models
 	@if [ ! -s $(RESET_NETLIST) ]; then echo "CHECK reset_x FAIL no netlist $(RESET_NETLIST)"; exit 1; fi
