@@ -226,12 +226,14 @@ def table(args):
         "nominal arrival. The spread from the lowest to the highest is the skew of the port registers, whose limit the "
         "sign-off run judges.",
         "",
-        "``ring_*`` counts the ring's data ports, not ``ring_clk`` and ``ring_rst_n``. The reserved bits "
-        "``seq_data[23:19]`` are connected to nothing and have no register; ``seq_data[18:17]`` reach ``seq_ready`` "
-        "combinationally as well as their registers.",
+        "``ring_*`` counts the ring's data ports, not ``ring_clk`` and ``ring_rst_n``. "
+        + ("The reserved bits ``seq_data[23:19]`` reach the LINK_STATUS flag's register and count with ``seq_*``; "
+           if args.reserved_connected else
+           "The reserved bits ``seq_data[23:19]`` are connected to nothing and have no register; ")
+        + "``seq_data[18:17]`` reach ``seq_ready`` combinationally as well as their registers.",
         "",
         f"Measured on the routed design of {args.layout}, ``{design}`` with ``{parasitics}``, on {date}. "
-        "``checks/port_clocks.tcl`` measures each corner and writes ``build/checks_sta/port_clocks_SS.txt``, "
+        f"``checks/port_clocks.tcl`` measures each corner and writes ``{args.results[0]}``, "
         "``_FF.txt`` and ``_TT.txt``; ``checks/port_clocks.py table`` writes this section from them "
         "(``make port-clocks-table``). ``make check-port-clocks`` measures again and fails when a port has no register, "
         "the clock has no propagated tree, or a group's mean is more than 10 ps from the figure here.",
@@ -272,6 +274,8 @@ def main():
     judge_parser.add_argument("results", nargs="+", help="result files of checks/port_clocks.tcl")
     table_parser = commands.add_parser("table", help="print the section for the document")
     table_parser.add_argument("--layout", default="the current layout", help="the layout, as the runs name it")
+    table_parser.add_argument("--reserved-connected", action="store_true",
+                              help="the layout connects the reserved bits seq_data[23:19] (from release 1.4)")
     table_parser.add_argument("results", nargs="+", help="result files of checks/port_clocks.tcl")
     args = parser.parse_args()
     if args.command == "judge":

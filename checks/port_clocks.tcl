@@ -24,6 +24,8 @@
 #   CHECK_SPEF    its SPEF, or "none" to time without parasitics
 #   CHECK_CORNER  SS, FF or TT
 #   CHECK_OUT     result file to write
+#   CHECK_RESERVED_PORTS  optional: the reserved input bits in place of seq_data[23:19], or "none" for a layout
+#                 that connects them (release 1.4 records them in LINK_STATUS)
 #   FLOW_HOME, MEMORY_LIST as for the flow
 
 set errors {}
@@ -113,6 +115,9 @@ set resets {core_rst_n ring_rst_n}
 # Input bits that the interface reserves and the logic ignores (doc/interface.rst, Sequence link): they must
 # stay unconnected, and no other port may be.
 set reserved {seq_data[19] seq_data[20] seq_data[21] seq_data[22] seq_data[23]}
+if {[info exists ::env(CHECK_RESERVED_PORTS)] && $::env(CHECK_RESERVED_PORTS) ne ""} {
+  set reserved [expr {$::env(CHECK_RESERVED_PORTS) eq "none" ? {} : $::env(CHECK_RESERVED_PORTS)}]
+}
 set reserved_seen {}
 set clock_ports {}
 foreach clock [all_clocks] {

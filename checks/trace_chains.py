@@ -15,7 +15,11 @@ It fails, with a line naming the place, when:
   - a chain mixes flops of two clock roots;
   - a scan flop is on no chain, unless it is a spare flop (named with --spare-prefix) whose
     scan input and scan enable are both tied low by a spare tie cell: spares stay outside
-    the chains until an ECO takes them, and are counted apart.
+    the chains until an ECO takes them, and are counted apart;
+  - with --used, the list of spares an ECO has taken ("<spare instance> <ECO cell>" a line):
+    a listed spare flop is a functional register and must be on a chain like every other,
+    an unlisted one keeps the spare rule above; a line it cannot read, or a listed name
+    that is no instance of the netlist, fails too.
 
 It writes the figures the shift bench needs as a SystemVerilog include (--svh) and a
 one-line summary per chain on standard output, ending with
@@ -257,6 +261,30 @@ class Netlist:
         self.instances.append((cell, name, pins))
 
 
+def read_used(path, pins_of):
+    """The spare instances of the used list; fails on a line it cannot read or a name that is no instance."""
+    used = set()
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        fail(f"cannot read the used list: {error}")
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words:
+            continue
+        if len(words) != 2:
+            fail(f"{path} line {number}: unparsed line: {line[:80]}")
+        if words[0] in used:
+            fail(f"{path} line {number}: spare {words[0]} listed twice")
+        if words[0] not in pins_of and "\\" + words[0] not in pins_of:
+            fail(f"{path} line {number}: used spare {words[0]} is no instance of the netlist")
+        used.add(words[0])
+    if not used:
+        fail(f"{path} lists no used spare")
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("netlist")
@@ -267,6 +295,7 @@ def main():
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--spare-prefix", default="spare_", help="instance name prefix of the spare cells")
+    parser.add_argument("--used", help="the spares an ECO has taken, one '<spare instance> <ECO cell>' a line")
     args = parser.parse_args()
 
     try:
@@ -307,6 +336,7 @@ def main():
         fail(f"no model for cells {' '.join(sorted(unknown_cells)[:10])}")
 
     pins_of = {name: (cell, pins) for cell, name, pins in netlist.instances}
+    used = read_used(args.used, pins_of) if args.used else set()
 
     def source(bit, through_gates=False):
         """Follow a net backwards through buffers and inverters. Returns (kind, name, inversions, path)."""
@@ -337,7 +367,9 @@ def main():
                 return "loop", bit, inversions
 
     all_flops = [name for cell, name, pins in netlist.instances if SCAN_FLOP.match(base_name(cell))]
-    spares = [name for name in all_flops if name.lstrip("\\").startswith(args.spare_prefix)]
+    spares = [name for name in all_flops if name.lstrip("\\").startswith(args.spare_prefix)
+              and name.lstrip("\\") not in used]
+    used_flops = [name for name in all_flops if name.lstrip("\\") in used]
     flops = [name for name in all_flops if name not in set(spares)]
     if not flops:
         fail("no scan flops in the netlist")
@@ -359,7 +391,10 @@ def main():
                 continue
             kind, what, _ = source(bits[0])
             tie = what.split(" ")[0].lstrip("\\")
-            if kind != "cell" or not tie.startswith(args.spare_prefix) or "TIELO" not in what:
+            if pin == "SI" and (kind == "flop" or (kind == "port" and what in scan_in_bits)):
+                problems.append(f"spare flop {name} is on a scan chain (its SI driven by {kind} {what}) but not in "
+                                f"the used list" + (f" {args.used}" if args.used else " (no --used)"))
+            elif kind != "cell" or not tie.startswith(args.spare_prefix) or "TIELO" not in what:
                 problems.append(f"spare flop {name} has its {pin} driven by {kind} {what}, not by a spare tie-low cell")
 
     # Links: which flop (or port) feeds each scan input
@@ -468,7 +503,8 @@ def main():
         fail(f"{len(problems)} problems, the first: {problems[0]}")
     lengths = [figures[i][0] for i in figures]
     print(f"TRACE PASS {len(figures)} chains, {len(on_chain)} scan flops, lengths {min(lengths)} to {max(lengths)}, "
-          f"{len(spares)} spare flops outside the chains, tied low")
+          f"{len(spares)} spare flops outside the chains, tied low"
+          + (f"; {len(used_flops)} used spare flops on the chains ({len(used)} spares used by the ECO)" if args.used else ""))
 
 
 if __name__ == "__main__":

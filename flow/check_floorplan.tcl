@@ -191,28 +191,31 @@ foreach clock {core_clk ring_clk} {
     dict set clock_of [sta::sta_to_db_inst $cell] $clock
   }
 }
+# The scan input that a net reaches through buffers and inverters, nearest first: the routed netlist's repair puts
+# inverters as well as buffers between a flop and the next one's scan input.
 proc follow {net} {
-  set seen 0
-  while {1} {
+  set nets [list $net]
+  for {set depth 0} {$depth <= 40 && [llength $nets]} {incr depth} {
     set next {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-        return [list $inst $seen]
-      }
-      if {[regexp {^(BUF|HB)} $master]} {
-        set next [[$inst findITerm Y] getNet]
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+          return [list $inst $depth]
+        }
+        if {[regexp {^(BUF|HB|INV)} $master] && [set out [[$inst findITerm Y] getNet]] ne "NULL"} {
+          lappend next $out
+        }
       }
     }
-    if {$next eq {} || [incr seen] > 40} {
-      return {}
-    }
-    set net $next
+    set nets $next
   }
+  return {}
 }
 set chained 0
+set on_chain {}
 for {set chain 0} {$chain < 16} {incr chain} {
   set expected [expr {$chain < 15 ? "core_clk" : "ring_clk"}]
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -225,22 +228,25 @@ for {set chain 0} {$chain < 16} {incr chain} {
     dict set clocks [expr {[dict exists $clock_of $flop] ? [dict get $clock_of $flop] : "none"}] 1
     set net [[$flop findITerm QN] getNet]
     set last $flop
+    dict set on_chain [$flop getName] $chain
     if {$length > 100000} break
   }
   set output [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set reaches 0
   if {$last ne {}} {
-    set through [[$last findITerm QN] getNet]
-    for {set step 0} {$step < 40} {incr step} {
-      if {$through eq $output} { set reaches 1; break }
+    set nets [list [[$last findITerm QN] getNet]]
+    for {set step 0} {$step < 40 && [llength $nets] && !$reaches} {incr step} {
       set next {}
-      foreach iterm [$through getITerms] {
-        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
-          set next [[[$iterm getInst] findITerm Y] getNet]
+      foreach through $nets {
+        if {$through eq $output} { set reaches 1; break }
+        foreach iterm [$through getITerms] {
+          if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]] \
+              && [set out [[[$iterm getInst] findITerm Y] getNet]] ne "NULL"} {
+            lappend next $out
+          }
         }
       }
-      if {$next eq {}} break
-      set through $next
+      set nets $next
     }
   }
   if {!$length || !$reaches} {
@@ -252,11 +258,45 @@ for {set chain 0} {$chain < 16} {incr chain} {
   incr chained $length
 }
 # Spare flip-flops stay outside the chains, with their scan input and enable tied low (specification, Spare cells).
+# CHECK_USED_SPARES may name the list of spares an ECO has taken, one "<spare instance> <ECO cell>" a line: its spare
+# flip-flops are registers, counted with the chained flops.
+set used {}
+if {[info exists ::env(CHECK_USED_SPARES)] && $::env(CHECK_USED_SPARES) ne ""} {
+  if {[catch {open $::env(CHECK_USED_SPARES)} list_file]} {
+    violation "used spares list $::env(CHECK_USED_SPARES) cannot be read"
+  } else {
+    set number 0
+    foreach line [split [read $list_file] \n] {
+      incr number
+      if {[llength $line] == 0} continue
+      if {[llength $line] != 2} {
+        violation "used spares list line $number is unparsed: $line"
+        continue
+      }
+      set name [lindex $line 0]
+      if {![string match spare_* $name] || [$block findInst $name] eq "NULL"} {
+        violation "used spare $name is no spare instance of the design"
+      }
+      dict set used $name 1
+    }
+    close $list_file
+    if {![dict size $used]} {
+      violation "used spares list $::env(CHECK_USED_SPARES) lists no spare"
+    }
+  }
+}
 set scan_flops 0
 set spare_flops 0
+set used_flops 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  if {[string match spare_* [$inst getName]]} {
+  if {[dict exists $used [$inst getName]]} {
+    incr used_flops
+    incr scan_flops
+    if {![dict exists $on_chain [$inst getName]]} {
+      violation "used spare flop [$inst getName] is on no chain"
+    }
+  } elseif {[string match spare_* [$inst getName]]} {
     incr spare_flops
     foreach pin {SI SE} {
       set net [[$inst findITerm $pin] getNet]
@@ -281,8 +321,9 @@ if {![regexp -- {set_routing_layers -signal M(\d)-M(\d) -clock M(\d)-M(\d)} $tex
   violation "flow/rc.tcl does not keep signal and clock routing within M1 to M7"
 }
 
-puts [format "CHECK outline %.1f x %.1f um, core %.2f to %.2f um, utilization %.1f%%, %d macros, %d pins, %d chains with %d flops, %d spare flops outside" \
-  $width $height [um [$core yMin]] [um [$core yMax]] $utilization [expr {[llength $histograms] + [llength $tables]}] [llength $listed] 16 $chained $spare_flops]
+puts [format "CHECK outline %.1f x %.1f um, core %.2f to %.2f um, utilization %.1f%%, %d macros, %d pins, %d chains with %d flops, %d spare flops outside%s" \
+  $width $height [um [$core yMin]] [um [$core yMax]] $utilization [expr {[llength $histograms] + [llength $tables]}] [llength $listed] 16 $chained $spare_flops \
+  [expr {[dict size $used] ? ", $used_flops used spare flops chained" : ""}]]
 if {$violations} {
   puts "CHECK $violations violations"
   exit 1

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Spare cells of the layout: checks them against the project's conventions and writes their map.
 
-    python3 scripts/spare_map.py --def DEF --lef LEF... [--rst OUT.rst] [--target TARGET]
+    python3 scripts/spare_map.py --def DEF --lef LEF... [--used USED] [--rst OUT.rst] [--target TARGET]
 
 The spare cells are the instances whose name starts with spare_. A cluster spare_c<c>r<rr> belongs to the grid
 point x = 12 + 24c um, y = 12 + 24r um; its cells are spare_c<c>r<rr>_<kind>_<n>, its tie cells
@@ -26,6 +26,14 @@ spare_c<c>r<rr>_tie_<n> driving spare_c<c>r<rr>_tie_net_<n>. The check fails on 
 - fixed: a spare cell that is not FIXED;
 and on anything it cannot read: a DEF without units, die or components, a section whose count differs from what
 it declares, a cell that no LEF sizes, a statement it cannot parse.
+
+With --used, the list of spares an ECO has taken (one "<spare instance> <ECO cell>" a line), the listed spares are
+functional cells: they keep the rules of their placement (name, FIXED, keep-outs, grid, the cluster's rows and mix as
+built) and are left out of the rules of a free spare (tie, open, input, clock, output); each must drive a net of the
+design (used: a listed spare whose outputs are unconnected, or a listed name that is no spare instance, fails, and
+so does a line it cannot read). The share counts the free spares, against the same 1% to 2%; the distance runs from
+every placed standard cell, the used spares among them, to the nearest cluster's free cells; the clusters whose free
+cells no longer hold the whole mix are reported, not failed.
 
 It prints SPARE lines with the figures (clusters, cells, area and share, the largest distance and where, the largest
 offset from a grid point), one SPARE FAIL <category> line for each problem (the first ten of a category, then the
@@ -367,11 +375,30 @@ def reaches_clock(net, drivers, pins_of, cells, components, port):
     return False, "no port within 200 stages"
 
 
+def read_used(path):
+    """{spare instance: ECO cell} of the used list."""
+    used = {}
+    with open(path, encoding="utf-8") as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            if len(words) != 2:
+                raise Unreadable(f"{path} line {number}: unparsed line: {line.strip()[:80]}")
+            if words[0] in used:
+                raise Unreadable(f"{path} line {number}: spare {words[0]} listed twice")
+            used[words[0]] = words[1]
+    if not used:
+        raise Unreadable(f"{path} lists no used spare")
+    return used
+
+
 # THE CHECK
 def check(args):
     try:
         cells = read_lefs(args.lef)
         units, die, components, nets = read_def(args.def_path)
+        used_list = read_used(args.used) if args.used else {}
     except (Unreadable, OSError, UnicodeError, ValueError) as error:
         finish(False, f"cannot read the design: {error}")
     problems = Problems()
@@ -399,6 +426,13 @@ def check(args):
             standard[name] = component
     if not spares:
         finish(False, "no spare cell (no instance named spare_*)")
+    used = {name: eco for name, eco in used_list.items() if name in spares}
+    free = {name: component for name, component in spares.items() if name not in used}
+    if args.used:
+        print(f"SPARE used {len(used)} of {len(spares)} spare cells used by the ECO ({args.used}), "
+              f"{sum(1 for name in used if spares[name][0] == SCAN_FLOP)} of them flip-flops; {len(free)} free")
+    for name in sorted(set(used_list) - set(used)):
+        problems.add("used", f"{name} ({used_list[name]}) of the used list is no spare instance of the layout")
 
     # NETS BY PIN
     pins_of = {}
@@ -456,17 +490,22 @@ def check(args):
         return width * height
 
     spare_area = sum(area(component) for component in spares.values())
+    free_area = sum(area(component) for component in free.values())
     other_area = sum(area(component) for component in standard.values())
     total_area = spare_area + other_area
-    share = 100.0 * spare_area / total_area
-    share_other = 100.0 * spare_area / other_area if other_area else float("inf")
+    share = 100.0 * free_area / total_area
+    share_other = 100.0 * free_area / other_area if other_area else float("inf")
     unplaced = sum(1 for component in standard.values() if component[1] == "UNPLACED")
-    print(f"SPARE cells {len(spares)} in {len(clusters)} clusters, {spare_area:.1f} um2 (tie cells included)")
-    print(f"SPARE share {share:.2f}% of the standard-cell area {total_area:.1f} um2 ({len(standard) + len(spares)} "
+    print(f"SPARE cells {len(spares)} in {len(clusters)} clusters, {spare_area:.1f} um2 (tie cells included)"
+          + (f"; {len(used)} used by the ECO, {spare_area - free_area:.1f} um2, {len(free)} free, {free_area:.1f} um2"
+             if args.used else ""))
+    what = "free spare area" if args.used else "spare area"
+    print(f"SPARE share {'of the free spares ' if args.used else ''}{share:.2f}% of the standard-cell area {total_area:.1f} um2 ({len(standard) + len(spares)} "
           f"cells, spares included; tap cells, fillers and {len(macros)} macros apart), "
-          f"{share_other:.2f}% of the non-spare area {other_area:.1f} um2")
+          f"{share_other:.2f}% of the non-spare area {other_area:.1f} um2"
+          + (f"; all spare cells, used ones included, {100.0 * spare_area / total_area:.2f}%" if args.used else ""))
     if not SHARE[0] <= share <= SHARE[1]:
-        problems.add("share", f"spare area {share:.2f}% of the standard-cell area, outside {SHARE[0]:g}% to {SHARE[1]:g}%")
+        problems.add("share", f"{what} {share:.2f}% of the standard-cell area, outside {SHARE[0]:g}% to {SHARE[1]:g}%")
 
     # KEEP-OUTS
     halo = round(HALO * units)
@@ -545,6 +584,15 @@ def check(args):
             lacking.append("clock gate")
         if lacking:
             problems.add("mix", f"{cluster_name} lacks {', '.join(lacking)}")
+    if args.used:
+        depleted = []
+        for cluster_name, cluster in sorted(clusters.items()):
+            present = [cell for name, _, cell, _ in cluster["cells"] if name not in used]
+            lacking = [label for label, pattern in mix if not any(pattern.match(cell) for cell in present)]
+            if lacking:
+                depleted.append(f"{cluster_name} ({', '.join(lacking)})")
+        print(f"SPARE mix: every cluster as built holds the mix; among their free cells, {len(depleted)} of "
+              f"{len(clusters)} clusters lack part of it" + (f": {'; '.join(depleted)}" if depleted else ""))
 
     # CONNECTIONS
     tie_nets = {}
@@ -579,6 +627,13 @@ def check(args):
     clock_nets = {}
     for name, component in sorted(spares.items()):
         cell = component[0]
+        if name in used:
+            driven = [pin for pin, (direction, use) in cells[cell]["pins"].items()
+                      if direction == "OUTPUT" and pins_of.get((name, pin)) is not None
+                      and len(nets[pins_of[(name, pin)]]) > 1]
+            if not driven:
+                problems.add("used", f"{name} ({cell}) is listed as used by {used[name]} but drives no net of the design")
+            continue
         for pin, (direction, use) in sorted(cells[cell]["pins"].items()):
             if use in ("POWER", "GROUND"):
                 continue
@@ -614,30 +669,50 @@ def check(args):
             roots[net] = text
         else:
             problems.add("clock", f"{flop_names[0]}/CLK and {len(flop_names) - 1} more on net {net}: {text}")
-    print(f"SPARE pins: {inputs} spare inputs, {len(tie_nets)} tie nets, {outputs} spare outputs; {flops} spare "
+    print(f"SPARE pins: {inputs} {'free ' if args.used else ''}spare inputs, {len(tie_nets)} tie nets, {outputs} "
+          f"{'free ' if args.used else ''}spare outputs; {flops} {'free ' if args.used else ''}spare "
           f"flip-flops on {len(clock_nets)} clock nets, {len(roots)} of them reaching port {args.clock}")
 
     # DISTANCE
-    placed = [(name, component) for name, component in standard.items() if component[1] != "UNPLACED"]
+    # From every placed standard cell, the used spares among them, to the nearest cluster's free cells.
+    placed = [(name, component) for name, component in list(standard.items()) + sorted(
+        (name, spares[name]) for name in used) if component[1] != "UNPLACED"]
+    if args.used:
+        reach = {}
+        for cluster_name, cluster in clusters.items():
+            boxes = [box for name, _, _, box in cluster["cells"] if name not in used]
+            if boxes:
+                reach[cluster_name] = {"box": (min(b[0] for b in boxes), min(b[1] for b in boxes),
+                                               max(b[2] for b in boxes), max(b[3] for b in boxes))}
+        print(f"SPARE distance measured to the free cells of {len(reach)} clusters, {len(clusters) - len(reach)} "
+              f"clusters without a free cell")
+    else:
+        reach = clusters
     largest = None
     if unplaced and placed:
         problems.add("distance", f"{unplaced} of {len(standard)} standard cells are not placed, the rest are")
     if not placed:
         print(f"SPARE distance not measured: none of the {len(standard)} standard cells is placed yet")
-    elif clusters:
-        largest = distances(placed, clusters, cells, units, die, problems)
+    elif reach:
+        largest = distances(placed, reach, cells, units, die, problems, "free cells of" if args.used else "")
     check_passed = problems.total() == 0
     summary = problems.summary()
-    figures = (f"{len(clusters)} clusters, {len(spares)} cells, {spare_area:.1f} um2, {share:.2f}% of the standard-cell "
-               f"area, max distance " + (f"{largest / um:.2f} um" if largest is not None else "not measured (unplaced)"))
+    if args.used:
+        figures = (f"{len(clusters)} clusters, {len(spares)} cells, {len(used)} used by the ECO, {len(free)} free: "
+                   f"{free_area:.1f} um2, {share:.2f}% of the standard-cell area; max distance to free cells "
+                   + (f"{largest / um:.2f} um" if largest is not None else "not measured (unplaced)"))
+    else:
+        figures = (f"{len(clusters)} clusters, {len(spares)} cells, {spare_area:.1f} um2, {share:.2f}% of the standard-cell "
+                   f"area, max distance " + (f"{largest / um:.2f} um" if largest is not None else "not measured (unplaced)"))
     if args.rst:
-        write_rst(args, clusters, spares, units, largest, spare_area, share, (over_macro, over_macro_held), roots, check_passed)
+        write_rst(args, clusters, spares, units, largest, spare_area, share, (over_macro, over_macro_held), roots,
+                  check_passed, used, free_area)
     if not check_passed:
         finish(False, f"{problems.total()} problems ({summary}); {figures}")
     finish(True, figures)
 
 
-def distances(placed, clusters, cells, units, die, problems):
+def distances(placed, clusters, cells, units, die, problems, reached=""):
     """The largest distance from a standard cell's centre to its nearest cluster; every cell beyond the limit fails."""
     um = float(units)
     boxes = [(name, cluster["box"]) for name, cluster in sorted(clusters.items())]
@@ -670,13 +745,13 @@ def distances(placed, clusters, cells, units, die, problems):
         if distance > limit:
             beyond += 1
             problems.add("distance", f"{name} ({component[0]}) at ({px / um:.2f}, {py / um:.2f}) um is {distance / um:.2f} "
-                                     f"um from the nearest cluster {cluster}")
+                                     f"um from the nearest cluster {cluster}" + (" (its free cells)" if reached else ""))
         if distance > largest[0]:
             largest = (distance, name, (px, py), cluster)
     distance, name, (px, py), cluster = largest
     print(f"SPARE distance: {len(placed)} placed standard cells, the farthest {name} ({placed_cell(name, placed)}) at "
-          f"({px / um:.2f}, {py / um:.2f}) um, {distance / um:.2f} um from {cluster}; limit {DISTANCE:g} um, "
-          f"{beyond} beyond")
+          f"({px / um:.2f}, {py / um:.2f}) um, {distance / um:.2f} um from {reached + ' ' if reached else ''}{cluster}; "
+          f"limit {DISTANCE:g} um, {beyond} beyond")
     return distance
 
 
@@ -685,7 +760,7 @@ def placed_cell(name, placed):
 
 
 # THE MAP
-def write_rst(args, clusters, spares, units, largest, spare_area, share, over_macro, roots, passed):
+def write_rst(args, clusters, spares, units, largest, spare_area, share, over_macro, roots, passed, used, free_area):
     um = float(units)
     layout = layout_name(args.def_path)
     kinds = [kind for kind in KIND_ORDER if any(k == kind for c in clusters.values() for _, k, _, _ in c["cells"])]
@@ -723,16 +798,24 @@ def write_rst(args, clusters, spares, units, largest, spare_area, share, over_ma
         f"``{layout}`` (sha256 ``{layout_sum(args.def_path)}``); change the script or the layout, not the text."
         + ("" if passed else " The spare cell check failed on this layout."))
     lines.append("")
+    if args.used:
+        share_text = (f"{spare_area:.1f} um2; {len(used)} of them are used by an ECO (``{args.used}``) and "
+                      f"{len(spares) - len(used):,} are free, {free_area:.1f} um2 or {share:.2f}% of the standard-cell "
+                      f"area")
+    else:
+        share_text = f"{spare_area:.1f} um2 or {share:.2f}% of the standard-cell area"
     lines.append(
-        f"The block holds {len(spares):,} spare cells for logic fixes in the metal layers only, {spare_area:.1f} um2 "
-        f"or {share:.2f}% of the standard-cell area, in {len(clusters)} clusters on a grid of {PITCH:g} um pitch: "
+        f"The block holds {len(spares):,} spare cells for logic fixes in the metal layers only, {share_text}, "
+        f"in {len(clusters)} clusters on a grid of {PITCH:g} um pitch: "
         f"{COLUMNS} columns c = 0 to {COLUMNS - 1} at x = {ORIGIN:g} + {PITCH:g}c um and {ROWS} rows r = 0 to "
         f"{ROWS - 1} at y = {ORIGIN:g} + {PITCH:g}r um. Of the {over_macro[0]} grid points over a macro or its {HALO:g} um "
         f"halo, {over_macro[1]} hold a cluster moved beside the macro and {over_macro[0] - over_macro[1]} hold none, "
         f"since no free place lies within reach. A cluster may stand up to {REACH:g} um from its grid point to keep out of the macros' "
         f"halos and of the bands {BAND:g} um wide along the west and north edges, where the port buffers stand; the "
         f"centres lie within {offsets[-1][0] / um:.2f} um of their grid points. "
-        + (f"Every standard cell lies within {largest / um:.1f} um of a cluster (limit {DISTANCE:g} um)."
+        + (f"Every standard cell, the used spares among them, lies within {largest / um:.1f} um of a cluster's free "
+           f"cells (limit {DISTANCE:g} um)." if largest is not None and used else
+           f"Every standard cell lies within {largest / um:.1f} um of a cluster (limit {DISTANCE:g} um)."
            if largest is not None else
            f"The standard cells are not placed in this layout; the limit is {DISTANCE:g} um from any cell to a cluster."))
     lines.append("")
@@ -753,7 +836,10 @@ def write_rst(args, clusters, spares, units, largest, spare_area, share, over_ma
         f"buffer or clock gate that clocks registers), so its clock arrives with the registers around it; an ECO "
         f"connects its data pins, and moves its clock pin to another leaf net only where the new register joins "
         f"another register group. Their scan enable and scan input are tied low, so they stand outside the scan "
-        f"chains. Every output is unconnected, and every spare cell is fixed.")
+        f"chains. Every output is unconnected, and every spare cell is fixed."
+        + (f" This holds for the free spares; the {len(used)} used ones are the ECO's logic, "
+           f"{sum(1 for name in used if spares[name][0] == SCAN_FLOP)} of them flip-flops that are registers on the "
+           f"scan chains, and are marked below." if used else ""))
     lines.append("")
     lines.append(
         "An ECO finds a cell by name: cluster ``spare_c<c>r<rr>`` is the one of grid column c and row rr (two "
@@ -762,27 +848,33 @@ def write_rst(args, clusters, spares, units, largest, spare_area, share, over_ma
         + "; or by a query of the layout database for the instances named ``spare_*`` that are FIXED and whose "
         "outputs are unconnected, which leaves out the cells that earlier ECOs have used. A used cell's input comes "
         "off its tie net, which keeps its other inputs. The table gives each cluster's centre and bounding box in um "
-        "and its cells by kind.")
+        "and its cells by kind" + (", used ones included, with the count of used cells; the second table names "
+                                   "each used cell and the ECO's cell that it holds." if used else "."))
     lines.append("")
-    header = ["Cluster", "x", "y", "Box x0 y0 x1 y1"] + kinds
+    header = ["Cluster", "x", "y", "Box x0 y0 x1 y1"] + kinds + (["used"] if used else [])
     rows = []
     for name, cluster in sorted(clusters.items(), key=lambda item: (item[1]["row"], item[1]["column"])):
         b = cluster["box"]
         cx, cy = (b[0] + b[2]) / 2 / um, (b[1] + b[3]) / 2 / um
         table = counts(cluster)
         rows.append([name, f"{cx:.2f}", f"{cy:.2f}",
-                     " ".join(f"{value / um:.2f}" for value in b)] + [str(table.get(kind, 0)) for kind in kinds])
-    widths = [max(len(row[index]) for row in rows + [header]) for index in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    lines.append(rule)
-    lines.append("  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip())
-    lines.append(rule)
-    for row in rows:
-        lines.append("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
-    lines.append(rule)
-    lines.append("")
+                     " ".join(f"{value / um:.2f}" for value in b)] + [str(table.get(kind, 0)) for kind in kinds]
+                    + ([str(sum(1 for entry in cluster["cells"] if entry[0] in used))] if used else []))
+    lines += table_lines(header, rows)
+    if used:
+        used_rows = [[name, spares[name][0], used[name]] for name in sorted(used)]
+        lines += table_lines(["Used spare", "Cell", "ECO cell"], used_rows)
     Path(args.rst).write_text("\n".join(lines))
     print(f"SPARE map {args.rst}: {len(rows)} clusters, from {layout}")
+
+
+def table_lines(header, rows):
+    widths = [max(len(row[index]) for row in rows + [header]) for index in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
+    return lines + [rule, ""]
 
 
 def main():
@@ -792,6 +884,7 @@ def main():
     parser.add_argument("--rst", help="write the Spare cells section of the integration notes here")
     parser.add_argument("--target", default="spare-map", help="the make target named in the map (spare-map)")
     parser.add_argument("--clock", default="core_clk", help="the port of the spare flip-flops' clock (core_clk)")
+    parser.add_argument("--used", help="the spares an ECO has taken, one '<spare instance> <ECO cell>' a line")
     check(parser.parse_args())
 
 

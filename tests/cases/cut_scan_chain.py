@@ -11,7 +11,8 @@ for the good netlist. Two kinds of damage:
                simulation can see;
   spare        the first spare flop of the netlist (outside the chains, its scan input on a
                spare tie-low cell) gets its scan input tied to 1'b0 instead, which the chain
-               trace must report, since only a spare tie cell may hold it.
+               trace must report, since only a spare tie cell may hold it; with --used, the
+               first one that the used list does not name.
 
 Prints one line: DAMAGED <kind> chain <c> position <p> flop <name>, or for a spare: DAMAGED spare outside the chains flop <name>.
 """
@@ -29,15 +30,20 @@ def main():
     parser.add_argument("--kind", choices=("cut", "scan_enable", "spare"), required=True)
     parser.add_argument("--chain", type=int, default=7)
     parser.add_argument("--position", type=int, default=1000)
+    parser.add_argument("--used", help="the used spares list; its spare flops are no longer spares")
     args = parser.parse_args()
+    used = set()
+    if args.used:
+        with open(args.used) as handle:
+            used = {line.split()[0] for line in handle if line.split()}
 
     with open(args.netlist) as handle:
         text = handle.read()
 
     flop = None
     if args.kind == "spare":
-        found = re.search(r"\n\s*SDF\w+\s+(spare_\S+)\s*\(", text)
-        flop = found.group(1) if found else None
+        names = re.findall(r"\n\s*SDF\w+\s+(spare_\S+)\s*\(", text)
+        flop = next((name for name in names if name not in used), None)
         if flop is None:
             sys.exit(f"no spare flop in {args.netlist}")
     else:
