@@ -4,12 +4,14 @@ Signal and supply wiring are left out, so that the macros, the standard-cell are
 apart at the size of the README. The picture is committed as a generated file (doc/layout.png); make picture
 draws it again.
 
-    python3 flow/layout_picture.py DEF OUT.png LEF...
+    python3 flow/layout_picture.py [--used LIST] DEF OUT.png LEF...
 
 Colours: standard-cell density from dark (empty or filler) to light grey (dense); histogram register files
 orange, state-table memories blue, symbol-transform memories green; pins of the sequence link yellow, of the
 descriptor magenta, of the table stream cyan, of the ring and clocks white, of scan red; spare cell clusters
 outlined in lime at their bounding box, at least SPARE_MIN pixels a side (their cells count in the density).
+With --used, the spare cells that an ECO took (the first word of each line of LIST) are marked by red squares
+of USED_SIZE pixels.
 """
 
 import re
@@ -38,6 +40,8 @@ OTHER_PIN = (255, 255, 255)
 SPARE_CLUSTER = re.compile(r"^(spare_c\d+r\d+)_")
 SPARE_COLOUR = (150, 255, 40)
 SPARE_MIN = 5         # pixels
+USED_COLOUR = (255, 40, 40)
+USED_SIZE = 3         # pixels
 
 
 def read_sizes(paths):
@@ -121,9 +125,20 @@ def write_png(path, width, height, pixels):
 
 
 def main():
-    if len(sys.argv) < 4:
+    arguments = sys.argv[1:]
+    used = set()
+    if arguments[:1] == ["--used"]:
+        if len(arguments) < 2:
+            raise SystemExit(__doc__)
+        with open(arguments[1]) as listing:
+            for line in listing:
+                words = line.split()
+                if words:
+                    used.add(words[0])
+        arguments = arguments[2:]
+    if len(arguments) < 3:
         raise SystemExit(__doc__)
-    def_path, out_path, lef_paths = sys.argv[1], sys.argv[2], sys.argv[3:]
+    def_path, out_path, lef_paths = arguments[0], arguments[1], arguments[2:]
     sizes = read_sizes(lef_paths)
     die, components, pins = read_def(def_path)
     die_width = die[2] - die[0]
@@ -147,6 +162,7 @@ def main():
     area = [0.0] * (columns * rows)
     macros = []
     spares = {}
+    used_places = []
     missing = set()
     for name, cell, x, y, orient in components:
         if cell not in sizes:
@@ -158,6 +174,8 @@ def main():
         if any(cell.startswith(prefix) for prefix, _ in MACRO_COLOURS):
             macros.append((cell, x, y, cell_width, cell_height))
             continue
+        if name in used:
+            used_places.append((x + cell_width / 2, y + cell_height / 2))
         cluster = SPARE_CLUSTER.match(name)
         if cluster:
             box = spares.get(cluster.group(1), (x, y, x + cell_width, y + cell_height))
@@ -208,6 +226,15 @@ def main():
             put(left, py, SPARE_COLOUR)
             put(right - 1, py, SPARE_COLOUR)
 
+    # SPARE CELLS THAT AN ECO TOOK
+    if len(used_places) != len(used):
+        raise SystemExit(f"layout_picture: {len(used) - len(used_places)} of the used spares are not in {def_path}")
+    for x, y in used_places:
+        px, py = to_pixel(x, y)
+        for dy in range(-(USED_SIZE // 2), USED_SIZE // 2 + 1):
+            for dx in range(-(USED_SIZE // 2), USED_SIZE // 2 + 1):
+                put(px + dx, py + dy, USED_COLOUR)
+
     # DIE OUTLINE
     left, top = to_pixel(die[0], die[3])
     right, bottom = to_pixel(die[2], die[1])
@@ -237,7 +264,7 @@ def main():
 
     write_png(out_path, width, height, pixels)
     print(f"PICTURE {out_path}: {width} x {height} pixels, {len(macros)} macros, {len(spares)} spare clusters, "
-          f"{len(pins)} pins")
+          f"{len(used_places)} used spares, {len(pins)} pins")
 
 
 if __name__ == "__main__":
