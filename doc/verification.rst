@@ -157,7 +157,9 @@ ring_config         register reads, writes and clamps during traffic, read-only 
                     writes with their words back to back and a fourth one idle
                     ring_clk cycle later, which meets a handshake in flight and
                     must arrive within the bound; prints ``FIGURE
-                    ring_write_arrival_max_core_cycles`` (51)
+                    ring_write_arrival_max_core_cycles`` (51). Phase                    Link status (from release 1.4)
+                    ``link_status``, in release 1.4's bench: LINK_STATUS and
+                    REVISION (Release 1.4: link status, below)
 split_pressure      chunk size 256 with the mix changing every chunk, tbl_ready low     Admission, Closing sequence
                     for 3,200 cycles, where the frame end cancels the split made at     after a split
                     the start of the held traffic; splits only when admitted, no
@@ -221,6 +223,53 @@ Coverage on the RTL of release 1.1 (commit d9e11ee, unchanged since) is 100% of 
 
 The same check fails in some environments for a reason outside the design and the bench. It builds the bench with the cycle-based simulator's line coverage, and in the environment of a whole sign-off run under ``make`` the simulator compiled the guard ``found != null && !found.cancelled`` in the bench's ``kept_beyond`` function as a bitwise AND of both sides, without the short-circuit that the language requires. Run ``mark_after_split`` then stops at its first sweep point, before the design has priced it, on "Null pointer dereferenced". The generated code differs with nothing but the environment: 8 of 8 builds of sign-off's own command from a plain shell kept the guard, and adding one variable (``TMPDIR=/tmp`` or ``OMP_NUM_THREADS=8``) to that environment lost it; 3 of 3 builds with the environment of run 22's whole sign-off lost it, as did run 22 itself, while the whole runs 24 and 26, from other checkout folders, kept it and passed, as did CI's function checks on a clean clone. The bench was locked, and no RTL change can reach a check made before the design acts, so the item stood in ``signoff/pending`` as a tool fault. What stood in for it was the coverage check run alone (``signoff run signoff/fse_table_stage.toml --only coverage``), which passed with the figures above, as did the coverage checks of runs 24 and 26, and the bench check of every whole run, which passes ``mark_after_split`` in its own build. The bench now tests the handle in an ``if`` of its own (commit ae1a117). In the code that the simulator generates for the coverage build, the handle test is then a condition of its own around every read of the event's fields, so the result no longer rests on how a compound condition is compiled. A coverage build with ``TMPDIR=/tmp`` added to a plain shell's environment kept the old guard's short-circuit this time, so the fault was not reproduced on the old bench. The function checks of commit ffe1d5c pass coverage with 2,009 of 2,009 lines and 870 of 871 branches. The whole sign-off of run 29 passed the coverage check with the new guard (2,009 of 2,009 lines, 870 of 871 branches), and the row was then taken out; ``signoff/pending`` is empty.
 
+Release 1.4: link status
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds REVISION (0x0F) and LINK_STATUS (0x15) to the registers (interface document, Registers and Link status). Its RTL and bench are those of release 1.3 with the patches in ``eco/`` applied to a copy in ``build/eco/src``: ``eco/rtl.patch`` for the RTL, ``eco/bench.patch`` for the bench. ``make eco-bench`` builds the patched bench as ``make bench`` builds the base one, checks inside the design included, and runs the twelve runs with the base's phases and the phase ``link_status`` of ring_config. We wrote the phase and the checks below from the interface document alone.
+
+The patched bench checks every ring read of the two registers in every run. REVISION must read 1. For LINK_STATUS the bench keeps, for each flag, the edge of the first take since the core reset that set it; the model gives the flags of a sequence (ll_code above 35, ml_code above 52, any of bits 23 to 19 set), and still counts such codes as 35 and 52. A flag must read set when its take came 120 ns (12 ring_clk cycles) or more before the read's data word, and the data word comes 13 ring_clk edges or more after R1. It may read set when its take came before the data word, or when it was set before the last core reset and the data word comes during that reset or at most 12 ring_clk cycles after E1. Any other set bit fails the run, as do bits 15 to 3. The phase places its reads at the edges where the document fixes the value: it waits for the take (or for E1, or R1), then sends the header so that the data word arrives at the first ring_clk edge 12 ring_clk cycles or more later (R1 + 13 after a ring reset).
+
+========================  ======================================================================================
+Part                      What it checks
+========================  ======================================================================================
+REVISION, writes          REVISION reads 1 and ID 0x5EF7; LINK_STATUS reads 0 after ring_config's own traffic,
+                          whose codes are all in range. A write of 0x0000 to REVISION and one of 0xFFFF to
+                          LINK_STATUS only set done: both read as before, and CHUNK_SIZE, TABLE_LOG,
+                          SPLIT_PENALTY and CONTROL keep their values.
+codes above 35 and 52     two one-block frames of 250 sequences with the same codes, the first with LL 35 and ML
+                          52 where the second has LL 36 to 63 and ML 53 to 63 (36, 63, 53 and 63 among them) and
+                          reserved bits at random (each of bits 19 to 23 alone once). Both are checked against
+                          the model, and the second's descriptor, block_index aside, and its table beats must
+                          equal the first's. LINK_STATUS reads 0 after the first and 7 after the second.
+sticky                    7 after a block of 300 sequences closed by a mark and a frame of 300; a write of 0 to
+                          LINK_STATUS leaves 7.
+ring reset alone          a 35 ns ring reset; the read with its data word at R1 + 3 may return 0, and does; the
+                          read at R1 + 13 returns 7. REVISION reads 1 and CHUNK_SIZE 512 again.
+core reset in traffic     a 20 ns core reset 500 cycles into a frame of 1,200 sequences; the read just after E1
+                          may still return 7, and does (data word 24 ns after E1); the read at the first
+                          ring_clk edge 12 ring_clk cycles after E1 returns 0, with the rest of the frame still
+                          being taken.
+not offered, refused      40 idle cycles with seq_valid low and LL 63, ML 63 and bits 19 to 23 on seq_data; the
+                          read 12 ring_clk cycles later returns 0. Then desc_ready and tbl_ready are held low
+                          and three frames of 200 sequences are offered. The third frame's closing sequence
+                          carries the same bits and is refused, the pipeline being full (Closing sequence
+                          against a busy pipeline). A read whose data word comes 12 ring_clk cycles into the
+                          refusal returns 0, and the sequence must still be refused after it. Once the sinks run
+                          again it is taken, and the read 12 ring_clk cycles after its take returns 7.
+each flag alone           seven frames of 41 sequences, each after a core reset (the first six with the two
+                          reads above), each with one sequence carrying bit 19, 20, 21, 22 or 23, LL 36, or ML
+                          53. The read 12 ring_clk cycles after its take returns its own flag alone (4, 4, 4, 4,
+                          4, 1, 2). The ML 53 sequence is offered inside its core reset and taken at edge E1 +
+                          2, so its read also shows the LL flag from before the reset cleared.
+========================  ======================================================================================
+
+ring_config grows from 7,711 to 16,378 cycles with the phase, and every other run prints the same lines as on the base bench. The twelve runs pass in ``make eco-bench`` in 20.4 s together (ring_config 1.1 s), and ring_config with the phase also passes in the event simulator, with the same cycle count. With the window shortened to 5 ring_clk cycles the reads after a take fail (the flags of the refused sequence's take read 0 five cycles after it), so the design needs more than 5 of the 12 ring_clk cycles that the interface document allows.
+
+We seeded two faults in a copy of the patched RTL. With REVISION reading 0, ring_config fails on the phase's first read: "ring read of 0f returned 0000, expected 0001". With the ML flag never set, it fails on the read after the frame of codes above 35 and 52: "LINK_STATUS read 0005, expected bits 111 set and none outside 111".
+
+Sign-off's function checks on the ECO configuration (lock, design, bench, coverage and mutants, on the patched copy) pass. The bench check's twelve runs take 12.4 s of simulation, ring_config 0.66 s. Coverage is 2,016 of 2,016 lines and 874 of 875 branches, the streamer's else arm left as before, so every line that the RTL patch adds or changes is reached. The mutant check catches 27 of 30 over all modules and 20 of 20 in control logic, against bars of 26 and 14. The survivors are the three of release 1.1 that no test at the ports can see (above): ``u_block_ml.s1_forward_value[9]`` stuck at 0, ``build[0]`` stuck at 1 in the start of the LL description packer, and ``u_block_of.u_hist.rd_addr[5]`` stuck at 0. Seven mutants of this draw fall in the five modules that the RTL patch changes, none of them on a line it adds or changes, and all seven are caught.
+
 Project checks
 --------------
 
@@ -273,6 +322,8 @@ The bench takes these readings where the documents leave room, and reports a des
 * The core reset window counts edges as sampling points, as the interface document states them: a transfer at edge E0 + 1 completes, none may happen at edges E0 + 2 to E1 + 1, and a sequence offered at E1 + 2 must be taken.
 * The correction goes to the symbol with the largest count, the lowest on a tie. A failing table is decoded, and the bench says when it matches a correction given to the lowest symbol with the largest normalized count instead.
 * The first descriptor after a core reset has block_index 0.
+* LINK_STATUS windows count from the edge the interface document names, in time: a flag must read set from a data word 120 ns after its take; a flag from before a core reset may read set during the reset and up to a data word 120 ns after E1; after a ring reset a read may return zero up to the data word at R1 + 12 and returns the core's flags from R1 + 13.
+* A take at edge E0 or E0 + 1 completes (Resets), and the flags it sets count as flags from before the reset. A word with seq_valid low is no sequence and sets no flag.
 * A read of a written register returns the clamped value, and clamping applies to bits [9:0] of CHUNK_SIZE only. The runs write no value above 1023.
 * A split block's latency counts from its decision, which the ports do not show. The bench counts from 55 cycles after the transfer of the priced chunk's last sequence, the earliest decision the interface document allows, so its figure is never below the true one; on the RTL the decision comes about 68 cycles after that transfer (the last distance at which a close still dropped the pricing before the cancel was added).
 * A split stays open until the cycle of its confirmation, and a closing sequence in that cycle is taken by the rule, not as a cancel ("the first cycle in which a closing sequence would be taken without a cancel"). The bench's bounds keep a margin of several cycles on either side, so this reading changes no check.
