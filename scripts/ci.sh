@@ -14,14 +14,21 @@ step() {
   fi
 }
 
+# PATCHED COPY
+# Release 1.4's RTL and bench, written once before the lanes, which both read them.
+step eco_sources make eco-sources
+
 # FUNCTION LANE
 # The model, the project's bench with its probes inside the design (which sign-off's bench build leaves out), then
-# the sign-off checks of the RTL and the bench, coverage and mutants, with six cores.
+# the sign-off checks of the RTL and the bench, coverage and mutants, with six cores: release 1.3's configuration,
+# then the ECO configuration of release 1.4 on the patched copy of the RTL and bench.
 (
   step model make model-check
   step model_fault make model-fault
   step bench make bench
   step signoff_function signoff run signoff/fse_table_stage.toml -j 6 --only "${SIGNOFF_ONLY:-lock,design,bench,coverage,mutants}" --out build/signoff/ci_function
+  step eco_bench make eco-bench
+  step eco_function signoff run signoff/fse_table_stage_eco.toml -j 6 --only "${SIGNOFF_ONLY:-lock,design,bench,coverage,mutants}" --out build/signoff/ci_eco_function
 ) &
 function_lane=$!
 
@@ -32,12 +39,14 @@ step flow make ci-flow
 step own_checks make own-checks OWN_CHECKS=ci
 step equivalence make equivalence
 step signoff_early signoff run signoff/fse_table_stage.toml -j 8 --early build/flow/6_scan_chains.def --out build/signoff/ci_early
+# The patched synthesis against the base netlist, as the ECO stage starts, with the comparison's self-test.
+step eco_diff make eco-diff eco-diff-selftest
 
 wait "$function_lane"
 
 passed=0
 failed=0
-for name in model model_fault bench signoff_function flow own_checks equivalence signoff_early; do
+for name in eco_sources model model_fault bench signoff_function eco_bench eco_function flow own_checks equivalence signoff_early eco_diff; do
   result=$(cat "build/ci/$name.result" 2>/dev/null || echo fail)
   echo "=== $name: $result"
   if [ "$result" = pass ]; then
