@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, later by a second reading of the plan, a change after the RTL freeze by a third review, and the clock gating of release 1.1 by a fourth. Each row is a failing case that they showed, with its fix in the specification and the run that covers it. Bench runs are named by their ``+test`` value, and a phase that a run carries after its own test by its ``+also`` value.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, later by a second reading of the plan, a change after the RTL freeze by a third review, the clock gating of release 1.1 by a fourth, and the metal-only ECO of release 1.4 by a fifth. Each row is a failing case that they showed, with its fix in the specification and the run that covers it. Bench runs are named by their ``+test`` value, and a phase that a run carries after its own test by its ``+also`` value.
 
 First review
 ------------
@@ -237,3 +237,55 @@ The clock gating of release 1.1 (specification, Clock gating and Power; unit int
      - ``workload`` and every run (SRAM read data compared through the tables)
 
 Checked and found sound by the reviewer: a one-cycle core reset and a reset that starts or ends with a group's load high; groups without a reset value, each loaded before it is read after a reset; the first sequence after a core reset, counted into a cleared bank; a ring reset alone (the ring domain has no gates); scan shift through every gate with ``scan_en`` on the test enables, and capture on the functional enables; the configuration path, which is not gated; a cancel in stage A (the divider and the pass start again) and in stage B (set-up reloads keys and counters); the deferred Repeat_Mode write-back against the next pass; a read followed by a write, a write and a read of the register file in adjacent cycles, the first read after reset, and the drain winning the port; the arithmetic of the power figures.
+
+Fifth review
+------------
+
+The link status registers of release 1.4 (specification, ECO of release 1.4; interface document, Registers and Link status) are made as a metal-only ECO on release 1.3's routed layout, so the plan of the change was reviewed before the ECO script by a reviewer who had no part in it and had the requirements, the plan and the built design's documents, RTL, sign-off configuration and spare-cell scripts. The reviewer hunted faults between the parts of the change. Rows 1 to 4 are the reviewer's; rows 5 to 7 were found while the ECO was built and are listed here with the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - A spare flip-flop hangs on its nearest leaf, often a gated leaf of another group. A flag on a chunk counter's gated leaf misses an ``ll_code`` of 40 taken while that gate is shut, equivalence fails on the next state, and a flag reads ports, so its clock must lie within 62.5 ps of the port registers' mean while leaves span 167.5 to 393.1 ps at SS. A snapshot bit on a foreign leaf changes while the ring copies it.
+     - serious
+     - Each new register's clock moves to a named net, which the ECO script checks: the flags on the ungated leaf of ``u_intake.in_valid``, the snapshot bits on leaves of the snapshot's clock gate, the copy bits on ``ring_clk`` leaves of the ring's counter copy.
+     - sign-off equiv and rtl on the ECO layout; port register skew in sign-off's clocks check; the ECO script's clock check, seen to stop on a flag moved to the snapshot's leaf (``make eco-clock-selftest``)
+   * - E2
+     - ``seq_data[23:19]`` have no port buffer, since nothing read them. A spare gate straight on those port nets fails sign-off's electrical check, and a port-to-flag path needs about 50 ps at FF that the base got from repair buffers, which the ECO cannot add.
+     - serious
+     - A spare buffer is each bit's port buffer, spare buffers are budgeted at each flag's input, and the timing models are rebuilt with five new input arcs.
+     - sign-off electrical and hold at FF on the ECO layout; ``make check-views`` on the ECO views
+   * - E3
+     - Nine functional registers on spare flip-flops outside scan, which the chain trace passes as spares, so a stuck-at on ``ml_code > 52`` is never tested; and the spare-cell check fails every used spare.
+     - serious
+     - The nine are stitched into chains by metal (the copy bits into the ``ring_clk`` chain), the chain map is regenerated, and the chain trace, the floorplan check and the spare-cell check take the ECO's list of used spares.
+     - the scan shift check through every chain of the ECO netlist; each list-taking check seen to fail on a list that leaves a used spare out
+   * - E4
+     - The copy's file list resolves to the locked base files, so the patched netlist equals the base and the rtl check fails on nine missing registers; or the patched list overrides the base's synthesis, the base DEF is rebuilt from the patch and no longer hashes to run 35's.
+     - serious
+     - The copy's file list names its own files, the copy is synthesized in a folder of its own, and the ECO stage stops unless the base DEF hash equals run 35's and the netlists differ by exactly the nine registers, their cones and the read path.
+     - ``make eco-base-selftest`` and ``make eco-diff-selftest`` (an unpatched copy, an added register); sign-off equiv and rtl on the ECO configuration
+   * - 5
+     - The plan wrote the ``[frozen]`` table's layers as the layers that the ECO may change (M1 to M7, V1 to V6). Sign-off reads that entry as the layers that must stay unchanged, so the first check of the ECO layout failed 13 layers.
+     - serious
+     - The entry names M8, M9, V7 and V8, the layers that must stay as they were; the change stays on M1 to M7 and V1 to V6.
+     - sign-off frozen on the ECO layout
+   * - 6
+     - Snapshot bits put on the leaf of one named snapshot register took spares 28 um from that leaf's driver. The longer leaf raised its arrival and the flow read hold at FF at +11.5 ps on a scan path between two snapshot registers, below the +12.5 ps target.
+     - serious
+     - A flip-flop takes the free spare nearest the driver of one of its permitted clock nets, and that net; the flow then reads +15.2 ps, as on the base.
+     - the ECO stage's timing report; sign-off hold at FF
+   * - 7
+     - Synthesis of the patched copy shares the new comparators with the code clamps, which changes the structural support of 48 unrelated end points, so a purely structural comparison stops every correct patch.
+     - minor
+     - The comparison accepts a changed support only where decision diagrams prove the end point's logic unchanged; the read path must change and does.
+     - ``make eco-diff`` and its self-test
+
+Checked and found sound by the reviewer: resets against the flags (a transfer at E0 + 1 is cleared at E0 + 2, and the first flag after a reset is set at E1 + 2), refused sequences, a flag set in a capture cycle (it goes with the next snapshot), the counter handshake after each reset alone, the spare mix for the logic (``REVISION`` needs no tie-high cell), the rebuild of run 35's DEF since release 1.3, and setup on the link (``seq_data[17]`` +149.7 ps).
