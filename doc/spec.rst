@@ -423,7 +423,7 @@ The read path can OR into the existing register inputs because both addresses re
 
 **Scan.** Full scan is kept. Each new register joins a chain after the nearest register on its own clock net whose output feeds a scan input, and takes its scan enable from the nearest leaf of the ``scan_en`` tree. The copy bits join the ``ring_clk`` chain. The chain map, lengths and parities are regenerated from the ECO netlist, and the chain trace and the spare-cell check take the ECO's list of used spares (``build/eco/final/used_spares.txt``), so a used spare is checked as a functional register and an unused one as a spare.
 
-**Routing.** Every net that gains or loses a pin loses its wires and is routed again by the incremental global and detailed router on M2 to M7. No other net is released, no cell is added, moved, resized or removed, and M8 and M9 are not touched. The nets that can change are these, counted from the ECO netlist as upper bounds:
+**Routing.** Every net that gains or loses a pin loses its wires and is routed again by the incremental global and detailed router on M2 to M7. No other net is released by the script, no cell is added, moved, resized or removed, and M8 and M9 are not touched. The nets that can change are these, counted from the ECO netlist as upper bounds:
 
 =========================================================  =====
 Nets                                                       Bound
@@ -442,7 +442,7 @@ the logic's anchors lie
 Total                                                      211
 =========================================================  =====
 
-The sign-off configuration therefore bounds ``nets_rerouted`` at 211. The routed ECO reroutes 166 nets: 75 new, 34 tie nets, 10 clock nets, 5 scan enable nets and 42 other base nets.
+The sign-off configuration therefore bounds ``nets_rerouted`` at 211, which leaves room for a few nets that the detailed router moves beside the new wires to clear a spacing conflict. The ECO releases 166 nets: 75 new, 34 tie nets, 10 clock nets, 5 scan enable nets and 42 other base nets. The router moved 2 more (``_000352_`` and ``_045100_``), so sign-off's frozen check counts 168 rerouted nets (run 39).
 
 **Sign-off.** ``signoff/fse_table_stage_eco.toml`` includes the same locked limits and names a design file of its own (``eco/design.json``: the patched RTL and bench in the copy) and the patched synthesis as ``files.synth``. Its ``[frozen]`` table starts from the base DEF and keeps base_layers (the same cells in the same places, fill included), pins, pin_order and outline. Its layers entry names the layers that must stay as they were, M8, M9 and the vias V7 and V8, so the change may touch only M1 to M7 and V1 to V6. Goals of 0 bound cells_added, cells_removed, cells_moved and cells_resized. A crossing entry lists the new snapshot and copy bits by their spare names, and the unread-input allowance for bits 23 to 19 is gone. The hand-off views are rebuilt from the ECO layout, and the abstract and timing models are committed in ``views/eco`` apart from release 1.3's.
 

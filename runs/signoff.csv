@@ -18,3 +18,22 @@ fse_table_stage,setup_slack_ns,0.090514
 fse_table_stage,synth_cells,115772
 fse_table_stage,timed_endpoints,135988
 fse_table_stage,wire_length_um,851814
+fse_table_stage_eco,bench_close_to_desc_cycles,238
+fse_table_stage_eco,bench_cycles,8271
+fse_table_stage_eco,bench_frame_end_after_split_last_cancel,152
+fse_table_stage_eco,bench_mark_after_split_last_cancel,152
+fse_table_stage_eco,bench_mark_after_split_stalls,0
+fse_table_stage_eco,bench_seq_per_kcycle,1000
+fse_table_stage_eco,cell_area_um2,24468.3
+fse_table_stage_eco,core_area_um2,55725.3
+fse_table_stage_eco,die_area_um2,55829.5
+fse_table_stage_eco,excepted_endpoints,524
+fse_table_stage_eco,exceptions,12
+fse_table_stage_eco,hold_slack_ns,0.01486
+fse_table_stage_eco,max_delays_ns,1.25
+fse_table_stage_eco,period_ns,1.25
+fse_table_stage_eco,power_mw,38.7028
+fse_table_stage_eco,setup_slack_ns,0.090963
+fse_table_stage_eco,synth_cells,116351
+fse_table_stage_eco,timed_endpoints,136024
+fse_table_stage_eco,wire_length_um,854017

@@ -9,14 +9,23 @@ checked together, and fails when two clips of one run fall into the same window,
 shape to place it, or when a folder holds no window.
 
     $PYTHON_EXE scripts/drc_windows.py --die 192.888 289.440 --grid 20 29 FOLDER...
+
+With --changed BASE.def ECO.def, it also finds the windows that hold wiring the ECO changed (every point of each
+net whose routing differs between the two DEFs, in the ECO DEF), and prints how many of them the runs checked and
+which they left out.
 """
 
 import argparse
 import glob
 import os
+import re
 import sys
 
 import klayout.db as db
+
+POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)")
+# A patch's rectangle is relative to the point before it.
+RECT = re.compile(r"RECT\s*\([^)]*\)")
 
 
 def window_of(path, die, grid):
@@ -37,10 +46,58 @@ def window_of(path, die, grid):
     return max(votes, key=votes.get)
 
 
+def net_wiring(path):
+    """Each regular net's routing statements, and the DEF's units per micrometre."""
+    nets = {}
+    units = None
+    name = None
+    inside = False
+    with open(path) as layout:
+        for line in layout:
+            text = line.strip()
+            if text.startswith("UNITS DISTANCE MICRONS"):
+                units = int(text.split()[3])
+            if text.startswith("NETS "):
+                inside = True
+                continue
+            if text.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            if text.startswith("- "):
+                name = text.split()[1]
+                nets[name] = []
+            elif name and (text.startswith("+ ROUTED") or text.startswith("NEW")):
+                nets[name].append(text.rstrip(" ;"))
+            if text.endswith(";"):
+                name = None
+    if units is None:
+        raise SystemExit(f"FAIL {path}: no UNITS DISTANCE MICRONS")
+    return nets, units
+
+
+def changed_windows(base_path, eco_path, die, grid):
+    base, _ = net_wiring(base_path)
+    eco, units = net_wiring(eco_path)
+    changed = [name for name, wiring in eco.items() if sorted(wiring) != sorted(base.get(name, []))]
+    windows = set()
+    for name in changed:
+        for statement in eco[name]:
+            x = y = None
+            for match in POINT.finditer(RECT.sub("", statement)):
+                x = x if match.group(1) == "*" else int(match.group(1)) / units
+                y = y if match.group(2) == "*" else int(match.group(2)) / units
+                column = min(max(int(x / (die[0] / grid[0])), 0), grid[0] - 1)
+                row = min(max(int(y / (die[1] / grid[1])), 0), grid[1] - 1)
+                windows.add((column, row))
+    return len(changed), windows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--grid", nargs=2, type=int, required=True, metavar=("COLUMNS", "ROWS"))
+    parser.add_argument("--changed", nargs=2, metavar=("BASE_DEF", "ECO_DEF"))
     parser.add_argument("folders", nargs="+")
     arguments = parser.parse_args()
     total = arguments.grid[0] * arguments.grid[1]
@@ -67,6 +124,14 @@ def main():
         checked |= windows
     share = 100.0 * len(checked) / total
     print(f"WINDOWS {len(checked)} of {total} checked at least once ({share:.1f}%) by {len(arguments.folders)} runs")
+    if arguments.changed:
+        nets, windows = changed_windows(*arguments.changed, arguments.die, arguments.grid)
+        if not windows:
+            print("FAIL no window holds changed wiring")
+            faults += 1
+        left = sorted(windows - checked)
+        print(f"ECO {nets} nets with changed wiring in {len(windows)} windows; {len(windows & checked)} of them checked, "
+              f"left out: {' '.join(f'({column},{row})' for column, row in left) or 'none'}")
     sys.exit(1 if faults else 0)
 
 
