@@ -446,30 +446,38 @@ The sign-off configuration therefore bounds ``nets_rerouted`` at 211, which leav
 
 **Sign-off.** ``signoff/fse_table_stage_eco.toml`` includes the same locked limits and names a design file of its own (``eco/design.json``: the patched RTL and bench in the copy) and the patched synthesis as ``files.synth``. Its ``[frozen]`` table starts from the base DEF and keeps base_layers (the same cells in the same places, fill included), pins, pin_order and outline. Its layers entry names the layers that must stay as they were, M8, M9 and the vias V7 and V8, so the change may touch only M1 to M7 and V1 to V6. Goals of 0 bound cells_added, cells_removed, cells_moved and cells_resized. A crossing entry lists the new snapshot and copy bits by their spare names, and the unread-input allowance for bits 23 to 19 is gone. The hand-off views are rebuilt from the ECO layout, and the abstract and timing models are committed in ``views/eco`` apart from release 1.3's.
 
-Release 1.4's targets:
+Release 1.4's targets, and the whole sign-off of the ECO layout (run 40 with ``--record``, run 41 with
+``--release`` from a clean clone; run record of runs 38 to 41):
 
-=========================================  ==========================================================
-Figure                                     Target
-=========================================  ==========================================================
-sign-off                                   SIGNOFF PASS with ``--release`` on the ECO configuration,
-                                           nothing pending, the project's checks passing on the ECO
-                                           layout
-frozen                                     cells added, removed, moved and resized 0; nets rerouted
-                                           211 or fewer
-setup at SS, sign-off                      +50 ps or more
-hold at FF, sign-off                       +12.5 ps or more
-port register skew                         within 62.5 ps
-workload power at TT                       40.0 mW or less
-IR drop, each rail                         3% or less
-equivalence                                the ECO netlist with the patched synthesis; the rtl check
-                                           with the patched RTL
-scan                                       every functional register in a chain; the shift simulation
-                                           through every chain passing
-coverage                                   90% of lines and branches or more, every new line covered
-mutants                                    26 of 30 and 14 of 20 or more, each survivor with a better
-                                           test or its reason
-DRC draws                                  a union of 376 of the 580 windows or more
-=========================================  ==========================================================
+=========================  ================================  ===================================  ======
+Figure                     Target                            Release 1.4                          Result
+=========================  ================================  ===================================  ======
+sign-off                   SIGNOFF PASS with ``--release``   SIGNOFF PASS, 31 checks; nothing     met
+                           on the ECO configuration,         pending; own checks 16 of 16 on the
+                           nothing pending, the project's    ECO layout
+                           checks passing on the ECO layout
+frozen                     cells added, removed, moved and   0, 0, 0, 0; 168 nets rerouted        met
+                           resized 0; nets rerouted 211 or
+                           fewer
+setup at SS, sign-off      +50 ps or more                    +91.0 ps                             met
+hold at FF, sign-off       +12.5 ps or more                  +14.9 ps                             met
+port register skew         within 62.5 ps                    21.1 ps at SS                        met
+workload power at TT       40.0 mW or less                   38.70 mW                             met
+IR drop, each rail         3% or less                        0.76%, 1.15%                         met
+equivalence                the ECO netlist with the patched  proved; rtl check 32,527 of 32,628   met
+                           synthesis; the rtl check with     next states proved, 101 points on
+                           the patched RTL                   random cycles
+scan                       every functional register in a    32,614 flops in 16 chains, every     met
+                           chain; the shift simulation       chain flushed
+                           through every chain passing
+coverage                   90% of lines and branches or      2,016 of 2,016 lines, 874 of 875     met
+                           more, every new line covered      branches, every new line
+mutants                    26 of 30 and 14 of 20 or more,    27 of 30, 20 of 20; release 1.3's    met
+                           each survivor with a better test  three survivors with their reasons
+                           or its reason
+DRC draws                  a union of 376 of the 580         (run record)
+                           windows or more
+=========================  ================================  ===================================  ======
 
 Sizes
 -----

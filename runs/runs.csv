@@ -36,3 +36,7 @@ run,date,rtl,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,ce
 35,2026-12-22,d9e11ee (115783 synthesized cells),GDS and views; setup repaired to 55 ps at global route and in the ECO round; the layout of release 1.3,85.2,0.0,15.2,1,0,141931,24468,54.5,runs/31_release_1_3.rst
 36,2026-12-22,d9e11ee (115783 synthesized cells),whole sign-off of run 35's layout with --record: SIGNOFF PASS (29 checks); own checks 16 of 16,90.5,0.0,14.8,1,0,141931,24468,54.5,runs/31_release_1_3.rst
 37,2026-12-22,d9e11ee (115783 synthesized cells),clean clone of c3b69e2 (same DEF as run 35); whole sign-off with --release: SIGNOFF PASS (30 checks); own checks 16 of 16; release 1.3,90.5,0.0,14.8,1,0,141931,24468,54.5,runs/31_release_1_3.rst
+38,2026-12-22,d9e11ee with eco/rtl.patch (116351 synthesized cells),ECO layout: 75 spares; snapshot bits on one named leaf 28 um from their spares; hold at FF +11.5 ps in the flow; 164 nets rerouted,85.3,0.0,11.5,,0,141931,24468,54.5,runs/38_release_1_4.rst
+39,2026-12-22,d9e11ee with eco/rtl.patch (116351 synthesized cells),ECO layout of release 1.4: flip-flops on the spare nearest a permitted leaf driver; 166 nets released and 2 moved by the router; 0 router markers,85.4,0.0,15.2,,0,141931,24468,54.5,runs/38_release_1_4.rst
+40,2026-12-22,d9e11ee with eco/rtl.patch (116351 synthesized cells),whole sign-off of run 39's layout on the ECO configuration with --record: SIGNOFF PASS (30 checks); frozen 0 cells changed and 168 nets rerouted; own checks 16 of 16,91.0,0.0,14.9,,0,141931,24468,54.5,runs/38_release_1_4.rst
+41,2026-12-22,d9e11ee with eco/rtl.patch (116351 synthesized cells),clean clone of 6874e63 (same DEFs as runs 35 and 39); whole sign-off of the ECO configuration with --release: SIGNOFF PASS (31 checks); own checks 16 of 16; release 1.4,91.0,0.0,14.9,,0,141931,24468,54.5,runs/38_release_1_4.rst

@@ -1,0 +1,182 @@
+Runs 38 to 41: link status registers as a metal-only ECO, and release 1.4
+==========================================================================
+
+Release 1.4 adds LINK_STATUS and REVISION (interface document, Registers and Link status) by a change of metal
+only on release 1.3's routed layout (specification, ECO of release 1.4). The base RTL and flow scripts stay as they
+are: make rebuilt run 35's layout from them to the same DEF (SHA-256 d99230c0...) at eight threads in 3 minutes 55
+seconds. The patch is applied to a copy and synthesized apart, in 29 seconds, and the ECO stage maps the change onto
+the spare cells of release 1.3. Runs 38 and 39 are ECO layouts, run 40 the whole sign-off of run 39's layout with
+``--record``, and run 41 the release run from a clean clone.
+
+Run 38: the first ECO layout
+----------------------------
+
+Commit 792c8cd's script, with each snapshot bit on the leaf of ``u_cnt_core.snapshot[79]``. The netlist comparison
+passed first (nine new registers, none removed, the read path's three registers gaining only their copy bits, 48
+end points with a changed support proved equal). The script took 75 spares, moved the nine registers' clocks to
+their named nets, stitched them into chains and rerouted 164 nets with 0 router markers, in under a minute. The
+flow read setup at +85.3 ps and the new logic's hold at FF at +22.3 ps, but the worst hold at FF fell from +15.2 to
++11.5 ps, below the +12.5 ps target::
+
+    Startpoint: u_cnt_core.snapshot[68]$_DFF_P_    Endpoint: u_cnt_core.snapshot[26]$_DFF_P_  (SI)
+      173.8   clock network delay (propagated)        launch
+      207.9   clock network delay (propagated)        capture
+       11.5   slack (MET)
+
+The choice by the mean place of a cell's neighbours had put the snapshot bits at x = 82 um, 28 um from the driver
+of their leaf at (112.4, 285.3). The longer leaf raised its registers' arrival by a few picoseconds, which the scan
+path into one of them, from a register on another leaf of the same gate, lost in hold. The fix is in the choice,
+not in the timing: a flip-flop now takes the free spare flip-flop nearest the driver of one of its permitted clock
+nets, and that net, and the snapshot and copy bits may take any leaf of their group (the snapshot's clock gate,
+the ring's counter copy on ``ring_clk``).
+
+Run 39: the layout of release 1.4
+---------------------------------
+
+The flags took the two spare flip-flops of cluster c3r10, 5 um from the port register's leaf driver, and one of
+c2r10; the snapshot bits took cluster c4r11's pair on the gate's leaf 1 and one of c5r11 on its leaf 5; the copy
+bits took ring_clk leaves 13 and 6. The script released 166 nets (75 new, 34 tie nets, 10 clock nets, 5 scan
+enable nets, 42 other base nets) and the router moved two more beside the new wires, ``_000352_`` and
+``_045100_``: 168 nets in all, against the bound of 211. It left 0 router markers::
+
+    ECO 75 spares used, 9 registers stitched into chains, 75 new nets
+    ECO 166 nets to route again
+    ROUTE 0 router markers left
+    STAGE eco setup_wns_ps 85.4 setup_tns_ps 0.0 hold_wns_SS_ps 38.6 hold_wns_FF_ps 15.2 ...
+    TIMING new logic: setup at SS 346.4 ps, hold at FF 40.3 ps
+
+Setup through the new logic is worst from the sequence link into a flag (sign-off, run 40: ``seq_data[7]`` to
+the ML flag, +347.8 ps at SS), and hold at FF from a port into a flag (``seq_data[2]`` to the LL flag, +38.9 ps),
+so the ports' new buffers and the compares give the path more than the 50 ps that the design review (E2) asked
+for, and no spare buffer was added for hold. The read path's worst setup is the ring's valid input into
+``ring_out_data[2]`` (+4,450.5 ps at SS, against a 4.5 ns input budget).
+
+The nine registers went into five chains, each after a register on its own clock net:
+
+=========  ==============  ==============  =====================================================
+Chain      Release 1.3     Release 1.4     New registers
+=========  ==============  ==============  =====================================================
+4          2,159 inverted  2,160 same      the reserved-bit flag
+5          2,160 same      2,162 same      the LL and ML flags
+7          2,159 inverted  2,161 inverted  snapshot bits 80 and 81
+8          2,160 same      2,161 inverted  snapshot bit 82
+15         215 inverted    218 same        the three copy bits (ring_clk)
+=========  ==============  ==============  =====================================================
+
+The netlist comparison, the equivalence of the ECO netlist with the patched synthesis, the rtl check with the
+patched RTL and the frozen check all passed on this layout before the whole run (runs of ``--only`` on a scratch
+configuration, whose figures are not used).
+
+Run 40: whole sign-off of run 39's layout with --record
+-------------------------------------------------------
+
+Commit 6874e63's tree before its record, ``make signoff SIGNOFF_ARGS=--record`` at eight threads: every stage was
+up to date, so the run started at sign-off; 40 minutes 44 seconds in all::
+
+    PASS  frozen       8 of 8 items passed, 280 s
+    PASS  equiv        6 of 6 items passed, 348 s
+    PASS  rtl          7 of 7 items passed, 1086 s
+    PASS  mutants      2 of 2 items passed, 1612 s
+    PASS  clocks       16 of 16 items passed, 1812 s
+    SIGNOFF PASS fse_table_stage_eco: 30 passed; not applicable: antenna, levels, faults, record
+    own checks: 16 passed, 0 failed
+
+Frozen: base_layers, pins, pin order, outline, M8, M9, V7 and V8 with 0 changes; 0 cells added, removed, moved or
+resized; 168 nets rerouted. Equivalence proved 32,628 of 32,628 next states against the patched synthesis. The rtl
+check proved 32,527 of 32,628 against the patched RTL and left 101 compare points, the top bits of the normalizers'
+sums as on release 1.3, to 64 random runs of 20,000 cycles. Coverage 2,016 of 2,016 lines and 874 of 875 branches;
+mutants 27 of 30 and 20 of 20, with release 1.3's three survivors (the ML histogram's forwarded value bit 9, the
+LL description packer started without an LL table, the OF histogram's read address bit 5). The electrical check
+found no port that meets logic without a buffer, so the five new port buffers serve ``seq_data[23:19]`` as sign-off
+requires.
+
+Run 41: release 1.4 from a clean clone
+--------------------------------------
+
+A clean clone of commit 6874e63 in a folder of its own, with ``build/`` empty and the locked files beside it,
+``make signoff`` at eight threads, beside two DRC draws of three threads each: 54 minutes 58 seconds in all. The
+base flow rebuilt run 35's DEF (SHA-256 d99230c07ea40050...), and the ECO stage, after the same netlist comparison,
+rebuilt run 39's layout to the same DEF (SHA-256 085cea2829325f1b...)::
+
+    ECO 75 spares used, 9 registers stitched into chains, 75 new nets
+    ECO 166 nets to route again
+    ROUTE 0 router markers left
+    SIGNOFF PASS fse_table_stage_eco: 31 passed; not applicable: antenna, levels, faults
+    own checks: 16 passed, 0 failed
+
+The record check compared the run's figures with those that run 40 wrote, and every figure equals run 40's.
+
+Before and after
+----------------
+
+=========================================  ========================  ==========================================
+Figure                                     Release 1.3 (run 37)      Release 1.4 (run 41; run 40 where marked)
+=========================================  ========================  ==========================================
+spares used, spares left                   0, 3,312                  75, 3,237 (9 clusters)
+nets rerouted                              (base)                    168 (166 released, 2 moved by the router)
+cells added, removed, moved, resized       (base)                    0, 0, 0, 0
+setup at SS                                +90.5 ps                  +91.0 ps
+hold at FF                                 +14.8 ps                  +14.9 ps
+port register skew at SS                   21.2 ps                   21.1 ps (766 port registers)
+workload power at TT                       38.70 mW                  38.70 mW
+IR drop, VDD and VSS                       0.76%, 1.15%              0.76%, 1.15%
+scan flops and chain lengths               32,605; 2,159 to 2,160,   32,614; 2,159 to 2,162, ring chain 218
+                                           ring chain 215
+worst path through the new logic           (none)                    setup +347.8 ps at SS, hold +38.9 ps at
+                                                                     FF, both from the link into a flag (run 40)
+synthesized cells (sign-off's count)       115,772                   116,351 (the patched synthesis)
+=========================================  ========================  ==========================================
+
+The routed cell count (141,931), cell area (24,468 um2) and utilization (54.5%) do not change, since no cell is.
+The patched synthesis counts 579 cells more than the base's, which sign-off's size check reads from
+``files.synth``; the layout holds the base's cells and the spares.
+
+Earlier releases
+----------------
+
+The README's table keeps releases 1.3 and 1.4; the columns of the earlier releases moved here as they stood:
+
+==================================  ==============================  =========================  ==============================  ==============================  ==================
+Target                              Limit                           Release 1.0 (run 15)       Release 1.1 (run 26)            Release 1.2 (run 30)            Source
+==================================  ==============================  =========================  ==============================  ==============================  ==================
+Whole sign-off, both modes          SIGNOFF PASS                    SIGNOFF PASS, --release    SIGNOFF OPEN (mutants)          SIGNOFF PASS, --release         sign-off
+core_clk setup, routed              0 ps at SS, 5% OCV              +83.1 ps (SS)              +65.8 ps (SS)                   +65.8 ps (SS)                   sign-off
+core_clk hold, routed               0 ps at SS, TT and FF           +14.3 ps (FF)              +14.4 ps (FF)                   +14.4 ps (FF)                   sign-off
+Scan shift at 100 MHz               0 ps                            setup +1,028.7 ps          setup +938.1 ps                 setup +938.1 ps                 sign-off
+Skew at the port registers          5% of the period (62.5 ps)      14.5 ps (SS)               20.2 ps (SS)                    20.2 ps (SS)                    sign-off
+Static IR drop                      3% per rail, 2.5 mW a macro     1.72% VDD, 2.11% VSS       0.76% VDD, 1.15% VSS            0.76% VDD, 1.15% VSS            sign-off
+DRC, LVS, routing                   no error beyond stock blocks    0                          0                               0                               sign-off
+Throughput                          1000 sequences per kcycle       1000                       1000                            1000                            sign-off
+Close to descriptor valid           400 cycles                      386 worst, 321 ml53        386 worst, 238 workload         386 worst, 238 workload         sign-off
+Mark after a split                  no stall                        0 stall cycles             0 stall cycles                  0 stall cycles                  sign-off
+Coverage                            90% lines and branches          100%, 100%                 100%, 99.9%                     100%, 99.9%                     sign-off
+Mutants                             85% of all, 70% of control      28 of 30, 20 of 20         25 of 30, 20 of 20              27 of 30, 20 of 20              sign-off
+SRAM macros                         14, none 128x64                 11                         11                              11                              memory map
+Cells                               50,000 estimated                138,072 synthesized        115,772 synthesized             115,772 synthesized             sign-off
+Power on the workload run           none (release 1.1: 76.75 mW;    85.28 mW at TT             38.68 mW at TT                  38.68 mW at TT                  sign-off, estimate
+                                    release 1.3: 40.0 mW)
+SLVT share                          28%                             0%                         0% of 134,549                   0% of 134,549                   own check
+Utilization, routed                 54% at the start                56.4%                      53.2%                           53.2%                           flow
+Outline                             1.5:1, long west edge           192.888 x 289.440 um       same                            same                            sign-off
+Pins                                west: link, descriptor,         as required                as required                     as required                     own check
+                                    stream; north: ring, clocks
+Scan chains                         every chain shifts              16 chains, 33,688 flops    16 chains, 32,605 flops         16 chains, 32,605 flops         own check
+Control outputs after reset         known                           known                      known                           known                           own check
+Spare cells                         1% to 2% of the cell area,      none                       none                            none                            own check
+                                    every cell within 30 um
+==================================  ==============================  =========================  ==============================  ==============================  ==================
+
+DRC draws
+---------
+
+CI
+--
+
+What failed or went unchecked
+-----------------------------
+
+* The first whole sign-off of run 39's layout stopped when the disk filled, in the frozen check, after the
+  rebuilt, lock, size, structure and design checks had passed; the run folders of older releases were removed and
+  the whole run was started again (run 40).
+* The whole sign-off checks the link status only through the bench's phase; the synchronizers' uncertainty in the
+  12-cycle read bound is stated, not simulated.
