@@ -20,15 +20,12 @@ step eco_sources make eco-sources
 
 # FUNCTION LANE
 # The model, the project's bench with its probes inside the design (which sign-off's bench build leaves out), then
-# the sign-off checks of the RTL and the bench, coverage and mutants, with six cores: release 1.3's configuration,
-# then the ECO configuration of release 1.4 on the patched copy of the RTL and bench.
+# the sign-off checks of the RTL and the bench, coverage and mutants of release 1.3's configuration, with six cores.
 (
   step model make model-check
   step model_fault make model-fault
   step bench make bench
   step signoff_function signoff run signoff/fse_table_stage.toml -j 6 --only "${SIGNOFF_ONLY:-lock,design,bench,coverage,mutants}" --out build/signoff/ci_function
-  step eco_bench make eco-bench
-  step eco_function signoff run signoff/fse_table_stage_eco.toml -j 6 --only "${SIGNOFF_ONLY:-lock,design,bench,coverage,mutants}" --out build/signoff/ci_eco_function
 ) &
 function_lane=$!
 
@@ -41,6 +38,12 @@ step equivalence make equivalence
 step signoff_early signoff run signoff/fse_table_stage.toml -j 8 --early build/flow/6_scan_chains.def --out build/signoff/ci_early
 # The patched synthesis against the base netlist, as the ECO stage starts, with the comparison's self-test.
 step eco_diff make eco-diff eco-diff-selftest
+
+# ECO FUNCTION CHECKS
+# After the layout lane, which ends first: the patched bench, then the same sign-off checks on release 1.4's
+# configuration, with six cores beside the function lane's six.
+step eco_bench make eco-bench
+step eco_function signoff run signoff/fse_table_stage_eco.toml -j 6 --only "${SIGNOFF_ONLY:-lock,design,bench,coverage,mutants}" --out build/signoff/ci_eco_function
 
 wait "$function_lane"
 
