@@ -419,7 +419,7 @@ The read path can OR into the existing register inputs because both addresses re
 * The snapshot bits go on leaves of the snapshot's clock gate (``u_cnt_core.u_snapshot_gate``), so they load on the same edges as the rest of the snapshot.
 * The copy bits go on ``ring_clk`` leaves that clock the ring's counter copy.
 
-**Ports.** Bits 23 to 19 of ``seq_data`` had no port buffer, since nothing read them. Each gets a spare buffer as its port buffer, in the two clusters at the west edge by the sequence link's pins. A path from a port to a flag needs about 50 ps of delay at FF for the +12.5 ps hold target (design review, E2), and spare buffers were budgeted in the path where it falls short. The compares and the flag's own gate give the path that delay, and the flow reads the new logic's hold at FF at +40.3 ps, so no further buffer is needed. The timing models gain five input arcs, one for each of the bits.
+**Ports.** Bits 23 to 19 of ``seq_data`` had no port buffer, since nothing read them. Each gets a spare buffer as its port buffer, in the two clusters at the west edge by the sequence link's pins. A path from a port to a flag needs about 50 ps of delay at FF for the +12.5 ps hold target (design review, E2), and spare buffers were budgeted in the path where it falls short. The compares and the flag's own gate give the path that delay, and the flow reads the new logic's hold at FF at +40.3 ps and sign-off at +38.9 ps (run 40), so no further buffer is needed. The timing models gain five input arcs, one for each of the bits.
 
 **Scan.** Full scan is kept. Each new register joins a chain after the nearest register on its own clock net whose output feeds a scan input, and takes its scan enable from the nearest leaf of the ``scan_en`` tree. The copy bits join the ``ring_clk`` chain. The chain map, lengths and parities are regenerated from the ECO netlist, and the chain trace and the spare-cell check take the ECO's list of used spares (``build/eco/final/used_spares.txt``), so a used spare is checked as a functional register and an unused one as a spare.
 

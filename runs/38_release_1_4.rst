@@ -172,6 +172,22 @@ DRC draws
 CI
 --
 
+CI now runs release 1.4's function checks besides release 1.3's: the patched copy is written once, the layout lane
+ends with the netlist comparison and its self-test, and the ECO bench and the ECO configuration's sign-off
+function checks (lock, design, bench, coverage, mutants) follow it, beside the function lane. On a clean clone of
+57fb13b, with the ECO checks at the end of the function lane, ``.ci/run`` passed 12 of 12 steps but took 27
+minutes 43 seconds (a DRC draw of three threads ran beside it): the two function sign-offs took 11.5 minutes each,
+one after the other, while the layout lane had ended after 6. With the ECO checks moved behind the layout lane
+(commit 7558f64), a clean clone of 7558f64 with an empty HOME passed 12 of 12 steps in 20 minutes 15 seconds::
+
+    === eco_bench: pass
+    12 passed, 0 failed
+    === eco_function: pass
+    === eco_diff: pass
+    12 passed, 0 failed
+
+No check moved out of CI.
+
 What failed or went unchecked
 -----------------------------
 
