@@ -475,8 +475,8 @@ coverage                   90% of lines and branches or      2,016 of 2,016 line
 mutants                    26 of 30 and 14 of 20 or more,    27 of 30, 20 of 20; release 1.3's    met
                            each survivor with a better test  three survivors with their reasons
                            or its reason
-DRC draws                  a union of 376 of the 580         (run record)
-                           windows or more
+DRC draws                  a union of 376 of the 580         479 windows over 20 draws, 48 of     met
+                           windows or more                   the 49 that hold the ECO's wiring
 =========================  ================================  ===================================  ======
 
 Sizes

@@ -169,6 +169,29 @@ Spare cells                         1% to 2% of the cell area,      none        
 DRC draws
 ---------
 
+Each sign-off run checks the DRC deck on a draw of 116 of the die's 580 windows (runs 40 and 41 draw the same
+116). Draws with ``--seed`` 2 to 20 on run 39's layout, each in a folder of its own at three threads, all passed
+with 0 violations; each took 19 to 25 minutes, two or four side by side. ``scripts/drc_windows.py --changed``
+counts the windows that they checked, and the windows that hold the ECO's changed wiring: every point of the 168
+nets whose routing differs from run 35's, 49 windows along the north edge from x = 0 to 135 um and down the
+channel at x = 29 to 39 um. The record's draw alone checked 8 of those 49.
+
+===============  ======  ==========  ====================  =====================
+Draws            Result  Violations  Windows checked       ECO windows checked
+===============  ======  ==========  ====================  =====================
+run 40           pass    0           116                   8 of 49
+seeds 2 to 8     pass    0           396 of 580 (union)    40 of 49
+seeds 9 to 12    pass    0           439                   42
+seeds 13 to 16   pass    0           465                   44
+seeds 17 to 20   pass    0           479 of 580 (82.6%)    48 of 49
+===============  ======  ==========  ====================  =====================
+
+The union passes the target of 376 windows after seed 7 (381). The one window with ECO wiring that no draw
+checked is (3, 22), x = 28.9 to 38.6 um and y = 219.6 to 229.5 um, which a reset net of the core crosses on its way
+to the flags; there the router's own check (0 markers) and sign-off's routing and LVS checks (0 shorts, 0 opens,
+0 rule violations over the whole layout) stand for the deck. Each draw also reported 54,293 to 57,538 markers in
+the 12 rules that stock blocks break too, which sign-off does not judge.
+
 CI
 --
 
