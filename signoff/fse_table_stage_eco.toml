@@ -38,7 +38,7 @@ max = 0
 # The specification (ECO, Rerouted nets) derives the bound.
 [[goal]]
 figure = "nets_rerouted"
-max = 400
+max = 211
 
 # Hand-off views of the ECO layout, committed apart from release 1.3's (make eco-views-commit).
 [[rebuilt]]
