@@ -219,3 +219,33 @@ What failed or went unchecked
   the whole run was started again (run 40).
 * The whole sign-off checks the link status only through the bench's phase; the synchronizers' uncertainty in the
   12-cycle read bound is stated, not simulated.
+
+Run 42: the rerouted-net goal of the ECO configuration
+------------------------------------------------------
+
+The specification (ECO of release 1.4, Routing) derives a bound of 211 rerouted nets and says that the ECO
+configuration holds the layout to it, but the configuration of release 1.4 at commit 6874e63 set the goal
+``nets_rerouted`` to at most 400. Runs 40 and 41 therefore judged the 168 rerouted nets against 400, not 211.
+Commit 2fc9241 sets the goal to 211 and changes nothing else.
+
+Make rebuilt both layouts from commit 2fc9241 in an empty build folder at eight threads: release 1.3's DEF hashed to
+run 35's (SHA-256 d99230c07ea40050...) and the ECO layout's to run 39's (085cea2829325f1b...), byte for byte.
+``signoff run signoff/fse_table_stage_eco.toml --only frozen --out build/signoff/frozen_211`` then passed, in 306 s::
+
+    PASS  frozen       8 of 8 items passed, 306 s
+    SIGNOFF PARTIAL fse_table_stage_eco (not signed off): 1 passed; ...
+
+    cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 168
+    base_layers, pins, pin_order, outline, layer/M8, layer/M9, layer/V7, layer/V8: 0 changes
+
+The frozen check measures the figures and the goals check judges them, so the same command with ``--only
+frozen,goals`` (``--out build/signoff/frozen_goals_211``) ran as well. It judged every figure of the frozen check
+against its goal::
+
+    cells_added 0 (at most 0), cells_removed 0 (at most 0), cells_moved 0 (at most 0),
+    cells_resized 0 (at most 0), nets_rerouted 168 (at most 211)
+
+and failed the run only on the three goals whose figures a run of these two checks does not measure
+(``bench_seq_per_kcycle``, ``bench_max_close_to_desc_cycles``, ``die_area_um2``: "this run measured no figure"),
+which runs 40 and 41 measured and passed. The whole sign-off was not run again with the new goal, since the goal
+changes no other check and the layout is the same to the byte.

@@ -40,3 +40,4 @@ run,date,rtl,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,ce
 39,2026-12-22,d9e11ee with eco/rtl.patch (116351 synthesized cells),ECO layout of release 1.4: flip-flops on the spare nearest a permitted leaf driver; 166 nets released and 2 moved by the router; 0 router markers,85.4,0.0,15.2,,0,141931,24468,54.5,runs/38_release_1_4.rst
 40,2026-12-22,d9e11ee with eco/rtl.patch (116351 synthesized cells),whole sign-off of run 39's layout on the ECO configuration with --record: SIGNOFF PASS (30 checks); frozen 0 cells changed and 168 nets rerouted; own checks 16 of 16,91.0,0.0,14.9,,0,141931,24468,54.5,runs/38_release_1_4.rst
 41,2026-12-22,d9e11ee with eco/rtl.patch (116351 synthesized cells),clean clone of 6874e63 (same DEFs as runs 35 and 39); whole sign-off of the ECO configuration with --release: SIGNOFF PASS (31 checks); own checks 16 of 16; release 1.4,91.0,0.0,14.9,,0,141931,24468,54.5,runs/38_release_1_4.rst
+42,2026-12-22,d9e11ee with eco/rtl.patch (116351 synthesized cells),ECO configuration with nets_rerouted at most 211 (400 at 6874e63); rebuilt layouts equal runs 35 and 39; frozen check alone: PASS 8 of 8 with 168 nets rerouted; with goals: 168 within 211,,,,,,,,,,runs/38_release_1_4.rst
