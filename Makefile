@@ -215,8 +215,3 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 FORCE:
-
-# RELEASE 1.4 ECO
-# After the base's variables and stamps, on which its rules build.
-include tools/eco.mk
-include eco/eco.mk

@@ -50,7 +50,7 @@
       "+test=lowprob +seed=1",
       "+test=backpressure +seed=1",
       "+test=resets +seed=1 +also=reset_boundary",
-      "+test=ring_config +seed=1",
+      "+test=ring_config +seed=1 +also=link_status",
       "+test=split_pressure +seed=1",
       "+test=mark_after_split +seed=1"
     ]

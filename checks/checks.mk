@@ -106,7 +106,7 @@ check-outline-selftest:
 # The spare cells against their conventions: share of the standard-cell area, distance from any cell to a cluster,
 # keep-outs, grid, mix, ties, clock, open inputs, unconnected outputs, FIXED. The memory LEFs are listed by the shell
 # when the recipe runs, as the setup stage writes them. SPARES_USED names the list of spares an ECO has taken
-# (build/eco/final/used_spares.txt): those are functional cells, left out of the rules of the free ones.
+# ("<spare instance> <ECO cell>" a line): those are functional cells, left out of the rules of the free ones.
 SPARES_DEF ?= $(FINAL).def
 SPARES_USED ?=
 SPARES_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(FLOW_DIR)/memories/lef/*.lef

@@ -14,13 +14,9 @@ step() {
   fi
 }
 
-# PATCHED COPY
-# Release 1.4's RTL and bench, written once before the lanes, which both read them.
-step eco_sources make eco-sources
-
 # FUNCTION LANE
 # The model, the project's bench with its probes inside the design (which sign-off's bench build leaves out), then
-# the sign-off checks of the RTL and the bench, coverage and mutants of release 1.3's configuration, with six cores.
+# the sign-off checks of the RTL and the bench, coverage and mutants, with six cores.
 (
   step model make model-check
   step model_fault make model-fault
@@ -36,20 +32,11 @@ step flow make ci-flow
 step own_checks make own-checks OWN_CHECKS=ci
 step equivalence make equivalence
 step signoff_early signoff run signoff/fse_table_stage.toml -j 8 --early build/flow/6_scan_chains.def --out build/signoff/ci_early
-# The patched synthesis against the base netlist, as the ECO stage starts, with the comparison's self-test.
-step eco_diff make eco-diff eco-diff-selftest
-
-# ECO FUNCTION CHECKS
-# After the layout lane, which ends first: the patched bench, then the same sign-off checks on release 1.4's
-# configuration, with six cores beside the function lane's six.
-step eco_bench make eco-bench
-step eco_function signoff run signoff/fse_table_stage_eco.toml -j 6 --only "${SIGNOFF_ONLY:-lock,design,bench,coverage,mutants}" --out build/signoff/ci_eco_function
-
 wait "$function_lane"
 
 passed=0
 failed=0
-for name in eco_sources model model_fault bench signoff_function eco_bench eco_function flow own_checks equivalence signoff_early eco_diff; do
+for name in model model_fault bench signoff_function flow own_checks equivalence signoff_early; do
   result=$(cat "build/ci/$name.result" 2>/dev/null || echo fail)
   echo "=== $name: $result"
   if [ "$result" = pass ]; then

@@ -3,9 +3,6 @@
 # failure, and prints the totals. A check that cannot run fails.
 #   scripts/own_checks.sh ci       on the CI flow's stitched netlist and DEF (build/flow/6_scan_chains.*)
 #   scripts/own_checks.sh signoff  on the routed design, its abstract and GDS (build/flow/final/)
-#   scripts/own_checks.sh eco      on the ECO layout (build/eco/final/) with its list of used spares; reads the base
-#                                  flow and the ECO layout, rebuilds neither, writes to build/checks_sta/eco and
-#                                  build/checks_sim/eco
 set -u
 scope=${1:-signoff}
 logs=build/own_checks
@@ -50,34 +47,8 @@ case "$scope" in
       "spares_selftest|check-spares-selftest"
     )
     ;;
-  eco)
-    final=build/eco/final/fse_table_stage
-    used=build/eco/final/used_spares.txt
-    logs=build/own_checks/eco
-    # The ECO targets live in checks/eco_checks.mk, which may also be included by the Makefile; it reads once.
-    make_command=(make --no-print-directory -f Makefile -f checks/eco_checks.mk
-                  STA_CHECKS_DIR=build/checks_sta/eco SIM_CHECKS_DIR=build/checks_sim/eco)
-    checks=(
-      "floorplan|check-floorplan-eco"
-      "floorplan_selftest|check-floorplan-eco-selftest"
-      "scan_flush|check-scan-flush SCAN_NETLIST=$final.v SCAN_USED=$used"
-      "scan_flush_selftest|check-scan-flush-selftest SCAN_NETLIST=$final.v SCAN_USED=$used"
-      "reset_x|check-reset-x RESET_NETLIST=$final.v RESET_RTL_FILES=build/eco/src/rtl/files.f"
-      "reset_x_selftest|check-reset-x-selftest"
-      "slvt|check-slvt SLVT_NETLIST=$final.v"
-      "slvt_selftest|check-slvt-selftest"
-      "port_clocks|check-port-clocks PORT_CLOCKS_DEF=$final.def PORT_CLOCKS_SPEF=$final.spef PORT_CLOCKS_RESERVED=none"
-      "port_clocks_selftest|check-port-clocks-selftest check-port-clocks-eco-reserved-selftest"
-      "views|check-views-eco"
-      "views_selftest|check-views-eco-selftest"
-      "outline|check-outline OUTLINE_DEF=$final.def OUTLINE_LEF=$final.lef OUTLINE_GDS=$final.gds"
-      "outline_selftest|check-outline-selftest"
-      "spares|check-spares SPARES_DEF=$final.def SPARES_USED=$used"
-      "spares_selftest|check-spares-selftest SPARES_DEF=$final.def SPARES_USED=$used"
-    )
-    ;;
   *)
-    echo "usage: $0 ci|signoff|eco"
+    echo "usage: $0 ci|signoff"
     exit 2
     ;;
 esac

@@ -138,10 +138,5 @@ reason = "engine_id is tied at the controller top and never changes while a cloc
 
 [[allow]]
 what = "unread_input"
-names = ["seq_data[19]", "seq_data[20]", "seq_data[21]", "seq_data[22]", "seq_data[23]"]
-reason = "the interface specification leaves sequence bits 23 to 19 reserved and ignored"
-
-[[allow]]
-what = "unread_input"
 names = ["test_mode"]
 reason = "test_mode is a static port of the interface that the controller's test control drives; every flop has a synchronous reset and the clock gates take their test enable from scan_en, so no logic reads it"

@@ -1,1 +1,0 @@
-d99230c07ea40050a0d8335635bf041ca6ab144b568fd7ceacf7cfafd1d974af
