@@ -11,7 +11,7 @@
 # Every result goes to build/checks_sim/; the netlists and the kit are only read. Each target ends
 # with a line CHECK <name> PASS|FAIL and fails when the check can't run (missing netlist, compile
 # error, simulator crash, time-out). poppy runs with at most CHECKS_THREADS threads. SCAN_USED names
-# the list of spares an ECO has taken (build/eco/final/used_spares.txt): its spare flops are
+# the list of spares an ECO has taken ("<spare instance> <ECO cell>" a line): its spare flops are
 # registers on the chains, the other spare flops stay outside them.
 
 SIM_CHECKS_DIR ?= build/checks_sim
