@@ -4,12 +4,19 @@ include ci.mk
 include checks/checks.mk
 include tools/checks_sim.mk
 
+# The bench runs at the core period of the faster grade unless make is told otherwise (BENCH_PERIOD=1.25 for 800 MHz).
+BENCH_PERIOD = 0.9375
+
 TOP = fse_table_stage
 FLOW_DIR = build/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 MEMORY_LIST = $(FLOW_DIR)/memories/memories.txt
 FUNC_SDC = constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
+# The layout closes at the faster grade, 1066.7 MHz (constraints/grade.tcl); sign-off reads each grade by its own mode
+# variables, and the views are written for both.
+GRADE = 1067
+export GRADE
 
 # The RTL's file list names paths from the repository root or from its own folder.
 RTL_FILES ?= rtl/files.f
@@ -29,7 +36,8 @@ GDS_ALLOW_EMPTY = fake.*
 export FLOW_HOME FLOW_DIR MEMORY_LIST
 export NETLIST = $(FLOW_DIR)/1_synth.v
 
-.PHONY: all setup synth floorplan pdn scan spares place chains detail timing cts groute route eco final gds views views-commit picture \
+ENDPOINT_PHONY = endpoint-slack
+.PHONY: $(ENDPOINT_PHONY) all setup synth floorplan pdn scan spares place chains detail timing cts groute route eco final gds views views-commit picture \
         check-views check-views-selftest \
         ci-flow check-floorplan check-floorplan-selftest equivalence own-checks clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -48,24 +56,24 @@ endef
 FLOW_COMMON = Makefile tools/tools.mk flow/libraries.tcl flow/rc.tcl
 
 $(eval $(call stamp,setup,flow/setup_memories.tcl $(wildcard $(PLATFORM_DIR)/lef/fake*.lef $(PLATFORM_DIR)/lib/NLDM/fake*.lib)))
-$(eval $(call stamp,synth,$(RTL_FILES) $(RTL_SOURCES) tools/synth.tcl $(FUNC_SDC) constraints/common.sdc $(MEMORY_LIST),$(MEMORY_LIST)))
+$(eval $(call stamp,synth,$(RTL_FILES) $(RTL_SOURCES) tools/synth.tcl $(FUNC_SDC) constraints/common.sdc constraints/grade.tcl $(MEMORY_LIST),$(MEMORY_LIST)))
 $(eval $(call stamp,floorplan,$(FLOW_COMMON) flow/floorplan.tcl flow/pin_order.txt $(NETLIST),$(NETLIST)))
 $(eval $(call stamp,pdn,$(FLOW_COMMON) flow/pdn.tcl $(FLOW_DIR)/2_floorplan.odb,$(FLOW_DIR)/2_floorplan.odb))
 $(eval $(call stamp,scan,$(FLOW_COMMON) flow/scan_swap.tcl $(FLOW_DIR)/3_pdn.odb,$(FLOW_DIR)/3_pdn.odb))
 $(eval $(call stamp,spares,$(FLOW_COMMON) flow/spare_cells.tcl $(FLOW_DIR)/4_scan_swap.odb,$(FLOW_DIR)/4_scan_swap.odb))
-$(eval $(call stamp,place,$(FLOW_COMMON) $(FUNC_SDC) constraints/common.sdc flow/global_place.tcl $(FLOW_DIR)/4_spare_cells.odb,$(FLOW_DIR)/4_spare_cells.odb))
+$(eval $(call stamp,place,$(FLOW_COMMON) $(FUNC_SDC) constraints/common.sdc constraints/grade.tcl flow/global_place.tcl $(FLOW_DIR)/4_spare_cells.odb,$(FLOW_DIR)/4_spare_cells.odb))
 $(eval $(call stamp,chains,$(FLOW_COMMON) flow/scan_chains.tcl $(FLOW_DIR)/5_global_place.odb,$(FLOW_DIR)/5_global_place.odb))
-$(eval $(call stamp,detail,$(FLOW_COMMON) $(FUNC_SDC) constraints/common.sdc flow/detail_place.tcl $(FLOW_DIR)/6_scan_chains.odb,$(FLOW_DIR)/6_scan_chains.odb))
-$(eval $(call stamp,timing,$(FLOW_COMMON) flow/timing.tcl $(FUNC_SDC) $(SHIFT_SDC) constraints/common.sdc $(FLOW_DIR)/7_detail_place.odb,$(FLOW_DIR)/7_detail_place.odb))
-ROUTE_COMMON = $(FLOW_COMMON) flow/stage_report.tcl flow/scan_enable.tcl flow/func_sdc.tcl $(FUNC_SDC) constraints/common.sdc
+$(eval $(call stamp,detail,$(FLOW_COMMON) $(FUNC_SDC) constraints/common.sdc constraints/grade.tcl flow/detail_place.tcl $(FLOW_DIR)/6_scan_chains.odb,$(FLOW_DIR)/6_scan_chains.odb))
+$(eval $(call stamp,timing,$(FLOW_COMMON) flow/timing.tcl $(FUNC_SDC) $(SHIFT_SDC) constraints/common.sdc constraints/grade.tcl $(FLOW_DIR)/7_detail_place.odb,$(FLOW_DIR)/7_detail_place.odb))
+ROUTE_COMMON = $(FLOW_COMMON) flow/stage_report.tcl flow/scan_enable.tcl flow/func_sdc.tcl $(FUNC_SDC) constraints/common.sdc constraints/grade.tcl
 $(eval $(call stamp,cts,$(ROUTE_COMMON) flow/cts.tcl $(FLOW_DIR)/7_detail_place.odb,$(FLOW_DIR)/7_detail_place.odb))
 $(eval $(call stamp,groute,$(ROUTE_COMMON) flow/global_route.tcl $(FLOW_DIR)/8_cts.odb,$(FLOW_DIR)/8_cts.odb))
 $(eval $(call stamp,route,$(ROUTE_COMMON) flow/detail_route.tcl $(FLOW_DIR)/9_global_route.odb,$(FLOW_DIR)/9_global_route.odb))
 $(eval $(call stamp,eco,$(ROUTE_COMMON) flow/eco.tcl $(FLOW_DIR)/10_route.odb,$(FLOW_DIR)/10_route.odb))
 $(eval $(call stamp,final,$(ROUTE_COMMON) flow/final.tcl $(FLOW_DIR)/11_eco.odb,$(FLOW_DIR)/11_eco.odb))
 $(eval $(call stamp,gds,Makefile flow/gds.py $(FINAL).def $$(GDS_LEFS) $(GDS_CELLS),$(FINAL).def $(MEMORY_LIST)))
-$(eval $(call stamp,views,$(FLOW_COMMON) flow/views.tcl flow/func_sdc.tcl flow/stamp_views.py $(FUNC_SDC) constraints/common.sdc $(FINAL).odb $(FINAL).spef $(FINAL).def,$(FINAL).def))
-$(eval $(call stamp,modes,$(FLOW_COMMON) flow/mode_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC) constraints/common.sdc $(FINAL).odb $(FINAL).spef,$(FINAL).def))
+$(eval $(call stamp,views,$(FLOW_COMMON) flow/views.tcl flow/func_sdc.tcl flow/stamp_views.py $(FUNC_SDC) constraints/common.sdc constraints/grade.tcl $(FINAL).odb $(FINAL).spef $(FINAL).def,$(FINAL).def))
+$(eval $(call stamp,modes,$(FLOW_COMMON) flow/mode_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC) constraints/common.sdc constraints/grade.tcl $(FINAL).odb $(FINAL).spef,$(FINAL).def))
 $(eval $(call stamp,picture,flow/layout_picture.py $(FINAL).def,$(FINAL).def))
 
 # STAGES
@@ -133,8 +141,9 @@ $(FINAL).gds: $(FLOW_DIR)/gds.inputs
 VIEW_CORNERS = FF TT SS
 VIEW_FILES = fse_table_stage.lef $(foreach corner,$(VIEW_CORNERS),fse_table_stage_$(corner).lib)
 VIEW_MODES = func shift
+VIEW_GRADES = 1067 800
 HANDOFF_VIEWS = $(addprefix $(FLOW_DIR)/final/,$(VIEW_FILES))
-MODE_SDCS = $(foreach mode,$(VIEW_MODES),$(FINAL)_$(mode).sdc)
+MODE_SDCS = $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(FINAL)_$(mode)_$(grade).sdc))
 VIEWS_RAW = $(FLOW_DIR)/final/raw
 
 views: $(FINAL).def $(FINAL).gds $(HANDOFF_VIEWS) $(MODE_SDCS)
@@ -148,10 +157,12 @@ $(HANDOFF_VIEWS) &: $(FLOW_DIR)/views.inputs
 	@grep -h "^ABSTRACT" $(FLOW_DIR)/logs/14_views_SS.log
 	python3 flow/stamp_views.py --layout $(FINAL).def --script flow/views.tcl --target "make views" $(VIEWS_RAW) $(FLOW_DIR)/final $(VIEW_FILES)
 
-# Each mode's SDC as the routed block reads it, port budgets resolved against its clock tree.
+# Each mode's SDC of each grade as the routed block reads it, port budgets resolved against its clock tree.
 $(MODE_SDCS) &: $(FLOW_DIR)/modes.inputs
-	MODE=func $(call pnr_command,flow/mode_sdc.tcl,$(FLOW_DIR)/logs/14_sdc_func.log) > /dev/null 2>&1 || (tail -30 $(FLOW_DIR)/logs/14_sdc_func.log; exit 1)
-	MODE=shift $(call pnr_command,flow/mode_sdc.tcl,$(FLOW_DIR)/logs/14_sdc_shift.log) > /dev/null 2>&1 || (tail -30 $(FLOW_DIR)/logs/14_sdc_shift.log; exit 1)
+	@for grade in $(VIEW_GRADES); do for mode in $(VIEW_MODES); do \
+	  log=$(FLOW_DIR)/logs/14_sdc_$${mode}_$${grade}.log; \
+	  GRADE=$$grade MODE=$$mode $(call pnr_command,flow/mode_sdc.tcl,$$log) > /dev/null 2>&1 || { tail -30 $$log; exit 1; }; \
+	done; done
 
 views-commit: $(HANDOFF_VIEWS)
 	@mkdir -p views
@@ -159,10 +170,14 @@ views-commit: $(HANDOFF_VIEWS)
 
 # The views as the top reads them: pins against flow/pin_order.txt, obstructions and supply pins, and each model's
 # port arcs against the port budgets. The self-test moves one pin of the abstract to another edge.
-READ_VIEWS = python3 flow/read_views.py --pin-order flow/pin_order.txt --limits signoff/fse_table_stage.limits.toml \
+# check-views reads them against each grade's budgets, the faster first; the self-test uses the faster grade's.
+READ_VIEWS = python3 flow/read_views.py --pin-order flow/pin_order.txt --limits signoff/fse_table_stage_1067.limits.toml \
+             --config signoff/fse_table_stage_1067.toml
+READ_VIEWS_800 = python3 flow/read_views.py --pin-order flow/pin_order.txt --limits signoff/fse_table_stage.limits.toml \
              --config signoff/fse_table_stage.toml
 check-views: $(HANDOFF_VIEWS)
 	$(READ_VIEWS) --lef $(FINAL).lef $(foreach corner,$(VIEW_CORNERS),--lib $(FINAL)_$(corner).lib)
+	$(READ_VIEWS_800) --lef $(FINAL).lef $(foreach corner,$(VIEW_CORNERS),--lib $(FINAL)_$(corner).lib)
 
 check-views-selftest: $(HANDOFF_VIEWS)
 	python3 tests/cases/move_lef_pin.py $(FINAL).lef $(FLOW_DIR)/moved_pin.lef
@@ -203,6 +218,17 @@ equivalence: $(FLOW_DIR)/6_scan_chains.odb
 	$(call equiv_command,$(FLOW_DIR)/6_scan_chains.v,$(FLOW_DIR)/synth/stages,$(FLOW_DIR)/equivalence)
 
 ci-flow: $(FLOW_DIR)/6_scan_chains.odb check-floorplan
+
+# ENDPOINT SLACK
+# Setup slack of every endpoint at SS by unit and path class, the 20 worst paths and the clock insertion spread, on
+# one stage's database (ENDPOINT_STAGE, default 8_cts), into build/flow/endpoints/STAGE.
+ENDPOINT_STAGE ?= 8_cts
+endpoint-slack: $(FLOW_DIR)/$(ENDPOINT_STAGE).odb
+	ENDPOINT_STAGE=$(ENDPOINT_STAGE) ENDPOINT_OUT=$(FLOW_DIR)/endpoints/$(ENDPOINT_STAGE) \
+	  $(call pnr_command,flow/endpoint_slack.tcl,$(FLOW_DIR)/logs/endpoints_$(ENDPOINT_STAGE).log) > /dev/null 2>&1 || \
+	  (tail -30 $(FLOW_DIR)/logs/endpoints_$(ENDPOINT_STAGE).log; exit 1)
+	@grep "^ENDPOINTS" $(FLOW_DIR)/logs/endpoints_$(ENDPOINT_STAGE).log
+	@cat $(FLOW_DIR)/endpoints/$(ENDPOINT_STAGE)/classes.txt | head -12
 
 # PROJECT CHECKS
 # What sign-off does not measure, each with its self-test on a bad input. OWN_CHECKS=ci runs them on the CI flow's

@@ -41,18 +41,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=ml53 +seed=1",
-      "+test=close_together +seed=1",
-      "+test=chunk_edges +seed=1",
-      "+test=repeat +seed=1 +also=of_lowprob_repeat",
-      "+test=rle +seed=1",
-      "+test=lowprob +seed=1",
-      "+test=backpressure +seed=1",
-      "+test=resets +seed=1 +also=reset_boundary",
-      "+test=ring_config +seed=1 +also=link_status",
-      "+test=split_pressure +seed=1",
-      "+test=mark_after_split +seed=1"
+      "+test=workload +seed=1 +period_ns=1.25",
+      "+test=ml53 +seed=1 +period_ns=1.25",
+      "+test=close_together +seed=1 +period_ns=1.25",
+      "+test=chunk_edges +seed=1 +period_ns=1.25",
+      "+test=repeat +seed=1 +also=of_lowprob_repeat +period_ns=1.25",
+      "+test=rle +seed=1 +period_ns=1.25",
+      "+test=lowprob +seed=1 +period_ns=1.25",
+      "+test=backpressure +seed=1 +period_ns=1.25",
+      "+test=resets +seed=1 +also=reset_boundary +period_ns=1.25",
+      "+test=ring_config +seed=1 +also=link_status +period_ns=1.25",
+      "+test=split_pressure +seed=1 +period_ns=1.25",
+      "+test=mark_after_split +seed=1 +period_ns=1.25"
     ]
   },
   "spec": "doc/spec.rst",

@@ -21,17 +21,17 @@ set ring [at_mean_arrival ring_clk]
 
 # sequence link
 set seq_inputs [get_ports {seq_valid seq_data[*]}]
-set_input_delay {*}$core -max 450 $seq_inputs
+set_input_delay {*}$core -max $seq_budget $seq_inputs
 set_input_delay {*}$core -min 0 $seq_inputs
-set_output_delay {*}$core -max 450 [get_ports seq_ready]
+set_output_delay {*}$core -max $seq_budget [get_ports seq_ready]
 set_output_delay {*}$core -min 0 [get_ports seq_ready]
 
 # descriptor and table stream
 set stream_inputs [get_ports {desc_ready tbl_ready}]
 set stream_outputs [get_ports {desc_valid desc_data[*] tbl_valid tbl_last tbl_data[*]}]
-set_input_delay {*}$core -max 500 $stream_inputs
+set_input_delay {*}$core -max $stream_budget $stream_inputs
 set_input_delay {*}$core -min 0 $stream_inputs
-set_output_delay {*}$core -max 500 $stream_outputs
+set_output_delay {*}$core -max $stream_budget $stream_outputs
 set_output_delay {*}$core -min 0 $stream_outputs
 
 # register ring
@@ -47,19 +47,19 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock ring_clk [get_ports {ring_rst_n engine_id[*]}]
 # Each reset port enters a two-flop synchronizer in its own domain, so only the first stage needs a bounded arrival.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 # A reset edge may land in any cycle, so a hold check on it means nothing.
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 # engine_id is tied at the controller top and never changes while a clock runs; the bound only keeps its wires short.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {engine_id[*]}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {engine_id[*]}]
 # A static input has no edge to hold against.
 set_false_path -hold -from [get_ports {engine_id[*]}]
 
 # CLOCK DOMAIN CROSSINGS
 # The domains meet only at two-flop synchronizers and the words that their four-phase handshakes hold stable, so one core cycle bounds the skew between bits.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Same bound for the counter word and acknowledge going back to the ring.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # The receiving synchronizer resolves any arrival, so no hold relation exists between the asynchronous clocks.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Same for the way back to the ring.

@@ -1,3 +1,7 @@
+# GRADE
+# Shift runs at 100 MHz in both grades; the grade sets only the crossing bound of the common part.
+source [file join [file dirname [info script]] grade.tcl]
+
 # CLOCKS
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]

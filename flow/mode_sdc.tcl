@@ -1,4 +1,4 @@
-# One mode's constraints (MODE = func or shift) as the routed block sees them, for the controller top: the port budgets
+# One mode's constraints (MODE = func or shift) of one clock grade (GRADE = 1067 or 800) as the routed block sees them, for the controller top: the port budgets
 # resolved to the register nearest the mean clock arrival at every corner of the views.
 # The parasitics go in ahead of the SDC, as sign-off reads them, so that the clock arrivals are those of the routed tree.
 set corners {SS TT FF}
@@ -13,4 +13,4 @@ foreach corner $corners {
   read_spef -corner $corner $final/fse_table_stage.spef
 }
 read_sdc constraints/$::env(MODE).sdc
-write_sdc $final/fse_table_stage_$::env(MODE).sdc
+write_sdc $final/fse_table_stage_$::env(MODE)_$::env(GRADE).sdc

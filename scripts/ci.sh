@@ -15,13 +15,14 @@ step() {
 }
 
 # FUNCTION LANE
-# The model, the project's bench with its probes inside the design (which sign-off's bench build leaves out), then
-# the sign-off checks of the RTL and the bench, coverage and mutants, with six cores.
+# The model, the project's bench at the 1066.7 MHz period with its probes inside the design (which sign-off's bench
+# build leaves out), then the sign-off checks of the RTL and the bench, coverage and mutants of the 1066.7 MHz
+# configuration, with six cores.
 (
   step model make model-check
   step model_fault make model-fault
-  step bench make bench
-  step signoff_function signoff run signoff/fse_table_stage.toml -j 6 --only "${SIGNOFF_ONLY:-lock,design,bench,coverage,mutants}" --out build/signoff/ci_function
+  step bench make bench BENCH_PERIOD=0.9375
+  step signoff_function signoff run signoff/fse_table_stage_1067.toml -j 6 --only "${SIGNOFF_ONLY:-lock,design,bench,coverage,mutants}" --out build/signoff/ci_function
 ) &
 function_lane=$!
 
@@ -31,7 +32,7 @@ function_lane=$!
 step flow make ci-flow
 step own_checks make own-checks OWN_CHECKS=ci
 step equivalence make equivalence
-step signoff_early signoff run signoff/fse_table_stage.toml -j 8 --early build/flow/6_scan_chains.def --out build/signoff/ci_early
+step signoff_early signoff run signoff/fse_table_stage_1067.toml -j 8 --early build/flow/6_scan_chains.def --out build/signoff/ci_early
 wait "$function_lane"
 
 passed=0

@@ -67,13 +67,17 @@ sources.VSS = [
   ["M9", 153.3, 199.0], ["M9", 153.3, 205.0], ["M9", 153.3, 211.0], ["M9", 153.3, 249.0], ["M9", 153.3, 255.0], ["M9", 153.3, 261.0],
 ]
 
+# Both grades read one set of constraints; GRADE picks the period, the port budgets and the crossing bound
+# (constraints/grade.tcl). This configuration signs off the 800 MHz grade on the layout closed at 1066.7 MHz.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { GRADE = "800" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { GRADE = "800" }
 
 [[macro]]
 name = "fakeregfile_64x64"
