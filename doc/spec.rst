@@ -11,11 +11,13 @@ Targets
 =============================  =================================================================
 Item                           Target
 =============================  =================================================================
-core_clk                       800 MHz (1.25 ns), SS 0.63 V 100 C, 5% OCV; hold also at FF
+core_clk                       1066.7 MHz (0.9375 ns) from release 2.0, and 800 MHz (1.25 ns) on the
+                               same layout; SS 0.63 V 100 C, 5% OCV; hold also at FF
 ring_clk                       100 MHz, asynchronous to core_clk; scan shift at 100 MHz
 Uncertainty                    setup 40 ps on core_clk, 300 ps on ring_clk; hold 8 ps
-Port budgets                   450 ps outside on the sequence link, 500 ps on descriptor and
-                               table stream, 4.5 ns on the ring and on scan ports in shift mode
+Port budgets                   36% of the period outside on the sequence link (337.5 ps, 450 ps at
+                               800 MHz), 40% on descriptor and table stream (375 ps, 500 ps), 4.5 ns
+                               on the ring and on scan ports in shift mode
 Throughput                     one sequence per cycle, sustained
 Chunk-count update             one cycle, no stall on equal codes back to back
 Close to descriptor valid      at most 400 core_clk cycles
@@ -28,7 +30,7 @@ Static IR drop                 at most 3% per rail, with 2.5 mW for each SRAM ma
 Clocks, resets and modes
 ------------------------
 
-``core_clk`` runs the whole data path. ``ring_clk`` runs only the ring node and the ring side of two handshakes. Modes are ``func`` (core_clk at 1.25 ns) and ``shift`` (core_clk at 10 ns, scan_en and test_mode high). The design has full scan with synchronous reset: every flip-flop has a synchronous reset or none, and 16 chains are stitched after placement (15 on core_clk, one on ring_clk). Clock gates are the kit's ICG cell behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``.
+``core_clk`` runs the whole data path. ``ring_clk`` runs only the ring node and the ring side of two handshakes. Modes are ``func`` (core_clk at 0.9375 ns, or 1.25 ns in the 800 MHz grade; Release 2.0) and ``shift`` (core_clk at 10 ns, scan_en and test_mode high). The design has full scan with synchronous reset: every flip-flop has a synchronous reset or none, and 16 chains are stitched after placement (15 on core_clk, one on ring_clk). Clock gates are the kit's ICG cell behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``.
 
 Each reset port passes through a two-flop synchronizer in its own domain (``reset_sync``). The synchronized core reset also gates ``seq_ready``, ``desc_valid`` and ``tbl_valid`` directly, so that they fall one edge after the synchronizer's second stage does and no transfer is made while the logic behind them is in reset.
 
@@ -386,6 +388,8 @@ Regular-Vt cells are used because most of the design's logic is regular-Vt, so a
 ECO of release 1.4
 ------------------
 
+Release 2.0 folds this change into the RTL (Release 2.0: the 1066.7 MHz grade). The ECO stage below is built from release 1.4's commit, 6874e63; the section stays as the record of how release 1.4 was made.
+
 Release 1.4 adds two read-only registers, LINK_STATUS at 0x15 and REVISION at 0x0F (interface document, Registers and Link status), by a change of metal only on release 1.3's routed layout. The match finder's contract excludes a literal-length code above 35, a match-length code above 52 and a set reserved bit (23 to 19). The intake clamps such codes and ignores those bits, so a faulty match finder gets tables that disagree with the codes the encoder will code, and nothing recorded it. Three sticky flags in the intake now record a taken sequence that breaks each rule. They travel to the ring side in the counter snapshot as bits 82 to 80, and REVISION reads 1 so that software can tell the two releases apart. Counting does not change.
 
 **Base and patch.** The base is release 1.3: ``rtl/`` and the flow scripts stay as they are, and make rebuilds run 35's layout from them. The RTL change (``eco/rtl.patch``) and the bench change (``eco/bench.patch``) are applied by make to a copy of ``rtl/``, ``tb/`` and ``model/`` in ``build/eco/src``. The copy's file list names the copy's own files, and the base synthesis script synthesizes the copy in a folder of its own, ``build/eco/synth``, so the base netlist and DEF are never rebuilt from the patch. The ECO stage stops unless both of these hold:
@@ -478,6 +482,116 @@ mutants                    26 of 30 and 14 of 20 or more,    27 of 30, 20 of 20;
 DRC draws                  a union of 376 of the 580         479 windows over 20 draws, 48 of     met
                            windows or more                   the 49 that hold the ECO's wiring
 =========================  ================================  ===================================  ======
+
+Release 2.0: the 1066.7 MHz grade
+---------------------------------
+
+The controller's next grade runs its buffer fabric, and this block, on the CK of LPDDR5X-8533: 1066.7 MHz, a period of 0.9375 ns. Release 2.0 closes the block at that clock with the function of release 1.4, the same ports and pin order, the same memory map of 11 macros, the same latencies in cycles and the same outline, so that it drops into the controller's four slots unchanged. The same layout is signed off at 800 MHz as well, so one GDS serves both grades.
+
+**Function.** Release 1.4's change is part of the RTL: ``rtl/`` holds every hunk of the ECO's RTL patch except its file list, which named the copy's files (the folded files equal the patched copy apart from ``rtl/files.f``), and ``tb/`` holds the bench patch. The ring_config run carries the link_status phase in both design files, and neither configuration allows ``seq_data[23:19]`` to go unread. REVISION still reads 1, since the function is release 1.4's. The ECO stage and its configuration have left the repository; release 1.4 is built from its own commit.
+
+Clock grades and budgets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+One set of constraints serves both grades. ``GRADE`` (1067 or 800, a Tcl or environment variable, with no default) picks the core period, the budgets outside the block and the crossing bound; each sign-off configuration sets it for its modes, and the flow closes at 1067.
+
+======================================  ====================  ====================
+Item                                    1066.7 MHz            800 MHz
+======================================  ====================  ====================
+core_clk in func                        0.9375 ns             1.25 ns
+uncertainty, setup and hold             40 ps, 8 ps           40 ps, 8 ps
+sequence link, outside (36%)            337.5 ps              450 ps
+descriptor and table stream (40%)       375 ps                500 ps
+crossings and asynchronous inputs       0.9375 ns             1.25 ns
+ring ports, ring_clk, scan shift        4.5 ns, 10 ns, 10 ns  4.5 ns, 10 ns, 10 ns
+scan ports in func (the link's edge)    337.5 ps              450 ps
+bench period (``+period_ns``)           0.9375 ns             1.25 ns
+======================================  ====================  ====================
+
+The fabric's jitter does not scale with its frequency, so the uncertainties stay. The partitions around the block run on the same clock and keep their share of the cycle. The inside share of a link input falls from 760 ps to 560 ps less the uncertainty, and of a stream input or output from 710 ps to 522.5 ps. The combinational arc from ``seq_data`` to ``seq_ready`` keeps 937.5 - 2 x 337.5 = 262.5 ps inside, less the uncertainty. A crossing keeps its bound of one core period, now 0.9375 ns: the words cross two core periods before they are taken, so the bound still leaves a cycle of margin.
+
+Measurement
+~~~~~~~~~~~
+
+The folded RTL went through synthesis, placement and the clock tree at 0.9375 ns with release 1.4's flow unchanged (run 43, commit 77fceeb). ``make endpoint-slack`` reads every constrained endpoint at SS in the functional mode and sorts it by path class and by the units at its two ends (run record of release 2.0, run 43):
+
+==============  =========  =======  ===============  ===========
+Class           Endpoints  Failing  Under +40 ps     Worst (ps)
+==============  =========  =======  ===============  ===========
+between units   44,134     0        33               +18.4
+inside a unit   21,458     0        59               +28.1
+gate enables    2,028      0        0                +113.7
+from ports      253        0        0                +61.5
+to ports        228        0        0                +68.4
+port to port    1          0        1                +34.1
+==============  =========  =======  ===============  ===========
+
+Before the tree stage's repair, setup read -27.5 ps on 151 endpoints; after it, every endpoint met, with 92 under +40 ps. The worst are spread over more than thirty unit pairs, none with more than eight endpoints under +40 ps: the histogram-to-cost paths (``u_block_of`` to ``u_cost.u_merged_of``, +18.4 ps), the builders' lanes, stage A's price terms and the normalizers. No class and no unit stands out. The registers' clock arrivals at SS span 397.0 to 421.5 ps (24.5 ps), and the SRAM clock pins arrive at up to 452.3 ps, after the registers. The closing flags of the sequence link (G2 of the plan's review) are the worst port inputs: ``seq_data[17]`` to the splitter's ``pass_state`` at +61.5 ps, and ``seq_data[17:18]`` into ``close_settle``, ``close_pending``, ``rule_ok``, ``open_field`` and ``block_count`` at +66 to +76 ps. The same flow routed the block (run 44) to +15.4 ps of setup and +17.2 ps of hold at FF in its own timing, with global route's repair aiming at +55 ps and stopping at +8.2 ps.
+
+Levers
+~~~~~~
+
+In the plan's order, cheapest first, each judged against the measurement:
+
+1. **Threshold voltage.** LVT is the primary flavour, as before, and RVT serves paths with slack. The repair at global route aimed at +55 ps and reached +8.2 ps with LVT and RVT alone (run 44), so the cells, not the effort, limit it. From release 2.0 the setup repair of the tree stage, of global route and of the ECO stage may take SLVT cells; design and hold repair, the clock tree and the flip-flops may not. Sign-off's size of the SLVT share stays the project's check (at most 28% of the cells), and the power target counts their leakage.
+2. **Clock tree.** The registers' arrivals span 24.5 ps at SS (run 43), so a path between two registers loses at most that much to the tree. The plan's span of 167.5 to 393.1 ps was read on release 1.3 by another measure; the flow's own reading of the registers on the folded RTL gives no reason to change the tree, which is left as it is, and sign-off's clock figures of each layout stand in the run records. Clock-gate enables are the class with the most room (+113.7 ps).
+3. **Placement by unit.** No unit pair holds a cluster of late paths, so the floorplan does not change.
+4. **RTL.** One change, on the sequence link (RTL changes). No path outside it needs one.
+
+RTL changes
+~~~~~~~~~~~
+
+The closing flags ``seq_data[18:17]`` pass ``take_close`` (the intake: taken and closing) into four terms of the splitter: ``split_now``, ``fold_now``, ``cancel_now`` and ``in_flight_next``. This is the only path of the block whose time outside is set by the partition in front, and it keeps no cycle to spare: the refusal of a closing sequence, the drop of a split in the same cycle and the cancel one cycle later are cycle-exact and the bench checks them. The flow reads it at +61.5 ps after the tree (run 43), the least margin of any port input, while release 1.4's timing model puts it at about 610 ps inside the block, which would read about -50 ps at 0.9375 ns. The two readings differ in how synthesis and repair built the cone, so the margin rests on their choices. The splitter therefore forms each of the four terms from registered state for both values of ``take_close``, and ``take_close`` selects between them last:
+
+* ``split_now`` and ``fold_now`` are zero when ``take_close`` is high, and their registered forms otherwise;
+* ``in_flight_next`` is one when ``take_close`` is high;
+* ``cancel_now`` is ``window && !rule_ok`` when ``take_close`` is high, and zero otherwise.
+
+The function is unchanged: each term equals its release 1.4 form for either value of ``take_close``, which equivalence proves against the RTL and the bench's split, cancel and stall runs (``mark_after_split``, ``split_pressure``, ``close_together``, ``backpressure``) check at the bench period of both grades. The run records name this path's slack in every layout. The setup repair may give the cone SLVT cells where it needs them (Levers).
+
+Cycle budget
+~~~~~~~~~~~~
+
+No cycle changes. ``BUILD_LANES`` stays 4, since the locked bench assumes four lanes (G1 of the plan's review). Stage B for a 512-state table stays at 205 cycles (13 + 512/4 + 64), within 185 to 212; no stage is added to pricing, stage A or stage B, so none of the 14 cycles between 386 and 400 is spent; the chunk-count update stays a one-cycle loop, and throughput stays one sequence per cycle. The bench at 0.9375 ns measures the same cycle counts as at 1.25 ns, since the design counts in cycles.
+
+Hold
+~~~~
+
+The faster cells and SLVT repair shorten short paths. The flow counts the hold buffers of each layout by cause: on a scan hop (the buffer drives a scan input), on a port input (it follows an input port's buffer), or between registers, split into registers on one clock leaf and on two. The larger causes are removed where they arise, if the count shows one that the flow can avoid: for scan hops between leaves, by ordering each chain by leaf. Release 1.3's 4,072 hold buffers over release 1.1 are traced by the same count on both layouts, rebuilt from their commits.
+
+Power target
+~~~~~~~~~~~~
+
+The limits assume 27.50 mW for the 11 macros, which does not scale with the clock. Of release 1.4's 38.70 mW at TT, the block's own 11.20 mW is 14.0 pJ a sequence at 800 MHz. At 1066.7 MHz that energy may grow by at most 20% for low-Vt leakage and stronger cells: 27.50 + 11.20 x 1.333 x 1.20 = 45.4 mW at most at TT on the workload run at 0.9375 ns, with leakage and the low-Vt cell counts reported apart. At 800 MHz the same layout's power is reported beside release 1.4's 38.70 mW; it is not a target, since the 800 MHz parts may keep release 1.4.
+
+Layout
+~~~~~~
+
+The same outline (the locked die-area goal), pin order, floorplan script and grid. Macros move only where a report gives the reason; run 43 gives none. Spare cells stay at 1% to 2% of the cell area and within 30 um of every cell. Full scan in 16 chains, shift at 100 MHz. Static IR drop within 3% per rail.
+
+Targets of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+=====================================  ==================================================
+Figure                                 Target
+=====================================  ==================================================
+sign-off at 1066.7 MHz                 SIGNOFF PASS with ``--release`` from a clean clone,
+                                       nothing pending, the project's checks passing
+sign-off at 800 MHz, same layout       SIGNOFF PASS with ``--release``, same clean clone
+setup at SS, 1066.7 MHz                +40 ps or more (sign-off)
+hold at FF                             +12.5 ps or more (sign-off)
+port register skew                     within sign-off's limit
+workload power at TT, 1066.7 MHz       45.4 mW or less, leakage apart
+IR drop, each rail                     3% or less
+close to descriptor                    400 cycles or fewer (bench at 0.9375 ns)
+throughput                             1,000 sequences per kcycle or more
+coverage                               90% of lines and of branches or more
+mutants                                26 of 30 and 14 of 20 or more, survivors listed
+DRC draws                              a union of 376 of the 580 windows or more
+SLVT share                             28% of cells or less
+=====================================  ==================================================
+
+Where three different, well-founded attempts miss a target, the best figure, what limits it and the three attempts' records stand here and in the README's open items, with a pending row.
 
 Sizes
 -----
@@ -584,5 +698,7 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit d933fec: the files under ``rtl/`` as that commit holds them are what runs 9 and 10 lay out and sign off. From run 11 on, the layouts carry the RTL of commit 4883b29, which holds the one change below; release 1.0 is built from it. A later RTL change needs a reason from a report, a review or a failing test, and the run record of its layout names that reason. Two such changes have been made. The first is the cancel of a split by a closing sequence that follows it while the split block is still in the table pipeline (Cancelling a split). Its reasons are the bench run ``mark_after_split``, which measured 163 cycles with ``seq_ready`` low when a 128 KiB mark followed a split within stage A's time, and the design review (second review, case 5). The same change guards the two reads that could pass the end of a vector (the chunk counters' read select and the description packer's count select), so that the equivalence reference holds no unknown values. The run record of the layout that carries the change names both reasons. The second is the clock gating of release 1.1 (Clock gating). Its reason is the power and cell report of release 1.0's layout in the run record of run 16, which shows 15.07 mW in the 16,070 flip-flops that are clocked on every edge and 10,678 flip-flops with a hold select; the function, ports, memory map, latencies and outline do not change.
+
+Release 2.0 takes two more. The first is the fold of release 1.4's link status registers into the RTL (Release 2.0: the 1066.7 MHz grade, Function), whose reason is release 1.4 itself: its patch, signed off in run 41, enters ``rtl/`` unchanged but for the file list. The second is the splitter's four terms on the sequence link, formed for both values of ``take_close`` with ``take_close`` as the last select (Release 2.0, RTL changes). Its reasons are the measurement of run 43, in which the closing flags' paths are the worst port inputs (+61.5 ps at SS after the tree, at 0.9375 ns) on a path that can't gain a cycle, and the plan's review (G2), which reads the same path at about -50 ps on release 1.4's timing model. No cycle count changes.
 
 The outline is fixed with the RTL. The die and the core are one rectangle, 192.888 um wide and 289.440 um tall (aspect 1.5006, long edge west, 1,072 rows of 0.270 um, 55,830 um2). The frozen netlist fills it to 54% at the start of global placement: 30,071 um2 of cells, taps and macros over the core (24,179 um2 of cells after the scan swap, 5,666 um2 of macros, the rest taps). After the clock tree and timing repair the cells fill 56.4% (run 9). The floorplan script derives this outline from the placed cell area of run 8 and the 54% target, and stops if it would give another one. After release 1.0 the core was inset by one row at the north and south edges of the same die, so that the row rails and their vias stay inside the outline: 1,070 rows and 55,725 um2 of core, over which the same start reads 54.1% (run 17).
