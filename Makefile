@@ -221,10 +221,12 @@ ci-flow: $(FLOW_DIR)/6_scan_chains.odb check-floorplan
 
 # ENDPOINT SLACK
 # Setup slack of every endpoint at SS by unit and path class, the 20 worst paths and the clock insertion spread, on
-# one stage's database (ENDPOINT_STAGE, default 8_cts), into build/flow/endpoints/STAGE.
+# one stage's database (ENDPOINT_STAGE, default 8_cts; ENDPOINT_SPEF for extracted parasitics), into
+# build/flow/endpoints/STAGE.
 ENDPOINT_STAGE ?= 8_cts
+ENDPOINT_SPEF ?=
 endpoint-slack: $(FLOW_DIR)/$(ENDPOINT_STAGE).odb
-	ENDPOINT_STAGE=$(ENDPOINT_STAGE) ENDPOINT_OUT=$(FLOW_DIR)/endpoints/$(ENDPOINT_STAGE) \
+	ENDPOINT_STAGE=$(ENDPOINT_STAGE) ENDPOINT_SPEF=$(ENDPOINT_SPEF) ENDPOINT_OUT=$(FLOW_DIR)/endpoints/$(ENDPOINT_STAGE) \
 	  $(call pnr_command,flow/endpoint_slack.tcl,$(FLOW_DIR)/logs/endpoints_$(ENDPOINT_STAGE).log) > /dev/null 2>&1 || \
 	  (tail -30 $(FLOW_DIR)/logs/endpoints_$(ENDPOINT_STAGE).log; exit 1)
 	@grep "^ENDPOINTS" $(FLOW_DIR)/logs/endpoints_$(ENDPOINT_STAGE).log

@@ -303,7 +303,7 @@ hold_scan_enable 1
 # Setup is repaired with the mode ports held as in functional mode, so no repair buffers the scan_en tree (run 18);
 # hold is repaired with them free, for the shift paths too.
 set_case_analysis 0 $mode_ports
-repair_timing -setup -setup_margin 15
+with_slvt_logic {repair_timing -setup -setup_margin 15}
 unset_case_analysis $mode_ports
 repair_timing -hold -hold_margin 15
 

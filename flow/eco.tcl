@@ -44,7 +44,7 @@ if {$failing} {
   repair_design
   hold_scan_enable 1
   set_case_analysis 0 [get_ports {scan_en test_mode}]
-  repair_timing -setup -setup_margin $setup_target
+  with_slvt_logic {repair_timing -setup -setup_margin $setup_target}
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_timing -hold -hold_margin $hold_target
   mend_scan_enable

@@ -1,6 +1,6 @@
 # Setup slack of every endpoint at SS in the functional mode, by unit and by path class, with the worst paths and
 # the core clock's insertion spread at the registers. Reads a stage's database (ENDPOINT_STAGE, default 8_cts) with
-# placement parasitics, or the routed ones where the stage has a SPEF beside it. Writes to ENDPOINT_OUT:
+# placement parasitics, or with the extracted ones named by ENDPOINT_SPEF. Writes to ENDPOINT_OUT:
 #   endpoints.csv   one row an endpoint: slack_ps, class, start unit, end unit, startpoint, endpoint
 #   classes.txt     count, failing, under the 40 ps target and worst slack of each class, and of each unit pair
 #   worst.rpt       the 20 worst paths, in full
@@ -16,7 +16,11 @@ set out $::env(ENDPOINT_OUT)
 file mkdir $out
 read_db $::env(FLOW_DIR)/$stage.odb
 source flow/rc.tcl
-estimate_parasitics -placement
+if {[info exists ::env(ENDPOINT_SPEF)] && $::env(ENDPOINT_SPEF) ne ""} {
+  read_spef $::env(ENDPOINT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 read_functional_sdc held
 
 proc unit_of {pin} {
@@ -86,7 +90,20 @@ foreach row [lsort -real -index 4 $rows] {
 }
 close $file
 
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $out/worst.rpt
+# The 20 worst endpoints over every path group, each path in full.
+set rows {}
+set file [open $out/endpoints.csv r]
+gets $file
+while {[gets $file line] >= 0} { lappend rows [split $line ,] }
+close $file
+set report [open $out/worst.rpt w]
+close $report
+foreach row [lrange [lsort -real -index 0 $rows] 0 19] {
+  set endpoint [lindex $row 5]
+  set pins [get_pins -quiet $endpoint]
+  if {![llength $pins]} { set pins [get_ports $endpoint] }
+  report_checks -path_delay max -to $pins -fields {slew cap fanout} -digits 1 >> $out/worst.rpt
+}
 
 # CLOCK INSERTION
 set ::clock_tree_built 1
@@ -94,13 +111,23 @@ set found [::clock_arrival::sinks core_clk]
 set file [open $out/insertion.txt w]
 dict for {corner pins} $found {
   set rows {}
-  dict for {pin time} $pins { lappend rows [list $pin $time] }
+  set block [ord::get_db_block]
+  set macros {}
+  dict for {pin time} $pins {
+    # SRAM clock pins hang on the register tree after the build (flow/cts.tcl); they are listed apart.
+    if {[[[$block findInst [get_full_name [$pin instance]]] getMaster] isBlock]} {
+      lappend macros [list $pin $time]
+    } else {
+      lappend rows [list $pin $time]
+    }
+  }
   set rows [lsort -real -index 1 $rows]
   set times [lmap row $rows { lindex $row 1 }]
   puts $file [format "core_clk %s registers %d insertion least %.1f mean %.1f largest %.1f ps" $corner [llength $rows] \
     [lindex $times 0] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $times end]]
   foreach row [lrange $rows 0 9] { puts $file [format "  early %7.1f %s" [lindex $row 1] [get_full_name [lindex $row 0]]] }
   foreach row [lrange $rows end-9 end] { puts $file [format "  late  %7.1f %s" [lindex $row 1] [get_full_name [lindex $row 0]]] }
+  foreach row [lsort -real -index 1 $macros] { puts $file [format "  macro %7.1f %s" [lindex $row 1] [get_full_name [lindex $row 0]]] }
 }
 close $file
 puts "ENDPOINTS $stage endpoints $count"

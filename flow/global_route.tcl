@@ -31,7 +31,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # Setup is repaired up to the specification's release target at SS (+50 ps, Power) with 5 ps for routing: with
 # the tree's skew, the routed design of run 34 read +42.8 ps on one adder path, while fewer than ten endpoints lie
 # below +60 ps.
-repair_timing -setup -setup_margin 55
+with_slvt_logic {repair_timing -setup -setup_margin 55}
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 15
 mend_scan_enable

@@ -40,3 +40,25 @@ foreach cell [get_lib_cells *_ASAP7_75t_SL] {
     set_dont_use $cell
   }
 }
+
+# SLVT IN SETUP REPAIR
+# From release 2.0 the setup repair may take SLVT logic cells where a path needs them (specification, Release 2.0,
+# Levers): run 44's repair at global route aimed at +55 ps and stopped at +8.2 ps with LVT and RVT alone. Synthesis,
+# design and hold repair, the clock tree, flip-flops, clock gates and ties keep the policy above, so hold buffers and
+# the tree never leak like SLVT. The SLVT share stays under the timing stage's 28% check and sign-off's.
+proc with_slvt_logic {body} {
+  set freed {}
+  foreach cell [get_lib_cells *_ASAP7_75t_SL] {
+    set name [get_name $cell]
+    if {[string match *x1p* $name] || [string match *xp* $name] || [regexp {^(DFF|SDF|DHL|DLL|ICG|TIE)} $name]} continue
+    if {[get_property $cell dont_use]} {
+      unset_dont_use $cell
+      lappend freed $cell
+    }
+  }
+  puts "SLVT [llength $freed] logic cells open to setup repair"
+  set code [catch {uplevel 1 $body} result]
+  foreach cell $freed { set_dont_use $cell }
+  if {$code} { return -code $code $result }
+  return $result
+}
