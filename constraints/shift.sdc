@@ -1,5 +1,6 @@
 # GRADE
-# Shift runs at 100 MHz in both grades; the grade sets only the crossing bound of the common part.
+# Shift runs at 100 MHz in both grades; the grade sets the common part's port budgets of the sequence link and the
+# stream, and its crossing bound.
 source [file join [file dirname [info script]] grade.tcl]
 
 # CLOCKS

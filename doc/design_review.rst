@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, later by a second reading of the plan, a change after the RTL freeze by a third review, the clock gating of release 1.1 by a fourth, and the metal-only ECO of release 1.4 by a fifth. Each row is a failing case that they showed, with its fix in the specification and the run that covers it. Bench runs are named by their ``+test`` value, and a phase that a run carries after its own test by its ``+also`` value.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, later by a second reading of the plan, a change after the RTL freeze by a third review, the clock gating of release 1.1 by a fourth, the metal-only ECO of release 1.4 by a fifth, and the 1066.7 MHz grade of release 2.0 by a sixth. Each row is a failing case that they showed, with its fix in the specification and the run that covers it. Bench runs are named by their ``+test`` value, and a phase that a run carries after its own test by its ``+also`` value.
 
 First review
 ------------
@@ -289,3 +289,75 @@ The link status registers of release 1.4 (specification, ECO of release 1.4; int
      - ``make eco-diff`` and its self-test
 
 Checked and found sound by the reviewer: resets against the flags (a transfer at E0 + 1 is cleared at E0 + 2, and the first flag after a reset is set at E1 + 2), refused sequences, a flag set in a capture cycle (it goes with the next snapshot), the counter handshake after each reset alone, the spare mix for the logic (``REVISION`` needs no tie-high cell), the rebuild of run 35's DEF since release 1.3, and setup on the link (``seq_data[17]`` +149.7 ps).
+
+Sixth review
+------------
+
+The plan of release 2.0, the 1066.7 MHz grade (specification, Release 2.0), was reviewed twice. Rows G1 to G4 are the faults that the review of the plan found before work began, fixed in the plan. Rows F1 to F7 are from one reviewer who had no part in the work, with the requirements, the specification's section as written after the measurement of run 43 and before any RTL change, the locked limits of both grades and the built design's documents, RTL, constraints, bench and measurement record. The reviewer hunted faults against the budgets and limits, at mode and grade changes, and in the hold side of faster cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - The plan bought back added cycles by raising ``BUILD_LANES``. Stage B for 512 states is 13 + 512/L + 64 cycles: 180 at L = 5, 163 at 6. The locked bench's ``mark_after_split`` needs more than 184 cycles of stage-B work at the handover to cancel a split block in stage B, and its admission check assumes an N/4 build, so it fails for L of 5 or more. Pricing stages also eat the cycles to the 400-cycle bound.
+     - serious
+     - ``BUILD_LANES`` stays 4, and release 2.0 adds no cycle anywhere (specification, Release 2.0, Cycle budget).
+     - the locked bench's ``mark_after_split``, ``close_together`` and ``ml53`` at 0.9375 ns; sign-off's 400-cycle goal on the 1066.7 MHz configuration
+   * - G2
+     - The closing flags run through ``take_close`` into the splitter's ``split_now``, ``fold_now``, ``cancel_now`` and ``in_flight_next``, about 610 ps inside the block on release 1.4's timing model, which reads about -50 ps at 0.9375 ns. A stage can't be added, since the refusal, the same-cycle drop of a split and the cancel a cycle later are cycle-exact.
+     - serious
+     - The four terms, and the registers that they feed in the admission logic, are formed from registered state for both values of ``take_close``, which selects last; no cycle changes (specification, Release 2.0, RTL changes).
+     - setup from ``seq_data[18:17]`` in every run record from run 43 on; the bench's split, cancel and stall runs; equivalence of release 1.4's splitter RTL with the new netlist
+   * - G3
+     - The power target scaled all of release 1.4's 38.70 mW by the clock, although 27.50 mW of it is the limits' fixed macro assumption, and said power "as for release 1.4" (40.0 mW), which the block can't meet at 1066.7 MHz.
+     - serious
+     - One target at 1066.7 MHz: 27.50 + 11.20 x 1.333 x 1.20 = 45.4 mW at TT on the workload run, leakage reported apart; at 800 MHz the figure is reported beside release 1.4's.
+     - sign-off's power figure at both grades on one layout, split by the project's power breakdown
+   * - G4
+     - Applied whole, the ECO's RTL patch rewrites ``rtl/files.f`` to the copy's bare file names, so the locked ``tb/bench.mk`` and the simulator lane break on the first landing.
+     - serious
+     - Every hunk but the file list's is folded; ``+also=link_status`` joins the ring_config run in the design files; the main configuration's allowance for ``seq_data[23:19]`` goes.
+     - ``make bench`` and CI's function lane on the folded tree; the folded files compared with the patched copy (run record of release 2.0); sign-off's structure check without the allowance
+   * - F1
+     - The plan judged the tree by the registers' nominal arrival spread (24.5 ps), but with 5% OCV a path loses the late launch against the early capture on the part of about 400 ps of insertion that the two ends don't share. The worst path of run 43 launches at 435.6 ps and captures at 377.6 ps, 42.6 ps lost after reconvergence credit; the 20 worst lose 16 to 43 ps.
+     - serious
+     - The endpoint report's 20 worst paths carry their clock cost (late launch less early capture less reconvergence credit) in the run records, and the tree is changed only where that cost, not logic, bounds the last paths. The tree stays as it is while every layout meets the setup target with it.
+     - the clock cost of the 20 worst paths in the run records of runs 43 on; sign-off's setup at SS
+   * - F2
+     - The worst path of run 43 carries three hold buffers (98.7 ps) on a histogram register's output ahead of the split between the path to the cost estimator and the macro's write data, because the macros' clock pins arrive after every register (up to 452.3 ps). Of the 51 ``count_inverted`` nets, 27 start with hold buffers. No SLVT cell wins that back, and the plan's hold section did not cover hold delay on setup-critical nets.
+     - serious
+     - The hold buffers of each layout are counted by cause (``scripts/hold_causes.py``): on run 44's layout three quarters sit on scan hops between leaves, among them those on shared flop outputs, and the chains are now ordered by leaf once the tree is built (``flow/scan_order.tcl``): hops between leaves fell from 20,467 to 4,349 and global route's repair reached +29.4 ps, against +2.1 ps without (runs 45 and 46). A hold repair told to keep the setup repair's margin read the same +29.4 ps (run 47), so it was not kept. The macros' clocks stay, since the count puts 3.8% of the hold buffers on their inputs.
+     - the hold-buffer count by cause and the setup figures of each layout from run 45 on; the worst paths' hold buffers in the run records
+   * - F3
+     - The project's port-clock check required ``seq_data[23:19]`` to stay unconnected unless told otherwise, and the folded design reads them, so the own checks would fail on every release 2.0 layout.
+     - serious
+     - No input is reserved by default from release 2.0 (``checks/port_clocks.tcl``, ``PORT_CLOCKS_RESERVED`` = none), and the table in the integration notes is regenerated from the new layout.
+     - the port-clock check among the own checks on the release 2.0 layout, and its self-test on a layout without a tree
+   * - F4
+     - Sign-off's equivalence compares the netlist with the new RTL, not the new splitter with release 1.4's, and synthesis may not keep ``take_close`` as the last select. The weakest port path is the through arc ``seq_data[18]`` to ``seq_ready`` (+34.1 ps after the tree in the flow), which the change does not touch.
+     - minor
+     - Equivalence of release 1.4's RTL with the netlist of the new RTL is proved once with the equivalence checker. The through arc is named in the levers, and each run record gives its slack in the flow and in sign-off.
+     - the RTL-to-netlist proof in the run record; setup of the through arc in sign-off
+   * - F5
+     - One GDS serves both grades, but at 800 MHz the plan only reports power. A block that spends its whole allowance takes 27.50 + 11.20 x 1.20 = 40.94 mW at 800 MHz, above the 40.0 mW target of releases 1.3 and 1.4. The plan also said both that leakage is apart and that the target counts it.
+     - minor
+     - At 800 MHz the same layout is judged against 40.0 mW as well, and a miss is listed; leakage counts in both figures and is reported apart besides.
+     - sign-off's power figure on both configurations, with the project's power breakdown, in the run record
+   * - F6
+     - "None of the 14 cycles between 386 and 400" treats the bench's worst case as the bound: the specification's own derivation gives 398 for any admitted block, so the analytic margin is 2 cycles. Figures that cross from the ring (10 ns in both grades) change in core cycles with the grade.
+     - minor
+     - The cycle budget states the 2-cycle analytic margin, and names the ring-related figures that change with the period.
+     - ``close_together`` and ``mark_after_split`` at 0.9375 ns; the bench figures of both grades
+   * - F7
+     - Wording: 760 and 560 ps already had the uncertainty taken off; the scan ports are on the north edge; 93 endpoints, not 92, lie under +40 ps; the shift SDC's comment left out that the grade sets its budgets too.
+     - minor
+     - The text is corrected.
+     - reading of the specification and constraints
+
+Checked and found sound by the reviewer: the grade variable (each SDC reads it, each configuration's values match its locked limits: periods, port budgets, the crossing bound and the scan ports' budget in the functional mode), the 800 MHz sign-off being looser in setup and equal in hold, the budget arithmetic (337.5, 375 and 222.5 ps), the power arithmetic (45.42 mW), SLVT held to setup repair with hold repair after it in every stage, the crossing bounds of one period against the two-period margin of the synchronizers, the port-register skew limit at 0.9375 ns (46.9 ps against 21.1 ps on release 1.4), and stage B's 205 cycles.

@@ -504,11 +504,11 @@ sequence link, outside (36%)            337.5 ps              450 ps
 descriptor and table stream (40%)       375 ps                500 ps
 crossings and asynchronous inputs       0.9375 ns             1.25 ns
 ring ports, ring_clk, scan shift        4.5 ns, 10 ns, 10 ns  4.5 ns, 10 ns, 10 ns
-scan ports in func (the link's edge)    337.5 ps              450 ps
+scan ports in func (link's budget)      337.5 ps              450 ps
 bench period (``+period_ns``)           0.9375 ns             1.25 ns
 ======================================  ====================  ====================
 
-The fabric's jitter does not scale with its frequency, so the uncertainties stay. The partitions around the block run on the same clock and keep their share of the cycle. The inside share of a link input falls from 760 ps to 560 ps less the uncertainty, and of a stream input or output from 710 ps to 522.5 ps. The combinational arc from ``seq_data`` to ``seq_ready`` keeps 937.5 - 2 x 337.5 = 262.5 ps inside, less the uncertainty. A crossing keeps its bound of one core period, now 0.9375 ns: the words cross two core periods before they are taken, so the bound still leaves a cycle of margin.
+The fabric's jitter does not scale with its frequency, so the uncertainties stay. The partitions around the block run on the same clock and keep their share of the cycle. With the 40 ps setup uncertainty taken off, the inside share of a link input falls from 760 ps to 560 ps, and of a stream input or output from 710 ps to 522.5 ps. The combinational arc from ``seq_data`` to ``seq_ready`` keeps 937.5 - 2 x 337.5 = 262.5 ps inside, 222.5 ps after the uncertainty. A crossing keeps its bound of one core period, now 0.9375 ns: the words cross two core periods before they are taken, so the bound still leaves a cycle of margin.
 
 Measurement
 ~~~~~~~~~~~
@@ -526,7 +526,7 @@ to ports        228        0        0                +68.4
 port to port    1          0        1                +34.1
 ==============  =========  =======  ===============  ===========
 
-Before the tree stage's repair, setup read -27.5 ps on 151 endpoints; after it, every endpoint met, with 92 under +40 ps. The worst are spread over more than thirty unit pairs, none with more than eight endpoints under +40 ps: the histogram-to-cost paths (``u_block_of`` to ``u_cost.u_merged_of``, +18.4 ps), the builders' lanes, stage A's price terms and the normalizers. No class and no unit stands out. The registers' clock arrivals at SS span 397.0 to 421.5 ps (24.5 ps), and the SRAM clock pins arrive at up to 452.3 ps, after the registers. The closing flags of the sequence link (G2 of the plan's review) are the worst port inputs: ``seq_data[17]`` to the splitter's ``pass_state`` at +61.5 ps, and ``seq_data[17:18]`` into ``close_settle``, ``close_pending``, ``rule_ok``, ``open_field`` and ``block_count`` at +66 to +76 ps. The same flow routed the block (run 44) to +15.4 ps of setup and +17.2 ps of hold at FF in its own timing, with global route's repair aiming at +55 ps and stopping at +8.2 ps.
+Before the tree stage's repair, setup read -27.5 ps on 151 endpoints; after it, every endpoint met, with 93 under +40 ps (the through arc from ``seq_data[18]`` to ``seq_ready`` among them, at +34.1 ps). The worst are spread over more than thirty unit pairs, none with more than eight endpoints under +40 ps: the histogram-to-cost paths (``u_block_of`` to ``u_cost.u_merged_of``, +18.4 ps), the builders' lanes, stage A's price terms and the normalizers. No class and no unit stands out. The registers' clock arrivals at SS span 397.0 to 421.5 ps (24.5 ps), and the SRAM clock pins arrive at up to 452.3 ps, after the registers. The closing flags of the sequence link (G2 of the plan's review) are the worst port inputs: ``seq_data[17]`` to the splitter's ``pass_state`` at +61.5 ps, and ``seq_data[17:18]`` into ``close_settle``, ``close_pending``, ``rule_ok``, ``open_field`` and ``block_count`` at +66 to +76 ps. The same flow routed the block (run 44) to +15.4 ps of setup and +17.2 ps of hold at FF in its own timing, with global route's repair aiming at +55 ps and stopping at +8.2 ps.
 
 Levers
 ~~~~~~
@@ -536,7 +536,7 @@ In the plan's order, cheapest first, each judged against the measurement:
 1. **Threshold voltage.** LVT is the primary flavour, as before, and RVT serves paths with slack. The repair at global route aimed at +55 ps and reached +8.2 ps with LVT and RVT alone (run 44), so the cells, not the effort, limit it. From release 2.0 the setup repair of the tree stage, of global route and of the ECO stage may take SLVT cells; design and hold repair, the clock tree and the flip-flops may not. Sign-off's size of the SLVT share stays the project's check (at most 28% of the cells), and the power target counts their leakage.
 2. **Clock tree.** The registers' arrivals span 24.5 ps at SS (run 43), so a path between two registers loses at most that much to the tree. The plan's span of 167.5 to 393.1 ps was read on release 1.3 by another measure; the flow's own reading of the registers on the folded RTL gives no reason to change the tree, which is left as it is, and sign-off's clock figures of each layout stand in the run records. Clock-gate enables are the class with the most room (+113.7 ps).
 3. **Placement by unit.** No unit pair holds a cluster of late paths, so the floorplan does not change.
-4. **RTL.** One change, on the sequence link (RTL changes). No path outside it needs one.
+4. **RTL.** One change, on the sequence link (RTL changes). No path outside it needs one. The through arc from ``seq_data[18]`` to ``seq_ready`` (+34.1 ps after the tree in run 43) is a chain of a few gates between two port buffers with no register to move; it is left to cell choice, and each run record gives its slack in the flow and in sign-off.
 
 RTL changes
 ~~~~~~~~~~~
@@ -552,7 +552,7 @@ The function is unchanged: each term equals its release 1.4 form for either valu
 Cycle budget
 ~~~~~~~~~~~~
 
-No cycle changes. ``BUILD_LANES`` stays 4, since the locked bench assumes four lanes (G1 of the plan's review). Stage B for a 512-state table stays at 205 cycles (13 + 512/4 + 64), within 185 to 212; no stage is added to pricing, stage A or stage B, so none of the 14 cycles between 386 and 400 is spent; the chunk-count update stays a one-cycle loop, and throughput stays one sequence per cycle. The bench at 0.9375 ns measures the same cycle counts as at 1.25 ns, since the design counts in cycles.
+No cycle changes. ``BUILD_LANES`` stays 4, since the locked bench assumes four lanes (G1 of the plan's review). Stage B for a 512-state table stays at 205 cycles (13 + 512/4 + 64), within 185 to 212; no stage is added to pricing, stage A or stage B, so the bench's worst of 386 cycles and the derivation's bound of 398 for any admitted block (Latency budget), 2 cycles below the limit of 400, both stand. The chunk-count update stays a one-cycle loop, and throughput stays one sequence per cycle. The core's own cycle counts are the same at both periods; figures that cross from the ring, whose clock stays at 10 ns, change in core cycles with the grade (for example the ring-write arrival, whose bound is 89 core cycles at 0.9375 ns).
 
 Hold
 ~~~~
@@ -562,7 +562,7 @@ The faster cells and SLVT repair shorten short paths. The flow counts the hold b
 Power target
 ~~~~~~~~~~~~
 
-The limits assume 27.50 mW for the 11 macros, which does not scale with the clock. Of release 1.4's 38.70 mW at TT, the block's own 11.20 mW is 14.0 pJ a sequence at 800 MHz. At 1066.7 MHz that energy may grow by at most 20% for low-Vt leakage and stronger cells: 27.50 + 11.20 x 1.333 x 1.20 = 45.4 mW at most at TT on the workload run at 0.9375 ns, with leakage and the low-Vt cell counts reported apart. At 800 MHz the same layout's power is reported beside release 1.4's 38.70 mW; it is not a target, since the 800 MHz parts may keep release 1.4.
+The limits assume 27.50 mW for the 11 macros, which does not scale with the clock. Of release 1.4's 38.70 mW at TT, the block's own 11.20 mW is 14.0 pJ a sequence at 800 MHz. At 1066.7 MHz that energy may grow by at most 20% for low-Vt leakage and stronger cells: 27.50 + 11.20 x 1.333 x 1.20 = 45.4 mW at most at TT on the workload run at 0.9375 ns, with leakage and the low-Vt cell counts reported apart. One GDS serves both grades, so at 800 MHz the same layout is judged against release 1.4's target of 40.0 mW as well, and reported beside its 38.70 mW. A block that spent its whole allowance would take 27.50 + 11.20 x 1.20 = 40.94 mW there, so that target binds the energy per sequence more tightly than the one at 1066.7 MHz. Leakage counts in both figures and is reported apart besides.
 
 Layout
 ~~~~~~
@@ -581,7 +581,8 @@ sign-off at 800 MHz, same layout       SIGNOFF PASS with ``--release``, same cle
 setup at SS, 1066.7 MHz                +40 ps or more (sign-off)
 hold at FF                             +12.5 ps or more (sign-off)
 port register skew                     within sign-off's limit
-workload power at TT, 1066.7 MHz       45.4 mW or less, leakage apart
+workload power at TT, 1066.7 MHz       45.4 mW or less, leakage counted and also reported apart
+workload power at TT, 800 MHz           40.0 mW or less on the same layout
 IR drop, each rail                     3% or less
 close to descriptor                    400 cycles or fewer (bench at 0.9375 ns)
 throughput                             1,000 sequences per kcycle or more
