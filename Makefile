@@ -66,7 +66,7 @@ $(eval $(call stamp,chains,$(FLOW_COMMON) flow/scan_chains.tcl $(FLOW_DIR)/5_glo
 $(eval $(call stamp,detail,$(FLOW_COMMON) $(FUNC_SDC) constraints/common.sdc constraints/grade.tcl flow/detail_place.tcl $(FLOW_DIR)/6_scan_chains.odb,$(FLOW_DIR)/6_scan_chains.odb))
 $(eval $(call stamp,timing,$(FLOW_COMMON) flow/timing.tcl $(FUNC_SDC) $(SHIFT_SDC) constraints/common.sdc constraints/grade.tcl $(FLOW_DIR)/7_detail_place.odb,$(FLOW_DIR)/7_detail_place.odb))
 ROUTE_COMMON = $(FLOW_COMMON) flow/stage_report.tcl flow/scan_enable.tcl flow/func_sdc.tcl $(FUNC_SDC) constraints/common.sdc constraints/grade.tcl
-$(eval $(call stamp,cts,$(ROUTE_COMMON) flow/cts.tcl $(FLOW_DIR)/7_detail_place.odb,$(FLOW_DIR)/7_detail_place.odb))
+$(eval $(call stamp,cts,$(ROUTE_COMMON) flow/cts.tcl flow/scan_order.tcl $(FLOW_DIR)/7_detail_place.odb,$(FLOW_DIR)/7_detail_place.odb))
 $(eval $(call stamp,groute,$(ROUTE_COMMON) flow/global_route.tcl $(FLOW_DIR)/8_cts.odb,$(FLOW_DIR)/8_cts.odb))
 $(eval $(call stamp,route,$(ROUTE_COMMON) flow/detail_route.tcl $(FLOW_DIR)/9_global_route.odb,$(FLOW_DIR)/9_global_route.odb))
 $(eval $(call stamp,eco,$(ROUTE_COMMON) flow/eco.tcl $(FLOW_DIR)/10_route.odb,$(FLOW_DIR)/10_route.odb))

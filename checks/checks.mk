@@ -37,12 +37,12 @@ check-slvt-selftest:
 # One timing session per corner on the routed DEF and SPEF, one after the other, then the judgment over all three
 # against the table in doc/integration.rst. Every corner runs even when one fails, and the judgment fails then.
 # The sessions run in the router. PORT_CLOCKS_DEF and PORT_CLOCKS_SPEF name another layout, STA_CHECKS_DIR another
-# folder for the results; PORT_CLOCKS_RESERVED the reserved input bits that must stay unconnected, "none" for a
-# layout that connects them (empty: seq_data[23:19]).
+# folder for the results; PORT_CLOCKS_RESERVED input bits that must stay unconnected ("none": every input is read,
+# as from release 1.4 on).
 PORT_CLOCKS_DEF ?= $(FINAL).def
 PORT_CLOCKS_SPEF ?= $(FINAL).spef
 PORT_CLOCKS_DOC ?= doc/integration.rst
-PORT_CLOCKS_RESERVED ?=
+PORT_CLOCKS_RESERVED ?= none
 define port_clock_session
 CHECK_DEF=$(1) CHECK_SPEF=$(2) CHECK_CORNER=$(3) CHECK_OUT=$(4) CHECK_RESERVED_PORTS="$(PORT_CLOCKS_RESERVED)" \
   $(call pnr_check_command,checks/port_clocks.tcl,$(5),$(CHECKS_THREADS))

@@ -24,8 +24,8 @@
 #   CHECK_SPEF    its SPEF, or "none" to time without parasitics
 #   CHECK_CORNER  SS, FF or TT
 #   CHECK_OUT     result file to write
-#   CHECK_RESERVED_PORTS  optional: the reserved input bits in place of seq_data[23:19], or "none" for a layout
-#                 that connects them (release 1.4 records them in LINK_STATUS)
+#   CHECK_RESERVED_PORTS  optional: input bits that must stay unconnected; none by default, since from release
+#                 1.4 the design reads seq_data[23:19] into LINK_STATUS and no input is reserved
 #   FLOW_HOME, MEMORY_LIST as for the flow
 
 set errors {}
@@ -112,9 +112,9 @@ puts [format "LOAD %s corner %s spef %s in %d s" $::env(CHECK_DEF) $corner $::en
 # belongs to its group; a new port with such a name is measured without a change here.
 set group_clock [dict create seq core_clk desc core_clk tbl core_clk ring ring_clk]
 set resets {core_rst_n ring_rst_n}
-# Input bits that the interface reserves and the logic ignores (doc/interface.rst, Sequence link): they must
-# stay unconnected, and no other port may be.
-set reserved {seq_data[19] seq_data[20] seq_data[21] seq_data[22] seq_data[23]}
+# Input bits that the logic ignores must stay unconnected, and no other port may be. Release 1.4 reads the reserved
+# bits seq_data[23:19] into LINK_STATUS (doc/interface.rst, Link status), so by default the list is empty.
+set reserved {}
 if {[info exists ::env(CHECK_RESERVED_PORTS)] && $::env(CHECK_RESERVED_PORTS) ne ""} {
   set reserved [expr {$::env(CHECK_RESERVED_PORTS) eq "none" ? {} : $::env(CHECK_RESERVED_PORTS)}]
 }

@@ -218,6 +218,11 @@ puts [format "CTS %d spare flip-flops on the nearest of %d leaf nets, at most %.
   [llength $spare_flops] [dict size $leaf_nets] [expr {double($farthest) / $micron}]]
 global_connect
 
+# SCAN ORDER
+# With the leaves known, each chain is ordered by leaf between its fixed first and last flops (flow/scan_order.tcl).
+source flow/scan_order.tcl
+scan_order_by_leaf 16
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the registers' mean clock arrival, which exists only now, on the tree's estimated wires.
 set_propagated_clock [all_clocks]
