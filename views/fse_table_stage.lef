@@ -1,4 +1,4 @@
-# Generated file, do not edit: written by flow/views.tcl (make views) from the routed layout build/flow/final/fse_table_stage.def (sha256 d99230c07ea40050).
+# Generated file, do not edit: written by flow/views.tcl (make views) from the routed layout build/flow/final/fse_table_stage.def (sha256 9cae920c5c1625e7).
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
@@ -2444,6 +2444,10 @@ MACRO fse_table_stage
     LAYER RVTN ;
      RECT  0 0 192.888 289.44 ;
     LAYER RVTP ;
+     RECT  0 0 192.888 289.44 ;
+    LAYER SLVTN ;
+     RECT  0 0 192.888 289.44 ;
+    LAYER SLVTP ;
      RECT  0 0 192.888 289.44 ;
     LAYER M1 ;
      RECT  0 0 192.888 289.44 ;
