@@ -131,3 +131,18 @@ dict for {corner pins} $found {
 }
 close $file
 puts "ENDPOINTS $stage endpoints $count"
+
+# THE SEQUENCE LINK'S CLOSING FLAGS
+# The paths from seq_data[18:17] through take_close into the splitter's registers and to seq_ready (specification,
+# Release 2.0, RTL changes), which a register's worst path from another start may hide in endpoints.csv.
+set file [open $out/link.txt w]
+foreach flag {seq_data[17] seq_data[18]} {
+  foreach {label to} [list splitter [get_pins -quiet u_splitter.*/D] seq_ready [get_ports seq_ready]] {
+    set paths [find_timing_paths -path_delay max -from [get_ports $flag] -to $to -group_path_count 1]
+    if {![llength $paths]} { error "no path from $flag to the $label" }
+    set path [lindex $paths 0]
+    puts $file [format "%s to %s: slack %.1f ps at %s" $flag $label [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  }
+}
+close $file
+report_checks -path_delay max -from [get_ports {seq_data[17] seq_data[18]}] -to [get_pins -quiet u_splitter.*/D] -fields {slew cap fanout} -digits 1 > $out/link.rpt
