@@ -16,6 +16,11 @@ set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3-M7 0.2
 
 # GLOBAL ROUTE
+# The router takes clock nets as clocks only once the SDC names them. Run without it, this stage's hold repair put
+# about 3,250 more hold buffers into release 1.3 than into release 1.1 (run record of release 2.0). On run 48's
+# tree it put in 2,863, and with the SDC read here first 1,480, with setup after repair at +60.9 ps against +9.0.
+# The SDC is read again below, on the parasitics of the routes.
+read_functional_sdc
 # Any overflow stops the stage here; the congestion report is written either way.
 global_route -congestion_report_file $reports/9_congestion.rpt -congestion_iterations 100 -verbose
 
