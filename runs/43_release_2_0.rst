@@ -1,0 +1,205 @@
+Runs 43 to 54: the 1066.7 MHz grade, and release 2.0
+=====================================================
+
+Release 2.0 closes the block at 1066.7 MHz (0.9375 ns) with release 1.4's function and signs the same layout off
+at 800 MHz (specification, Release 2.0: the 1066.7 MHz grade). Every run below is from the branch that became
+main, at eight threads, from an empty build folder unless it says otherwise.
+
+The fold
+--------
+
+Commit 14319ad folds release 1.4 into the RTL. The folded ``rtl/`` was compared with release 1.4's patched copy:
+the files under ``rtl/`` of commit c2ed0d6 with the whole of ``eco/rtl.patch`` applied, against the folded files::
+
+    $ diff -r patched/rtl rtl
+    diff -r patched/rtl/files.f rtl/files.f
+    1,34c1,34
+    < clock_gate.v            > rtl/clock_gate.v
+    ...                       (the same 34 names, with and without the folder)
+
+So every folded file equals the patched copy apart from the file list, which keeps the names that the locked
+``tb/bench.mk`` reads. ``tb/`` with ``eco/bench.patch`` applied equals the locked bench apart from its ``pending``
+file, which it does not hold, and sign-off's lock check passed (3 of 3 items) on the 1066.7 MHz configuration.
+``make bench`` passed 12 of 12 runs on the folded tree at 0.9375 ns, and sign-off's design check passed 14 of 14
+items without the allowance for ``seq_data[23:19]``.
+
+Run 43: measurement at 0.9375 ns
+--------------------------------
+
+Commit 77fceeb: the folded RTL through synthesis, placement and the clock tree with release 1.4's flow, the
+constraints at 1066.7 MHz and nothing else changed. Before the tree stage's repair, setup at SS read -27.5 ps on
+151 endpoints; after it +18.4 ps, with hold at FF +14.2 ps and 136,499 cells. ``make endpoint-slack`` read every
+endpoint (68,102) on the tree stage's database with placement parasitics, at SS in the functional mode:
+
+==============  =========  =======  ===============  ===========
+Class           Endpoints  Failing  Under +40 ps     Worst (ps)
+==============  =========  =======  ===============  ===========
+between units   44,134     0        33               +18.4
+inside a unit   21,458     0        59               +28.1
+gate enables    2,028      0        0                +113.7
+from ports      253        0        0                +61.5
+to ports        228        0        0                +68.4
+port to port    1          0        1                +34.1
+==============  =========  =======  ===============  ===========
+
+The late endpoints spread over more than thirty unit pairs: ``u_block_of`` to ``u_cost.u_merged_of`` (+18.4 ps),
+the builders' lanes (+28.1 ps in ``u_build_ll``), the cost estimator, stage A's price terms, the normalizers. The
+registers' clock arrivals at SS spanned 397.0 to 421.5 ps, and the SRAM clock pins 427.8 to 452.3 ps. The worst
+port input was the closing flag: ``seq_data[17]`` to ``u_splitter.pass_state[0]`` at +61.5 ps. The 20 worst paths
+lost 14.8 to 42.7 ps to the tree (``scripts/clock_cost.py``: late launch less early capture less reconvergence
+credit), and the worst path carried three hold buffers on a histogram register's output, ahead of its split into
+the cost path and a macro's write data (sixth review, F2).
+
+Run 44: the same flow to the routed layout
+------------------------------------------
+
+The same commit through routing, the ECO stage and the views. The flow read setup at +8.2 ps after global route's
+repair, which aimed at +55 ps, and +15.4 ps on the final layout, with hold at FF +17.2 ps and 143,897 cells. Its
+worst path was the through arc from ``seq_data[17]`` to ``seq_ready``, which the flow times without reconvergence
+credit on the reference register's clock. Sign-off's slack and clock checks on this layout
+(``--only slack,clocks``, 1,475 s for the slack check) read setup at SS at **+61.4 ps**, on
+``u_stage_b.u_build_ml.key_y_wide[138]``: the unchanged flow already met the release target of +40 ps in sign-off.
+The levers below were chosen from the flow's figures, before this reading came in.
+
+The layout held 12,983 hold buffers. ``scripts/hold_causes.py`` counted them by cause:
+
+==============================  ======  =======  =====
+Cause                           Chains  Buffers  Share
+==============================  ======  =======  =====
+scan hop                        8,351   9,761    75.2%
+port input                      9       59       0.5%
+macro input                     161     496      3.8%
+register to register, 2 leaves  94      142      1.1%
+through logic to a register     728     1,121    8.6%
+other (a flop output into       542     1,404    10.8%
+logic, or SI and logic both)
+==============================  ======  =======  =====
+
+Almost every scan hop that needed hold delay joined two leaves (9,597 buffers). The chains are stitched by
+location before the tree exists, so a chain crossed from one leaf to another every few flops.
+
+Run 45: SLVT in setup repair
+----------------------------
+
+Commit 0745d00 lets the setup repair of the tree stage, of global route and of the ECO stage take SLVT logic
+cells. The tree stage reached +23.0 ps (run 43: +18.4). At global route, setup read +10.7 ps before repair and
++2.1 ps after it: the hold repair that follows the setup repair took the slack back, on buffers that sit on flop
+outputs shared with setup-critical logic. The ECO stage brought the final layout to +27.0 ps, hold at FF +17.0 ps,
+144,020 cells, 3,698 of them SLVT and 13,122 hold buffers (74.6% on scan hops).
+
+Run 46: scan chains ordered by leaf
+-----------------------------------
+
+``flow/scan_order.tcl`` on run 45's placed database, through the tree stage and global route only. Once the tree is
+built, each chain keeps its flops, its first and its last flop, and takes the flops in between leaf by leaf::
+
+    SCAN order by leaf: 23883 SI pins moved in 16 chains; hops between leaves 20467 before, 4349 after;
+                        2 unloaded buffers removed
+
+Global route's repair then reached +29.4 ps (run 45: +2.1 ps), with 134,086 cells against 141,501 at the same
+stage. The flow's worst path was again the through arc, at +26.7 ps before its last stage.
+
+Run 47: hold repair told to keep the setup margin
+-------------------------------------------------
+
+The same start as run 46, with global route's hold repair given ``-setup_margin 55``. It read the same +29.4 ps and
+the same cell count, so the option was not kept.
+
+Run 48: the layout of release 2.0
+---------------------------------
+
+Commit 9dec474: the folded RTL with the splitter's change (specification, Release 2.0, RTL changes), SLVT in setup
+repair and the scan order by leaf, from an empty build folder (6 minutes 2 seconds to the views). Each chain's hops
+between leaves fell from 20,269 to 4,292. The flow read:
+
+=================================  =========  =========  ====================================
+Stage                              Setup      Hold (FF)  Cells
+=================================  =========  =========  ====================================
+tree, before repair                -46.3 ps   -43.6 ps   132,118
+tree                               +20.9 ps   +14.4 ps   133,582
+global route                       +9.0 ps    +15.0 ps   136,486 (worst: the through arc)
+detailed route                     +1.8 ps    +12.0 ps   136,486
+ECO stage, final                   +55.4 ps   +14.8 ps   138,163
+=================================  =========  =========  ====================================
+
+Every class of endpoint met +55 ps on the routed layout with its extracted parasitics (``make endpoint-slack`` on
+the final database): between units +56.9 ps, inside units +55.4 ps, from ports +56.7 ps (``tbl_ready``), the through
+arc +60.8 ps, gate enables +145.2 ps, to ports +127.1 ps. The registers' clock arrivals at SS span 298.6 to
+344.0 ps on the routed tree. The 20 worst paths lose 4.5 to 56.0 ps to the tree, the most on port paths, which the
+flow times without reconvergence credit.
+
+The closing flags (G2 of the plan's review) read +107.5 ps from ``seq_data[18]`` and +108.0 ps from ``seq_data[17]``
+into the splitter's registers, and +60.8 and +61.4 ps to ``seq_ready``.
+
+Hold buffers fell to 6,623 (run 44: 12,983; release 1.4: 14,306):
+
+==============================  ======  =======  =====
+Cause                           Chains  Buffers  Share
+==============================  ======  =======  =====
+scan hop                        2,656   3,286    49.6%
+port input                      10      51       0.8%
+macro input                     177     472      7.1%
+register to register, 2 leaves  75      112      1.7%
+through logic to a register     1,242   1,561    23.6%
+other                           329     1,141    17.2%
+==============================  ======  =======  =====
+
+Of the scan hops that still need delay, 3,055 buffers join two leaves (the hops between leaf groups of a chain)
+and 172 lie on one leaf. SLVT cells are 9,419 of the cells (6.8%, limit 28%).
+
+Equivalence of release 1.4's RTL with the new netlist. The splitter's change keeps the function, which
+equivalence with release 1.4's folded RTL (commit 14319ad) proves: ``tools/eqcheck.tcl`` with that RTL as the
+reference and run 48's stitched netlist (``build/flow/6_scan_chains.v``) as the candidate gave::
+
+    Verdict: EQUIVALENT (exit 0) ... boxes, compared at their pins alone: 11
+    equivalence proved
+
+The bench passed 12 of 12 runs at 0.9375 ns and at 1.25 ns on the changed RTL.
+
+Run 49: where release 1.3's extra hold buffers came from
+--------------------------------------------------------
+
+Release 1.3's routed netlist holds 14,306 hold buffers, 4,072 more than release 1.1's (10,234), which no record had
+traced. Release 1.1 was rebuilt from its commit b296e50 in a clone of its own at four threads (4.5 minutes); it gave
+exactly the recorded 10,234. ``scripts/hold_causes.py`` on both layouts:
+
+==============================  ===========  ===========  ======
+Cause                           Release 1.1  Release 1.3  Change
+==============================  ===========  ===========  ======
+scan hop                        8,664        10,726       +2,062
+port input                      14           31           +17
+macro input                     234          427          +193
+register to register, 2 leaves  92           68           -24
+through logic to a register     598          1,488        +890
+other                           632          1,566        +934
+total                           10,234       14,306       +4,072
+==============================  ===========  ===========  ======
+
+Both layouts have 32,589 scan hops, of which 20,218 and 20,310 join two leaves, on 2,860 and 2,847 leaf nets, so
+the hops did not change; more of the same hops failed hold. The stage logs put the difference in global route:
+
+===============  ===========  ===========
+Stage            Release 1.1  Release 1.3
+===============  ===========  ===========
+clock tree       5,980        6,125
+global route     1,824        5,698
+ECO stage        2,429        2,483
+===============  ===========  ===========
+
+and the stage's hold before repair read -6.8 ps at FF on 5 endpoints for release 1.1 and -29.8 ps on 425 for
+release 1.3, from trees that both read +14.8 ps. Global route alone was then run again on each release's tree
+database. Each reproduced its count (1,824 and 5,698). Release 1.3's script with the setup margin of release 1.1
+(10 ps for 55) gave 5,958, and release 1.1's with 55 gave 1,823, so the margin is not the cause. Release 1.1's
+script on release 1.3's tree gave 2,447: release 1.3's script reads the SDC only after the first global route
+(commit 7186ca8), so the router routes the clock nets as plain signals, and the hold repair after it sees
+estimated clock wires that make the leaves' skew larger (on one macro clock path, 85.9 ps through a leaf stage
+against 39.0 ps with the SDC read first). That order accounts for about 3,250 of the 4,072; the changed tree
+database (spare cells, the tree stage's changes) for about 620; the tree and ECO stages for the rest. Commit
+9eef798 reads the SDC before the first global route too, and keeps the second reading on the routes' parasitics.
+
+Run 50: the SDC read before global route
+----------------------------------------
+
+On run 48's tree, global route with the SDC read first read hold at FF at -3.7 ps on 2 endpoints before repair
+(run 48: -25.6 ps on 103; release 1.3: -29.8 ps on 425) and setup at +14.9 ps (run 48: -9.9 ps), put in 1,480 hold buffers instead of 2,863, and
+reached +60.9 ps of setup after repair, against +9.0 ps.
