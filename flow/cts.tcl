@@ -182,10 +182,16 @@ foreach entry $held_gates {
   puts [format "CTS %s from the input of %s, %.1f um away" [[$iterm getInst] getName] [$nearest getName] [expr {double($best) / $micron}]]
 }
 
-# Leaf nets: those that clock registers of the design, with their driver's place.
+# Leaf nets: those that clock core_clk registers of the design, with their driver's place. The spares stay on the
+# core clock's tree: run 50 hung two of them on a ring_clk leaf near the ring node, which the spare-cell check fails.
+set core_registers {}
+foreach cell [all_registers -clock core_clk -edge_triggered] {
+  dict set core_registers [get_full_name $cell] 1
+}
 set leaf_nets {}
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]] || ![is_register [$inst getMaster]]} continue
+  if {![dict exists $core_registers [$inst getName]]} continue
   set net [[$inst findITerm CLK] getNet]
   if {$net eq "NULL" || [dict exists $leaf_nets $net]} continue
   set driver [$net getFirstOutput]
