@@ -559,6 +559,12 @@ Hold
 
 The faster cells and SLVT repair shorten short paths. The flow counts the hold buffers of each layout by cause: on a scan hop (the buffer drives a scan input), on a port input (it follows an input port's buffer), or between registers, split into registers on one clock leaf and on two. The larger causes are removed where they arise, if the count shows one that the flow can avoid: for scan hops between leaves, by ordering each chain by leaf. Release 1.3's 4,072 hold buffers over release 1.1 are traced by the same count on both layouts, rebuilt from their commits.
 
+What the count found and the flow now does (run record of release 2.0):
+
+* On the first layout at 0.9375 ns (run 44), 75% of the 12,983 hold buffers sat on scan hops, almost all between two leaves: the chains are stitched by location before the tree exists, and a chain crossed to another leaf every few flops. Some of these buffers sat on a flop output that also feeds setup-critical logic, where the hold repair after the setup repair took back what the setup repair had won. Once the tree is built, the tree stage now orders each chain by leaf between its fixed first and last flops (``flow/scan_order.tcl``): hops between leaves fall from about 20,300 to about 4,300, with the chains' lengths, ports and ends unchanged.
+* Release 1.3's extra buffers came from global route, whose first routing ran before the SDC was read, so the clock nets were routed as plain signals and the hold repair after them saw more skew than the tree has. Global route now reads the SDC before its first routing as well as after it.
+* Together, the layout of release 2.0 holds 5,678 hold buffers (run 50), against 14,306 in release 1.4, with 3,097 on scan hops.
+
 Power target
 ~~~~~~~~~~~~
 

@@ -270,6 +270,25 @@ We seeded two faults in a copy of the patched RTL. With REVISION reading 0, ring
 
 Sign-off's function checks on the ECO configuration (lock, design, bench, coverage and mutants, on the patched copy) pass. The bench check's twelve runs take 12.4 s of simulation, ring_config 0.66 s. Coverage is 2,016 of 2,016 lines and 874 of 875 branches, the streamer's else arm left as before, so every line that the RTL patch adds or changes is reached. The mutant check catches 27 of 30 over all modules and 20 of 20 in control logic, against bars of 26 and 14. The survivors are the three of release 1.1 that no test at the ports can see (above): ``u_block_ml.s1_forward_value[9]`` stuck at 0, ``build[0]`` stuck at 1 in the start of the LL description packer, and ``u_block_of.u_hist.rd_addr[5]`` stuck at 0. Seven mutants of this draw fall in the five modules that the RTL patch changes, none of them on a line it adds or changes, and all seven are caught.
 
+Release 2.0: the 1066.7 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 folds release 1.4 into ``rtl/`` and ``tb/`` (specification, Release 2.0), so ``make bench`` now builds
+the bench that ``make eco-bench`` built, and ring_config carries the ``link_status`` phase in both design files. The
+bench is locked for the release: ``tb/`` equals release 1.4's patched bench, and a test that a change breaks is a
+finding, never an edit. Its only run setting that changes is the core clock period. ``make bench`` runs at
+0.9375 ns (``BENCH_PERIOD``, which the Makefile sets and the command line may override), the 1066.7 MHz
+configuration's design file gives every run ``+period_ns=0.9375``, and the 800 MHz one ``+period_ns=1.25``.
+``ring_clk`` stays at 10 ns, so the ring's bounds in core cycles grow at the faster period: the bench scales its
+ring-time bounds from ``+period_ns`` itself.
+
+On the folded RTL with the splitter's change (commit 35ed97e), the twelve runs pass at 0.9375 ns and at 1.25 ns
+in ``make bench``, with the checks inside the design. The figures of the blocks are the same at both periods (close to descriptor,
+the split-cancel distances, stalls, the histogram read distance). What counts ring time in core cycles grows at the
+faster period: the ring-write arrival (ring_config 67 cycles at 0.9375 ns against 51 at 1.25 ns, resets 25 against
+19) and each run's total cycle count, since the ring's configuration writes at a run's start take the same time in
+more core cycles (workload 8,292 against 8,271, ring_config 17,629 against 16,378).
+
 Project checks
 --------------
 

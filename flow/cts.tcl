@@ -186,7 +186,7 @@ foreach entry $held_gates {
 # core clock's tree: run 50 hung two of them on a ring_clk leaf near the ring node, which the spare-cell check fails.
 set core_registers {}
 foreach cell [all_registers -clock core_clk -edge_triggered] {
-  dict set core_registers [get_full_name $cell] 1
+  dict set core_registers [[sta::sta_to_db_inst $cell] getName] 1
 }
 set leaf_nets {}
 foreach inst [$block getInsts] {

@@ -41,3 +41,11 @@ run,date,rtl,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,ce
 40,2026-12-22,d9e11ee with eco/rtl.patch (116351 synthesized cells),whole sign-off of run 39's layout on the ECO configuration with --record: SIGNOFF PASS (30 checks); frozen 0 cells changed and 168 nets rerouted; own checks 16 of 16,91.0,0.0,14.9,,0,141931,24468,54.5,runs/38_release_1_4.rst
 41,2026-12-22,d9e11ee with eco/rtl.patch (116351 synthesized cells),clean clone of 6874e63 (same DEFs as runs 35 and 39); whole sign-off of the ECO configuration with --release: SIGNOFF PASS (31 checks); own checks 16 of 16; release 1.4,91.0,0.0,14.9,,0,141931,24468,54.5,runs/38_release_1_4.rst
 42,2026-12-22,d9e11ee with eco/rtl.patch (116351 synthesized cells),ECO configuration with nets_rerouted at most 211 (400 at 6874e63); rebuilt layouts equal runs 35 and 39; frozen check alone: PASS 8 of 8 with 168 nets rerouted; with goals: 168 within 211,,,,,,,,,,runs/38_release_1_4.rst
+43,2026-12-22,77fceeb folded release 1.4 (0.9375 ns),measurement: synthesis placement and tree at 0.9375 ns with release 1.4's flow; every endpoint met after the tree's repair; 93 under +40 ps over 30 unit pairs; closing flags +61.5 ps,18.4,0.0,14.2,,,136499,24005,53.7,runs/43_release_2_0.rst
+44,2026-12-22,77fceeb folded release 1.4 (0.9375 ns),routed with the unchanged flow; flow +15.4 ps on the through arc; sign-off slack check +61.4 ps at SS; 12983 hold buffers (75% on scan hops),15.4,0.0,17.2,1,0,143897,24662,54.8,runs/43_release_2_0.rst
+45,2026-12-22,0745d00 (0.9375 ns),SLVT in setup repair: global route +2.1 ps after hold repair took back setup; final +27.0 ps; 3698 SLVT cells,27.0,0.0,17.0,1,0,144020,24649,54.8,runs/43_release_2_0.rst
+46,2026-12-22,0745d00 with flow/scan_order.tcl (0.9375 ns),scan chains ordered by leaf after the tree (tree and global route only): hops between leaves 20467 to 4349; global route +29.4 ps,29.4,0.0,15.0,1,,134086,23882,53.4,runs/43_release_2_0.rst
+47,2026-12-22,as run 46,global route's hold repair given the setup margin of 55 ps: the same +29.4 ps; not kept,29.4,0.0,15.0,1,,134086,23882,53.4,runs/43_release_2_0.rst
+48,2026-12-22,9dec474 splitter terms on take_close (0.9375 ns),layout with the RTL change; SLVT repair and scan order: final +55.4 ps; 6623 hold buffers; closing flags +107.5 ps; equivalence with release 1.4's RTL proved,55.4,0.0,14.8,1,0,138163,24180,54.0,runs/43_release_2_0.rst
+49,2026-12-22,b296e50 and c3b69e2 (releases 1.1 and 1.3),trace of release 1.3's 4072 extra hold buffers: global route ran before the SDC was read (about 3250) and the tree database (about 620),,,,,,,,,runs/43_release_2_0.rst
+50,2026-12-22,9eef798 (0.9375 ns),global route reads the SDC first: 1480 hold buffers at that stage against 2863; final +28.3 ps on the through arc and +65.6 ps on register paths; 5678 hold buffers,28.3,0.0,17.1,2,0,137218,24113,53.9,runs/43_release_2_0.rst
