@@ -203,3 +203,32 @@ Run 50: the SDC read before global route
 On run 48's tree, global route with the SDC read first read hold at FF at -3.7 ps on 2 endpoints before repair
 (run 48: -25.6 ps on 103; release 1.3: -29.8 ps on 425) and setup at +14.9 ps (run 48: -9.9 ps), put in 1,480 hold buffers instead of 2,863, and
 reached +60.9 ps of setup after repair, against +9.0 ps.
+
+Run 51: the layout of release 2.0
+---------------------------------
+
+Run 50's layout failed the project's spare-cell check: the tree stage had hung two spare flip-flops
+(``spare_c3r11_dff_0`` and ``_1``) on the nearest leaf net, which was a ring_clk leaf by the ring node, and the
+spares belong on the core clock's tree. The stage now takes only the leaves of core_clk registers (commits
+4fe9a50 and 90d096f; the first matched the registers by their timing names and found only 115 of the leaves,
+which put a spare 116.3 um from its leaf's driver, so it was stopped and the second matches them by the database's
+names). Run 51 hangs the 188 spare flip-flops on the nearest of 2,867 core_clk leaf nets, at most 28.4 um from the
+leaf's driver, and is otherwise run 50 to the stage: the same figures up to global route, and
+
+=================================  =========  =========  ====================================
+Stage                              Setup      Hold (FF)  Cells
+=================================  =========  =========  ====================================
+tree                               +20.9 ps   +14.4 ps   133,582
+global route                       +60.9 ps   +15.0 ps   135,104
+detailed route                     +64.9 ps   +10.3 ps   135,104
+ECO stage, final                   +28.5 ps   +17.1 ps   137,202 (worst: the through arc)
+=================================  =========  =========  ====================================
+
+The ECO stage mends hold at FF from +10.3 to +17.1 ps and the hold repair's buffers take the through arc from
+``seq_data[17]`` to ``seq_ready`` to +28.5 ps in the flow's timing, which gives that path no reconvergence credit
+on its reference register's clock (the 20 worst register paths start at +65.6 ps). The spare-cell check passes
+(94 clusters, 3,312 cells, 1.51% of the standard-cell area, every cell within 23.38 um of a cluster), and the chain
+trace finds 16 chains with 32,614 scan flops, lengths 218 to 2,160, and the 188 spare flops outside them.
+``make check-views`` reads the views against both grades' budgets with 0 mismatches; ``make check-port-clocks``
+passes against the regenerated table (seq 316.6 ps, desc 313.0 ps, tbl 315.7 ps mean at SS). This is the layout
+that the whole sign-off runs below take.

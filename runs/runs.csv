@@ -49,3 +49,4 @@ run,date,rtl,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,ce
 48,2026-12-22,9dec474 splitter terms on take_close (0.9375 ns),layout with the RTL change; SLVT repair and scan order: final +55.4 ps; 6623 hold buffers; closing flags +107.5 ps; equivalence with release 1.4's RTL proved,55.4,0.0,14.8,1,0,138163,24180,54.0,runs/43_release_2_0.rst
 49,2026-12-22,b296e50 and c3b69e2 (releases 1.1 and 1.3),trace of release 1.3's 4072 extra hold buffers: global route ran before the SDC was read (about 3250) and the tree database (about 620),,,,,,,,,runs/43_release_2_0.rst
 50,2026-12-22,9eef798 (0.9375 ns),global route reads the SDC first: 1480 hold buffers at that stage against 2863; final +28.3 ps on the through arc and +65.6 ps on register paths; 5678 hold buffers,28.3,0.0,17.1,2,0,137218,24113,53.9,runs/43_release_2_0.rst
+51,2026-12-22,90d096f (0.9375 ns),layout of release 2.0: spare flip-flops on core_clk leaves only (run 50 had two on a ring_clk leaf); final +28.5 ps on the through arc and +65.6 ps on register paths; spare-cell check passes,28.5,0.0,17.1,2,0,137202,24111,53.9,runs/43_release_2_0.rst
