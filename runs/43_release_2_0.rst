@@ -232,3 +232,18 @@ trace finds 16 chains with 32,614 scan flops, lengths 218 to 2,160, and the 188 
 ``make check-views`` reads the views against both grades' budgets with 0 mismatches; ``make check-port-clocks``
 passes against the regenerated table (seq 316.6 ps, desc 313.0 ps, tbl 315.7 ps mean at SS). This is the layout
 that the whole sign-off runs below take.
+
+Run 52: the first whole sign-off at 1066.7 MHz, killed by the machine's memory
+------------------------------------------------------------------------------
+
+``SIGNOFF_ARGS=--record make signoff`` on run 51's layout (commit 9dc4f44), at eight jobs. Every check that
+finished passed: lock, rebuilt, size, structure, design (14 items, no allowance for ``seq_data[23:19]``), placement,
+equiv, bench (16 items), coverage, lvs, crossings, grid, gatesim (24 items), rtl, drc (the default draw), mutants,
+power, macros, parasitics, electrical, slack (36 items), corners, exceptions, constrained, clocks, sdc and ir. Its
+timing reports read setup at SS at +74.0 ps and hold at FF at +16.7 ps in the functional mode. After 55 minutes,
+with the 800 MHz configuration's whole run and two DRC draws started beside it, the machine ran out of memory and
+killed the sign-off process (14.8 GB resident) before it wrote its verdict and report, so the run has no verdict,
+no figures and no record; its remaining checks (routing, levels, goals, faults, record) did not run. The project's
+own checks, which ``make signoff`` runs after it, passed 16 of 16 on run 51's layout, the port-clock check against
+the regenerated table among them. From here on one whole sign-off runs at a time, with at most the DRC draws beside
+it.
