@@ -42,13 +42,77 @@ to ports        228        0        0                +68.4
 port to port    1          0        1                +34.1
 ==============  =========  =======  ===============  ===========
 
-The late endpoints spread over more than thirty unit pairs: ``u_block_of`` to ``u_cost.u_merged_of`` (+18.4 ps),
+By the unit of the endpoint (``scripts/endpoint_units.py``: the first two levels of its instance path), the units
+whose worst endpoint lies under
++120 ps::
+
+    unit (endpoint's)                endpoints  under40  worst_ps
+    u_cost.u_merged_of                     237        4      18.4
+    u_stage_b.u_build_ll                 14385       15      28.1
+    u_cost.u_merged_ll                     237        1      30.3
+    u_cost                                 738        6      30.8
+    u_stage_b.u_build_ml                 15459       10      31.4
+    u_stage_a.select                      3365       28      31.5
+    u_cost.u_chunk_ml                      177        3      31.7
+    u_stage_a.normalize_ml                3127        6      32.9
+    u_block_ll                             566        3      33.1
+    u_stage_b.u_build_of                  8335        4      33.4
+    u_stage_a.normalize_ll                2330        3      33.5
+    u_stage_b.u_desc_of                    463        2      33.8
+    u_cost.u_chunk_ll                      177        1      33.9
+    u_stage_a.normalize_of                2136        3      34.1
+    (port)                                 229        1      34.1
+    u_stage_b.u_streamer                  1518        2      37.7
+    u_block_of                             566        0      42.3
+    u_block_ml                             566        0      42.3
+    u_cost.u_chunk_of                      177        0      48.2
+    u_stage_b.u_desc_ll                    463        0      54.2
+    u_stage_b.u_desc_ml                    463        0      59.0
+    u_stage_b.u_transform_ll               312        0      60.2
+    u_cost.u_merged_ml                     237        0      60.3
+    u_splitter                             280        0      61.5
+    u_stage_b.u_transform_ml               312        0      62.4
+    u_stage_a                              454        0      65.7
+    u_stage_a.divider                      148        0      66.5
+    u_stage_b.u_ctrl                       157        0      72.9
+    u_stage_b.u_transform_of               312        0      80.1
+    u_cnt_core                             358        0      89.1
+    u_chunk_ml                            3342        0     108.5
+    u_intake                                46        0     111.1
+    u_chunk_ll                            2271        0     113.3
+
+The other units' worst endpoints lie at +133 ps or more (the single endpoints of the clock gates' enables among
+them). The late endpoints spread over more than thirty unit pairs: ``u_block_of`` to ``u_cost.u_merged_of`` (+18.4 ps),
 the builders' lanes (+28.1 ps in ``u_build_ll``), the cost estimator, stage A's price terms, the normalizers. The
 registers' clock arrivals at SS spanned 397.0 to 421.5 ps, and the SRAM clock pins 427.8 to 452.3 ps. The worst
 port input was the closing flag: ``seq_data[17]`` to ``u_splitter.pass_state[0]`` at +61.5 ps. The 20 worst paths
 lost 14.8 to 42.7 ps to the tree (``scripts/clock_cost.py``: late launch less early capture less reconvergence
 credit), and the worst path carried three hold buffers on a histogram register's output, ahead of its split into
 the cost path and a macro's write data (sixth review, F2).
+
+The 20 worst endpoints, with what the tree takes from each path (``scripts/clock_cost.py``)::
+
+    slack  clock cost  start -> end (the 20 worst endpoints at SS, run 43)
+    +18.4        42.6  u_block_of.count_inverted[7] -> u_cost.u_merged_of.logarithm_inverted[1]
+    +24.2        42.7  u_block_of.count_inverted[7] -> u_cost.u_merged_of.logarithm_inverted[3]
+    +26.1        42.6  u_block_of.count_inverted[7] -> u_cost.u_merged_of.logarithm_inverted[4]
+    +28.1        35.5  u_stage_b.u_build_ll.key_x_wide[70] -> u_stage_b.u_build_ll.key_y_wide[128]
+    +29.6        35.5  u_stage_b.u_build_ll.key_x_wide[70] -> u_stage_b.u_build_ll.key_y_wide[148]
+    +30.3        15.9  u_cost.u_merged_ll.carry3[0] -> u_cost.u_merged_ll.term[23]
+    +30.8        18.4  u_cost.chunk_sum_inverted[0] -> u_cost.chunk_total_terms[22]
+    +31.0        14.8  u_cost.totals[5] -> u_cost.greater[31]
+    +31.4        25.4  u_stage_b.u_build_ml.norm_copy[505] -> u_stage_b.u_build_ml.key_x_wide[158]
+    +31.5        34.9  u_stage_a.select.price[2].cost.repeat_left_sum[0] -> u_stage_a.select.price[2].cost.repeat_price[29]
+    +31.6        36.8  u_stage_b.u_build_ll.key_group_regs[1].keys[83] -> u_stage_b.u_build_ll.build_lane[3].symbol_4[1]
+    +31.7        22.3  u_cost.u_chunk_ml.sum3[0] -> u_cost.u_chunk_ml.term[22]
+    +32.0        21.8  u_stage_a.select.price[2].cost.repeat_price[1] -> u_stage_a.select.symbols[15]
+    +32.0        22.1  u_stage_a.select.price[2].cost.repeat_price[1] -> u_stage_a.select.symbols[16]
+    +32.1        21.9  u_stage_a.select.price[2].cost.repeat_price[1] -> u_stage_a.select.symbols[12]
+    +32.4        18.1  u_stage_b.u_build_ml.mask_bit[13].live.bit_q -> u_stage_b.u_build_ml.skip_before[4]
+    +32.4        20.0  u_stage_a.select.price[0].cost.repeat_left_carry[0] -> u_stage_a.select.price[0].cost.repeat_price[28]
+    +32.6        26.9  u_stage_b.u_build_ml.build_lane[0].value_3_inverted[3] -> u_stage_b.u_build_ml.build_lane[0].symbol_4[2]
+    +32.8        34.8  u_stage_a.select.price[2].cost.repeat_left_sum[0] -> u_stage_a.select.price[2].cost.repeat_price[23]
+    +32.8        21.3  u_stage_b.u_build_ll.norm_copy[109] -> u_stage_b.u_build_ll.key_x_wide[118]
 
 Run 44: the same flow to the routed layout
 ------------------------------------------
