@@ -297,6 +297,12 @@ trace finds 16 chains with 32,614 scan flops, lengths 218 to 2,160, and the 188 
 passes against the regenerated table (seq 316.6 ps, desc 313.0 ps, tbl 315.7 ps mean at SS). This is the layout
 that the whole sign-off runs below take.
 
+``make endpoint-slack`` on run 51's routed database with its SPEF: between units +64.9 ps, inside units +73.8 ps,
+from ports +81.6 ps, gate enables +147.1 ps, to ports +135.6 ps, and the through arc +28.4 ps without reconvergence
+credit. The closing flags (G2) read +81.6 ps from ``seq_data[17]`` and +82.0 ps from ``seq_data[18]`` into the
+splitter's registers, and +28.4 and +29.3 ps to ``seq_ready`` in the flow's timing. The registers' clock arrivals at
+SS span 295.9 to 340.6 ps, and the 20 worst paths lose 0.4 to 50.5 ps to the tree.
+
 Run 52: the first whole sign-off at 1066.7 MHz, killed by the machine's memory
 ------------------------------------------------------------------------------
 
