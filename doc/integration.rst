@@ -104,12 +104,28 @@ The block's supply pins are M9 straps over the whole height: 18 for VDD and 18 f
 
 The block's static IR drop figure assumes these feed points, which the controller top must provide for the figure to hold: bump-like pads 16 um wide, one every 43.2 um across and every 50 um up for each rail, the first VDD pad centred at x = 12.9 um, y = 30 um, and the VSS pads offset from the VDD pads by 10.8 um across and 25 um up. Each pad joins every M9 strap of its net that lies under it, with three feed points 6 um apart along each strap. On the die that gives 180 VDD points (6 columns of pads) and 60 VSS points (4 columns). ``flow/power_sources.py`` writes the points from the final DEF into the sign-off configuration.
 
-The ECO changes no supply shape, so these feed points and the block's grid are release 1.3's. With 2.5 mW for each SRAM macro (an estimate from the requirements) and the workload run's activity, the whole sign-off of the ECO layout (run 40, release 1.4) measures a static drop of 0.76% on VDD (5.31 mV, at the ML histogram macro's supply pins) and 1.15% on VSS (8.07 mV, at the LL even state-table macro on the south edge), as for release 1.3 (run 36) and releases 1.1 and 1.2 (run 26), and against 1.72% and 2.11% for release 1.0 (run 15), against the limit of 3% per rail; both figures are estimates, since the macros' power is assumed. The drop in the top's grid, from the bumps to these points, adds to the block's; the block takes that share of the chip's drop limit, and the top keeps its own drop within what remains.
+Release 2.0 keeps release 1.4's supply pins, grid and feed points. With 2.5 mW for each SRAM macro (an estimate from the requirements) and the workload run's activity, the whole sign-off of run 51's layout measures a static drop of 0.81% on VDD (5.70 mV, at the ML histogram macro's supply pins) and 1.19% on VSS (8.34 mV, at the LL even state-table macro) at 1066.7 MHz (run 54) and of 0.76% on VDD (5.33 mV, at the ML histogram macro's supply pins) and 1.16% on VSS (8.10 mV, at the LL even state-table macro on the south edge) at 800 MHz (run 53), against the limit of 3% per rail (release 1.4: 0.76% and 1.15%). Both figures are estimates, since the macros' power is assumed. The drop in the top's grid, from the bumps to these points, adds to the block's; the block takes that share of the chip's drop limit, and the top keeps its own drop within what remains.
 
 Power
 -----
 
-On the bench's workload run at the typical corner, the whole sign-off of the ECO layout (run 40) measures 38.7 mW for the block of release 1.4, as for release 1.3 (run 36) and releases 1.1 and 1.2 (run 26; 85.3 mW for release 1.0, run 15), with 100% of its pins annotated with activity; the controller's four copies take 154.8 mW. Of the 38.7 mW, 27.5 mW is the assumed 2.5 mW a macro, 4.3 mW the macros' clock power from their Liberty views behind their clock gates, and 6.9 mW the standard cells, of which the 3,312 spare cells take 0.017 mW: 0.004 mW in the 75 that the ECO uses and 0.013 mW in the 3,237 free ones (sign-off's power by instance). Glitch power is left out, since the activity comes from a run without cell delays. The macros' share rests on the assumed 2.5 mW each and on their typical-only views, so the figure is an estimate.
+On the bench's workload run at the typical corner, with 100% of the pins annotated with activity, the whole sign-off of run 51's layout measures (``scripts/power_breakdown.py``, ``scripts/leakage_by_vt.py``):
+
+======================================  =====================  ===================  ======================
+Figure                                  1066.7 MHz (run 54)    800 MHz (run 53)     Release 1.4, 800 MHz
+======================================  =====================  ===================  ======================
+total                                   42.31 mW               39.03 mW             38.70 mW
+the four copies                         169.2 mW               156.1 mW             154.8 mW
+assumed for the 11 macros               27.50 mW               27.50 mW             27.50 mW
+macros' clock power (Liberty, gated)    5.27 mW                4.31 mW              4.3 mW
+standard cells                          9.54 mW                7.22 mW              6.9 mW
+leakage, cells and macros               1.61 mW                1.61 mW              (not split)
+SLVT cells: count, leakage              10,222; 0.123 mW       10,222; 0.123 mW     0
+LVT cells: count, leakage               19,238; 0.048 mW       19,238; 0.048 mW     (not split)
+RVT cells: count, leakage               107,742; 0.018 mW      107,742; 0.018 mW    (not split)
+======================================  =====================  ===================  ======================
+
+The limit at 1066.7 MHz is 45.4 mW (specification, Release 2.0, Power target), and the same layout is held to release 1.4's 40.0 mW at 800 MHz; both are met. The block's own share (standard cells and the macros' Liberty clock power) is 14.81 mW at 1066.7 MHz, 13.9 pJ a sequence, against 14.0 pJ for release 1.4 at 800 MHz. Leakage is part of each total. Glitch power is left out, since the activity comes from a run without cell delays. The macros' share rests on the assumed 2.5 mW each and on their typical-only views, so the figures are estimates.
 
 Memory map
 ----------

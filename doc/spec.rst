@@ -600,6 +600,31 @@ SLVT share                             28% of cells or less
 
 Where three different, well-founded attempts miss a target, the best figure, what limits it and the three attempts' records stand here and in the README's open items, with a pending row.
 
+Results. The whole sign-off runs of run 51's layout with ``--record``, run 54 at 1066.7 MHz and run 53 at 800 MHz (run record of release 2.0), and the DRC draws and own checks beside them:
+
+=============================  =============================  =========================  ========
+Figure                         1066.7 MHz                     800 MHz, same layout       Result
+=============================  =============================  =========================  ========
+sign-off with ``--record``     SIGNOFF PASS, 29 checks        SIGNOFF PASS, 29 checks    met
+setup at SS, register paths    +74.0 ps                       +283.6 ps                  met
+setup at SS, through arc       +79.4 ps                       +166.9 ps                  met
+hold at FF                     +16.7 ps                       +16.7 ps                   met
+port register skew             15.0 ps (limit 46.9 ps)        15.0 ps (limit 62.5 ps)    met
+workload power at TT           42.31 mW (target 45.4)         39.03 mW (target 40.0)     met
+IR drop, VDD and VSS           0.81%, 1.19%                   0.76%, 1.16%               met
+close to descriptor            386 worst, 238 workload        386 worst, 238 workload    met
+throughput                     1,000 per kcycle               1,000 per kcycle           met
+coverage, lines                2,025 of 2,025                 2,025 of 2,025             met
+coverage, branches             890 of 891                     890 of 891                 met
+mutants                        27 of 30, 20 of 20             27 of 30, 20 of 20         met
+DRC draws                      384 of 580 windows             (same layout)              met
+SLVT share                     7.45% of 137,202 cells         (same layout)              met
+hold buffers                   5,678 (release 1.4: 14,306)    (same layout)              --
+own checks                     16 of 16                       (same layout)              met
+=============================  =============================  =========================  ========
+
+The release runs from a clean clone are in the README and the run record.
+
 Sizes
 -----
 

@@ -289,6 +289,17 @@ faster period: the ring-write arrival (ring_config 67 cycles at 0.9375 ns agains
 19) and each run's total cycle count, since the ring's configuration writes at a run's start take the same time in
 more core cycles (workload 8,292 against 8,271, ring_config 17,629 against 16,378).
 
+Sign-off's function checks on the new RTL pass at both bench periods. At 0.9375 ns (CI on a clean clone of commit
+3b15425, and the whole runs of the 1066.7 MHz configuration) and at 1.25 ns (run 53): the twelve runs pass in the
+bench check (16 items); coverage is 2,025 of 2,025 lines and 890 of 891 branches, the streamer's else arm left as
+before, so every line of the splitter's change is reached; the mutant check catches 27 of 30 over all modules and
+20 of 20 in control logic, against bars of 26 and 14. The survivors are release 1.1's three that no test at the
+ports can see (above): ``u_block_ml.s1_forward_value[9]`` stuck at 0, ``build[0]`` stuck at 1 in the start of the LL
+description packer, and ``u_block_of.u_hist.rd_addr[5]`` stuck at 0. One mutant of the draw falls in the splitter
+(``price_block_total[14]`` stuck at 1) and is caught by split_pressure; none falls on a line that the change adds.
+No new survivor stands, so no test waits for a job that may change the bench. The gate simulation of the
+synthesized netlist passes every run from three random starts and from all ones at both periods.
+
 Project checks
 --------------
 

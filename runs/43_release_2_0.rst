@@ -317,3 +317,56 @@ no figures and no record; its remaining checks (routing, levels, goals, faults, 
 own checks, which ``make signoff`` runs after it, passed 16 of 16 on run 51's layout, the port-clock check against
 the regenerated table among them. From here on one whole sign-off runs at a time, with at most the DRC draws beside
 it.
+
+Runs 53 and 54: whole sign-off of run 51's layout with ``--record``
+--------------------------------------------------------------------
+
+Both from commit 35ee9b7 (run 51's layout and views; the later commits change documents and records only), one
+after the other, with DRC draws beside them. Run 53: ``signoff run signoff/fse_table_stage.toml -j 6 --record``
+(the 800 MHz configuration), 71 minutes. Run 54: ``SIGNOFF_ARGS=--record SIGNOFF_JOBS=6 make signoff``
+(the 1066.7 MHz configuration, then the project's own checks), 68 minutes. Both wrote their figures to
+``runs/signoff.csv``::
+
+    run 53: SIGNOFF PASS fse_table_stage: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    run 54: SIGNOFF PASS fse_table_stage_1067: 29 passed; not applicable: frozen, antenna, levels, faults, record
+            own checks: 16 passed, 0 failed
+
+Before and after, against release 1.4 (run 41, 800 MHz):
+
+======================================  ====================  ====================  ====================
+Figure                                  Release 1.4, run 41   Run 54, 1066.7 MHz    Run 53, 800 MHz
+======================================  ====================  ====================  ====================
+core_clk period                         1.25 ns               0.9375 ns             1.25 ns
+setup at SS, worst                      +91.0 ps              +74.0 ps              +166.9 ps
+setup at SS, register paths             --                    +74.0 ps              +283.6 ps
+setup at SS, through arc to seq_ready   --                    +79.4 ps              +166.9 ps
+hold at FF                              +14.9 ps              +16.7 ps              +16.7 ps
+port register skew (SS)                 21.1 ps               15.0 ps               15.0 ps
+shift mode setup at SS                  +910.6 ps             +644.5 ps             +957.0 ps
+workload power at TT                    38.70 mW              42.31 mW              39.03 mW
+leakage                                 --                    1.61 mW               1.61 mW
+IR drop, VDD and VSS                    0.76%, 1.15%          0.81%, 1.19%          0.76%, 1.16%
+synthesized cells (sign-off's count)    116,351 (patched)     118,799               118,799
+placed cells                            141,931               137,202               137,202
+hold buffers                            14,306                5,678                 5,678
+SLVT cells                              0                     10,222 (7.45%)        10,222 (7.45%)
+utilization, routed                     54.5%                 53.9%                 53.9%
+wire length                             --                    918,445 um            918,445 um
+coverage, lines and branches            2,016/2,016, 874/875  2,025/2,025, 890/891  2,025/2,025, 890/891
+mutants, all and control                27/30, 20/20          27/30, 20/20          27/30, 20/20
+close to descriptor, worst              386                   386                   386
+bench sequences per kcycle              1,000                 1,000                 1,000
+DRC violations                          0                     0                     0
+======================================  ====================  ====================  ====================
+
+The worst setup path at 1066.7 MHz is ``u_stage_a.pass_counts[2]`` to ``u_stage_a.normalize_ll.sum1_inverted[11]``
+(+74.0 ps); the closing flags' path ``seq_data[17]`` to ``u_splitter.count_bank[2]`` lies above it at SS (the flow read it
+at +81.6 ps, run 51; sign-off names it as the worst register path at FF, +296.8 ps, and at SS at 800 MHz, +283.6 ps),
+and the through arc to ``seq_ready`` reads +79.4 ps. Hold at FF is least on a scan hop inside ``u_stage_b.u_desc_ll`` (+16.7 ps). The block's own
+power (standard cells and the macros' Liberty clock power) is 14.81 mW at 1066.7 MHz, 13.9 pJ a sequence, against
+14.0 pJ for release 1.4 at 800 MHz; of the 42.31 mW, 1.61 mW is leakage, 1.42 mW of it in the macros' Liberty
+views and 0.123 mW in the SLVT cells (``scripts/leakage_by_vt.py``).
+
+DRC. Run 53's draw (the default) and draws with ``--seed`` 2 to 7 on run 51's layout, each ``signoff run
+signoff/fse_table_stage_1067.toml -j 3 --only drc --seed N`` with its own ``--out``, all passed with 0 violations,
+116 windows each; together they checked 384 of the 580 windows (``scripts/drc_windows.py``), against at least 376.

@@ -50,3 +50,6 @@ run,date,rtl,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,ce
 49,2026-12-22,b296e50 and c3b69e2 (releases 1.1 and 1.3),trace of release 1.3's 4072 extra hold buffers: global route ran before the SDC was read (about 3250) and the tree database (about 620),,,,,,,,,runs/43_release_2_0.rst
 50,2026-12-22,9eef798 (0.9375 ns),global route reads the SDC first: 1480 hold buffers at that stage against 2863; final +28.3 ps on the through arc and +65.6 ps on register paths; 5678 hold buffers,28.3,0.0,17.1,2,0,137218,24113,53.9,runs/43_release_2_0.rst
 51,2026-12-22,90d096f (0.9375 ns),layout of release 2.0: spare flip-flops on core_clk leaves only (run 50 had two on a ring_clk leaf); final +28.5 ps on the through arc and +65.6 ps on register paths; spare-cell check passes,28.5,0.0,17.1,2,0,137202,24111,53.9,runs/43_release_2_0.rst
+52,2026-12-22,9dc4f44 (0.9375 ns),whole sign-off of run 51 at 1066.7 MHz with --record killed by the machine's memory before its verdict (every finished check passed; setup +74.0 ps; hold +16.7 ps); own checks 16 of 16,74.0,0.0,16.7,,0,137202,24111,53.9,runs/43_release_2_0.rst
+53,2026-12-22,35ee9b7 (1.25 ns),whole sign-off of run 51 at 800 MHz with --record: SIGNOFF PASS (29 checks); 39.03 mW; IR 0.76% and 1.16%,166.9,0.0,16.7,,0,137202,24111,53.9,runs/43_release_2_0.rst
+54,2026-12-22,35ee9b7 (0.9375 ns),whole sign-off of run 51 at 1066.7 MHz with --record: SIGNOFF PASS (29 checks); 42.31 mW; IR 0.81% and 1.19%; own checks 16 of 16; DRC draws 384 of 580 windows,74.0,0.0,16.7,,0,137202,24111,53.9,runs/43_release_2_0.rst
