@@ -6,22 +6,22 @@ The table stage is delivered as one hard macro, ``fse_table_stage``, which the c
 Hand-off views
 --------------
 
-==============  =================================================  ==============================
-View            File (``make views``)                              Notes
-==============  =================================================  ==============================
-GDS             ``build/flow/final/fse_table_stage.gds``           macros merged in
-Routed netlist  ``build/flow/final/fse_table_stage.v``             Verilog, scan stitched
-Abstract        ``views/fse_table_stage.lef``                      LEF: pins, obstructions,
-                                                                   M9 supply pins
-Timing models   ``views/fse_table_stage_SS.lib``, ``_TT``,         Liberty, one per corner; the
-                ``_FF``                                            same for both grades
-Parasitics      ``build/flow/final/fse_table_stage.spef``          SPEF of the routed block
+==============  ===================================================  ==============================
+View            File (``make views``)                                Notes
+==============  ===================================================  ==============================
+GDS             ``build/flow/final/fse_table_stage.gds``             macros merged in
+Routed netlist  ``build/flow/final/fse_table_stage.v``               Verilog, scan stitched
+Abstract        ``views/fse_table_stage.lef``                        LEF: pins, obstructions,
+                                                                     M9 supply pins
+Timing models   ``views/fse_table_stage_SS.lib``, ``_TT``,           Liberty, one per corner; the
+                ``_FF``                                              same for both grades
+Parasitics      ``build/flow/final/fse_table_stage.spef``            SPEF of the routed block
 Constraints     ``build/flow/final/fse_table_stage_func_1067.sdc``,  each mode of each grade as the
-                ``_shift_1067.sdc``, ``_func_800.sdc``,            routed block reads it
+                ``_shift_1067.sdc``, ``_func_800.sdc``,              routed block reads it
                 ``_shift_800.sdc``
-Pin order       ``flow/pin_order.txt``                             edge, order and bus direction
-Memory map      specification, Memory map                          eleven SRAM macros
-==============  =================================================  ==============================
+Pin order       ``flow/pin_order.txt``                               edge, order and bus direction
+Memory map      specification, Memory map                            eleven SRAM macros
+==============  ===================================================  ==============================
 
 ``make views`` builds every view from committed files into ``build/flow/final/``. The abstract and the timing models are also committed in ``views/`` as generated files: ``make views-commit`` copies them there, each names in its first line the script, the make target and the routed layout that it was written from (``build/flow/final/fse_table_stage.def``, SHA-256 ``6424e64dd63f9207``...), and sign-off's ``rebuilt`` check holds the committed copies equal to the built ones. The netlist, GDS and SPEF stay in ``build/``. Timing models are written in one session per corner, so that the fast view carries the fast clock-to-output, from the functional-mode SDC of the 1066.7 MHz grade without its driving cells; a model's arcs do not depend on the period, so the same three models serve both grades. The constraints of each mode are written for each grade from one set of files (``constraints/``, with ``GRADE`` set to 1067 or 800). ``make check-views`` reads the views as the top does (``flow/read_views.py``), against each grade's budgets: pins against the pin order, obstructions and supply pins, and each model's port arcs against the port budgets.
 
