@@ -623,7 +623,7 @@ hold buffers                   5,678 (release 1.4: 14,306)    (same layout)     
 own checks                     16 of 16                       (same layout)              met
 =============================  =============================  =========================  ========
 
-The release runs from a clean clone are in the README and the run record.
+From a clean clone of commit e6a203d, the 800 MHz configuration gave SIGNOFF PASS with ``--release`` (run 56). The 1066.7 MHz release run beside it (run 55) was killed by the machine's memory after its first twelve checks had passed, so that release run stays open, to be run alone; the README lists it.
 
 Sizes
 -----

@@ -1,4 +1,4 @@
-Runs 43 to 54: the 1066.7 MHz grade, and release 2.0
+Runs 43 to 56: the 1066.7 MHz grade, and release 2.0
 =====================================================
 
 Release 2.0 closes the block at 1066.7 MHz (0.9375 ns) with release 1.4's function and signs the same layout off
@@ -370,3 +370,27 @@ views and 0.123 mW in the SLVT cells (``scripts/leakage_by_vt.py``).
 DRC. Run 53's draw (the default) and draws with ``--seed`` 2 to 7 on run 51's layout, each ``signoff run
 signoff/fse_table_stage_1067.toml -j 3 --only drc --seed N`` with its own ``--out``, all passed with 0 violations,
 116 windows each; together they checked 384 of the 580 windows (``scripts/drc_windows.py``), against at least 376.
+
+Runs 55 and 56: release runs from a clean clone
+-----------------------------------------------
+
+A clean clone of commit e6a203d (the run records and recorded figures of runs 53 and 54 included), with an empty
+build folder and the locked limits beside it. ``make signoff`` rebuilt run 51's layout from the committed files in
+about 6 minutes to the same DEF, byte for byte (SHA-256 6424e64dd63f9207...), then ran the 1066.7 MHz
+configuration with ``--release`` at four jobs (run 55); ``make signoff-800`` started four minutes later in the same
+clone, once the layout stood, at four jobs (run 56).
+
+Run 56 (800 MHz)::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS fse_table_stage: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with the figures of run 53 (setup at SS +166.9 ps on the through arc and +283.6 ps on register paths, hold at FF
++16.7 ps, 39.03 mW, IR drop 0.76% and 1.16%), within the record comparison's 2%. It took 87 minutes beside run 55.
+
+Run 55 (1066.7 MHz) passed lock, rebuilt, size, structure, design, crossings, equiv, placement, coverage, bench, rtl
+and grid, and was then killed by the machine's memory: its sign-off process held 22.5 GB when the kernel stopped it,
+with run 56's process at about 15 GB beside it. Each whole run's own process grows to that size near its end, so two
+whole runs do not fit in the machine's 47 GB side by side. ``make signoff`` went on to the project's own checks,
+which passed 16 of 16 on the clone's layout. The release run at 1066.7 MHz from a clean clone therefore stays open;
+it is to be run alone. Run 54, from the same commit's layout and configuration, is its whole run with ``--record``.

@@ -53,3 +53,5 @@ run,date,rtl,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,ce
 52,2026-12-22,9dc4f44 (0.9375 ns),whole sign-off of run 51 at 1066.7 MHz with --record killed by the machine's memory before its verdict (every finished check passed; setup +74.0 ps; hold +16.7 ps); own checks 16 of 16,74.0,0.0,16.7,,0,137202,24111,53.9,runs/43_release_2_0.rst
 53,2026-12-22,35ee9b7 (1.25 ns),whole sign-off of run 51 at 800 MHz with --record: SIGNOFF PASS (29 checks); 39.03 mW; IR 0.76% and 1.16%,166.9,0.0,16.7,,0,137202,24111,53.9,runs/43_release_2_0.rst
 54,2026-12-22,35ee9b7 (0.9375 ns),whole sign-off of run 51 at 1066.7 MHz with --record: SIGNOFF PASS (29 checks); 42.31 mW; IR 0.81% and 1.19%; own checks 16 of 16; DRC draws 384 of 580 windows,74.0,0.0,16.7,,0,137202,24111,53.9,runs/43_release_2_0.rst
+55,2026-12-22,e6a203d clean clone (0.9375 ns),release run of the 1066.7 MHz configuration beside run 56: killed by the machine's memory after 12 checks had passed; own checks 16 of 16,,,,,,137202,24111,53.9,runs/43_release_2_0.rst
+56,2026-12-22,e6a203d clean clone (1.25 ns),release run of the 800 MHz configuration: SIGNOFF PASS with --release (30 checks; record comparison passed),166.9,0.0,16.7,,0,137202,24111,53.9,runs/43_release_2_0.rst
