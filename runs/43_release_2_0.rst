@@ -212,11 +212,9 @@ Of the scan hops that still need delay, 3,055 buffers join two leaves (the hops 
 and 172 lie on one leaf. SLVT cells are 9,419 of the cells (6.8%, limit 28%).
 
 Equivalence of release 1.4's RTL with the new netlist. The splitter's change keeps the function, which
-equivalence with release 1.4's folded RTL (commit 14319ad) proves: ``tools/eqcheck.tcl`` with that RTL as the
-reference and run 48's stitched netlist (``build/flow/6_scan_chains.v``) as the candidate gave::
-
-    Verdict: EQUIVALENT (exit 0) ... boxes, compared at their pins alone: 11
-    equivalence proved
+equivalence with release 1.4's folded RTL (commit 14319ad) proves: the equivalence checker's job of the project
+(``tools/``), with that RTL as the reference and run 48's stitched netlist (``build/flow/6_scan_chains.v``) as the
+candidate, ended equivalent (exit 0), with the 11 macros compared at their pins.
 
 The bench passed 12 of 12 runs at 0.9375 ns and at 1.25 ns on the changed RTL.
 
