@@ -118,6 +118,12 @@ to = ["u_ring_reset.stage1"]
 reason = "the ring reset port enters its own two-flop reset synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_cfg_core.u_ring_pin_sync.stage1"]
+reason = "the ring reset port also enters a two-flop synchronizer on core_clk, so that the core takes no configuration word until the pin has been high for three core_clk cycles"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_core.ack", "u_cfg_core.seen", "u_cnt_core.request", "u_ring.u_config_ring.request", "u_ring.u_counter_ring.ack"]
 reason = "request and acknowledge levels of the four-phase configuration and counter handshakes, each into a two-flop synchronizer"
@@ -126,13 +132,13 @@ reason = "request and acknowledge levels of the four-phase configuration and cou
 scheme = "qualified"
 from = ["u_ring.u_config_ring.offer"]
 to = ["u_cfg_core.received"]
-reason = "the configuration word is held by the ring from before its request rises until the acknowledge returns; the core takes it into received on the synchronized request and applies it between blocks"
+reason = "the ring loads the configuration word at the edge that raises its request and holds it until the acknowledge returns; the core takes it into received two or more of its edges after the request is seen, through the request synchronizer, and applies it between blocks"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cnt_core.snapshot"]
 to = ["u_ring.u_counter_ring.copy"]
-reason = "the counter snapshot is held by the core from before its request rises until the acknowledge returns; the ring copies it on the synchronized request"
+reason = "the core loads the counter snapshot at the edge that raises its request and holds it until the acknowledge returns; the ring copies it two or more of its edges after the request is seen, through the request synchronizer"
 
 [[crossing]]
 scheme = "static"
