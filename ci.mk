@@ -10,7 +10,8 @@ ci:
 # the target fails when either does. --release holds that nothing is open and that the figures lie within 2% of
 # runs/signoff.csv, which a whole run of its own writes with SIGNOFF_ARGS=--record after a change that moves them
 # (sign-off refuses both in one run). signoff-800 signs the same layout off at 800 MHz with that grade's
-# configuration; the two can run side by side, each in its own folder.
+# configuration, in its own folder. A whole run's memory grows to about 22 GB near its end, so on a machine of 47 GB the
+# two run one after the other.
 SIGNOFF_ARGS ?= --release
 SIGNOFF_JOBS ?= 8
 signoff: gds views
