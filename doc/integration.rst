@@ -23,7 +23,7 @@ Pin order       ``flow/pin_order.txt``                               edge, order
 Memory map      specification, Memory map                            eleven SRAM macros
 ==============  ===================================================  ==============================
 
-``make views`` builds every view from committed files into ``build/flow/final/``. The abstract and the timing models are also committed in ``views/`` as generated files: ``make views-commit`` copies them there, each names in its first line the script, the make target and the routed layout that it was written from (``build/flow/final/fse_table_stage.def``, SHA-256 ``6424e64dd63f9207``...), and sign-off's ``rebuilt`` check holds the committed copies equal to the built ones. The netlist, GDS and SPEF stay in ``build/``. Timing models are written in one session per corner, so that the fast view carries the fast clock-to-output, from the functional-mode SDC of the 1066.7 MHz grade without its driving cells; a model's arcs do not depend on the period, so the same three models serve both grades. The constraints of each mode are written for each grade from one set of files (``constraints/``, with ``GRADE`` set to 1067 or 800). ``make check-views`` reads the views as the top does (``flow/read_views.py``), against each grade's budgets: pins against the pin order, obstructions and supply pins, and each model's port arcs against the port budgets.
+``make views`` builds every view from committed files into ``build/flow/final/``. The abstract and the timing models are also committed in ``views/`` as generated files: ``make views-commit`` copies them there, each names in its first line the script, the make target and the routed layout that it was written from (``build/flow/final/fse_table_stage.def``, SHA-256 ``ce672e9ec5931e9c``...), and sign-off's ``rebuilt`` check holds the committed copies equal to the built ones. The netlist, GDS and SPEF stay in ``build/``. Timing models are written in one session per corner, so that the fast view carries the fast clock-to-output, from the functional-mode SDC of the 1066.7 MHz grade without its driving cells; a model's arcs do not depend on the period, so the same three models serve both grades. The constraints of each mode are written for each grade from one set of files (``constraints/``, with ``GRADE`` set to 1067 or 800). ``make check-views`` reads the views as the top does (``flow/read_views.py``), against each grade's budgets: pins against the pin order, obstructions and supply pins, and each model's port arcs against the port budgets.
 
 Release 1.4's views are built from its own commit (6874e63, ``make eco-views``).
 
@@ -72,28 +72,28 @@ crossings, asynchronous inputs           0.9375 ns              1.25 ns         
 
 The partitions around the block run on the same clock, so the budgets keep their share of the period in both grades; the ring, scan shift at 100 MHz and the hold budgets (0 ps) are the same in both. ``seq_ready`` depends combinationally on ``seq_data[18:17]`` in the same cycle (interface document, Sequence link). Its budget therefore covers the path from the match finder's flags through the block to the match finder's ready input, and the top must leave that path the period less both ``seq_*`` budgets: 262.5 ps at 1066.7 MHz and 350 ps at 800 MHz, less the clock uncertainty.
 
-The timing models (``views/``, run 51's layout), read as ``make check-views`` reads them against each grade's budgets from each model's mean clock arrival, give at the slow corner (SS) the worst figures below; every arc meets its budget at SS, TT and FF in both grades.
+The timing models (``views/``, run 57's layout), read as ``make check-views`` reads them against each grade's budgets from each model's mean clock arrival, give at the slow corner (SS) the worst figures below; every arc meets its budget at SS, TT and FF in both grades.
 
 =====================================================  ===========  ===================  ===================
 Arc (SS)                                               Inside       Margin, 1066.7 MHz   Margin, 800 MHz
 =====================================================  ===========  ===================  ===================
-``seq_data[18]`` setup to core_clk                     130.0 ps     +101.2 ps            +301.2 ps
-``seq_data[17]`` to ``seq_ready``, combinational       134.1 ps     +88.4 ps             +175.9 ps
-``seq_ready`` clock-to-output, max                     674.8 ps     +214.0 ps            +414.0 ps
-``desc_data[43]`` clock-to-output, max                 613.7 ps     +237.5 ps            +425.0 ps
-``tbl_valid`` clock-to-output, max                     665.8 ps     +185.4 ps            +372.9 ps
-``desc_ready`` setup                                   72.2 ps      +121.5 ps            +309.0 ps
-``tbl_ready`` setup                                    -3.9 ps      +197.7 ps            +385.2 ps
+``seq_data[5]`` setup to core_clk                      103.7 ps     +138.3 ps            +338.3 ps
+``seq_data[18]`` to ``seq_ready``, combinational       116.5 ps     +106.0 ps            +193.5 ps
+``seq_ready`` clock-to-output, max                     661.8 ps     +216.2 ps            +416.2 ps
+``desc_data[58]`` clock-to-output, max                 618.6 ps     +221.9 ps            +409.4 ps
+``tbl_valid`` clock-to-output, max                     655.6 ps     +184.9 ps            +372.4 ps
+``desc_ready`` setup                                   20.8 ps      +183.7 ps            +371.2 ps
+``tbl_ready`` setup                                    6.4 ps       +198.1 ps            +385.6 ps
 =====================================================  ===========  ===================  ===================
 
-The clock-to-output figures count from the clock pin, so they include the block's clock insertion (the table at the end of this document). The minimum period inside the block is 872.6 ps at SS against 937.5 ps. Hold is smallest at FF and is the same in both grades: ``ring_in_data[14]`` keeps +28.8 ps and ``scan_in[15]`` +30.6 ps against ring_clk, ``seq_data[17]`` +42.7 ps, ``scan_in[13]`` +50.8 ps, ``tbl_ready`` +53.5 ps and ``desc_ready`` +65.9 ps against core_clk. The models hold the functional mode; shift-mode timing at the top uses the shift-mode SDC of either grade. Paths into and out of the SRAM macros rest on their typical-only timing views, so those figures are estimates. The figures are from run 51's views as ``make check-views`` read them; the run record of release 2.0 names the run.
+The clock-to-output figures count from the clock pin, so they include the block's clock insertion (the table at the end of this document). The minimum period inside the block is 863.7 ps at SS against 937.5 ps. Hold is smallest at FF and is the same in both grades: ``ring_in_data[1]`` keeps +29.7 ps and ``scan_in[15]`` +34.0 ps against ring_clk, ``scan_in[14]`` +38.3 ps, ``seq_data[6]`` +46.9 ps, ``desc_ready`` +57.0 ps and ``tbl_ready`` +58.0 ps against core_clk. The models hold the functional mode; shift-mode timing at the top uses the shift-mode SDC of either grade. Paths into and out of the SRAM macros rest on their typical-only timing views, so those figures are estimates. The figures are from run 57's views as ``make check-views`` read them.
 
 Test
 ----
 
 The block has 16 scan chains: chains 0 to 14 on ``core_clk`` through ``scan_in[0..14]`` and ``scan_out[0..14]``, and chain 15 on ``ring_clk``. Shift mode holds ``scan_en`` and ``test_mode`` high and runs both clocks at 100 MHz in both grades; functional mode holds both low. The chains are stitched by location after placement, and from release 2.0 each is ordered again once the clock tree is built: between its first and last flop, which stay, its flops run leaf by leaf of the tree (``flow/scan_order.tcl``), so that a chain crosses from one leaf to another about 4,300 times in all instead of about 20,300, and needs far fewer hold buffers (run record of release 2.0). The scan flip-flops of the kit have only an inverting output, so a chain inverts at every stage, and a bit leaves a chain with an odd number of stages inverted. ``checks/trace_chains.py`` traces the chains of a netlist and writes each flop's chain and position (``--map``), which is the chain description for pattern generation, in the order from ``scan_in`` to ``scan_out``.
 
-In the routed netlist of run 51, chains 0, 3, 7 and 11 hold 2,159 flops each and give their data out inverted; chains 1, 2, 4, 5, 6, 8, 9, 10, 12, 13 and 14 hold 2,160 each and chain 15 holds 218, and they give it out as shifted in: 32,614 scan flops in all, the nine link status registers of release 1.4 among them. The chains' lengths are release 1.4's in sum, but every chain's order and most lengths and parities differ, so pattern generation must take the chain map of this netlist (``build/flow/final/fse_table_stage.v``); release 1.4's map does not fit it. The project's scan shift check flushes every chain of the routed netlist at 100 MHz and compares every bit. Every clock gate of the design, those of the SRAM macros included, takes ``scan_en`` on its test enable (the spare clock gates, unconnected, have theirs tied low), so in shift mode every flop and macro is clocked on every edge. ``scan_out`` is test data, valid in shift mode only.
+In the routed netlist of run 57, chains 7 and 14 hold 2,161 flops each and give their data out inverted; chains 0 to 6 and 8 to 13 hold 2,160 each and chain 15 holds 218, and they give it out as shifted in: 32,620 scan flops in all, the nine link status registers among them. Every chain's order and most lengths and parities differ from release 2.0's, so pattern generation must take the chain map of this netlist (``build/flow/final/fse_table_stage.v``); release 2.0's map does not fit it. The project's scan shift check flushes every chain of the routed netlist at 100 MHz and compares every bit. Every clock gate of the design, those of the SRAM macros included, takes ``scan_en`` on its test enable (the spare clock gates, unconnected, have theirs tied low), so in shift mode every flop and macro is clocked on every edge. ``scan_out`` is test data, valid in shift mode only.
 
 The 188 spare flip-flops (Spare cells) stand outside the chains, with their scan input and scan enable tied low; the chain trace counts them apart and fails on any other flop that is on no chain.
 
@@ -135,9 +135,9 @@ The block holds eleven SRAM macros (three 64x64 register files for the block his
 Spare cells
 -----------
 
-This section is generated: ``scripts/spare_map.py`` (``make spare-map``) writes it from the layout ``build/flow/final/fse_table_stage.def`` (sha256 ``6424e64dd63f9207``); change the script or the layout, not the text.
+This section is generated: ``scripts/spare_map.py`` (``make spare-map``) writes it from the layout ``build/flow/final/fse_table_stage.def`` (sha256 ``ce672e9ec5931e9c``); change the script or the layout, not the text.
 
-The block holds 3,312 spare cells for logic fixes in the metal layers only, 363.5 um2 or 1.51% of the standard-cell area, in 94 clusters on a grid of 24 um pitch: 8 columns c = 0 to 7 at x = 12 + 24c um and 12 rows r = 0 to 11 at y = 12 + 24r um. Of the 7 grid points over a macro or its 2 um halo, 5 hold a cluster moved beside the macro and 2 hold none, since no free place lies within reach. A cluster may stand up to 12 um from its grid point to keep out of the macros' halos and of the bands 4 um wide along the west and north edges, where the port buffers stand; the centres lie within 12.13 um of their grid points. Every standard cell lies within 23.4 um of a cluster (limit 30 um).
+The block holds 3,312 spare cells for logic fixes in the metal layers only, 363.5 um2 or 1.49% of the standard-cell area, in 94 clusters on a grid of 24 um pitch: 8 columns c = 0 to 7 at x = 12 + 24c um and 12 rows r = 0 to 11 at y = 12 + 24r um. Of the 7 grid points over a macro or its 2 um halo, 5 hold a cluster moved beside the macro and 2 hold none, since no free place lies within reach. A cluster may stand up to 12 um from its grid point to keep out of the macros' halos and of the bands 4 um wide along the west and north edges, where the port buffers stand; the centres lie within 12.13 um of their grid points. Every standard cell lies within 23.4 um of a cluster (limit 30 um).
 
 Each cluster fills 4 adjacent rows and holds 4 NAND2x1_ASAP7_75t_R (``nand2``), 4 NOR2x1_ASAP7_75t_R (``nor2``), 3 INVx1_ASAP7_75t_R (``inv1``), 2 INVx3_ASAP7_75t_R (``inv3``), 2 BUFx2_ASAP7_75t_R (``buf2``), 2 BUFx4_ASAP7_75t_R (``buf4``), 2 AOI21x1_ASAP7_75t_R (``aoi21``), 2 OAI21x1_ASAP7_75t_R (``oai21``), 2 AOI22x1_ASAP7_75t_R (``aoi22``), 2 OAI22x1_ASAP7_75t_R (``oai22``), 2 XOR2x2_ASAP7_75t_R (``xor2``), 1 XNOR2x2_ASAP7_75t_R (``xnor2``), 2 SDFHx1_ASAP7_75t_R (``dff``). The clusters of even c and even r hold 1 ICGx1_ASAP7_75t_L (``icg``, a clock gate) besides. Every input is tied low by tie cells at the ends of the cluster's rows (5 a cluster, TIELOx1_ASAP7_75t_R), at most 16 inputs on a tie net ``spare_c<c>r<rr>_tie_net_<n>``, the clock gate's clock and enables among them. The 188 flip-flops have their clock on the core clock's tree (``core_clk``), each on the nearest leaf net (the output of a leaf buffer or clock gate that clocks registers), so its clock arrives with the registers around it; an ECO connects its data pins, and moves its clock pin to another leaf net only where the new register joins another register group. Their scan enable and scan input are tied low, so they stand outside the scan chains. Every output is unconnected, and every spare cell is fixed.
 
@@ -249,7 +249,7 @@ The top meets each port group at the clock arrival of the registers that capture
 
 ``ring_*`` counts the ring's data ports, not ``ring_clk`` and ``ring_rst_n``. The reserved bits ``seq_data[23:19]`` reach the LINK_STATUS flag's register and count with ``seq_*``; ``seq_data[18:17]`` reach ``seq_ready`` combinationally as well as their registers.
 
-Measured on the routed design of run 51, ``build/flow/final/fse_table_stage.def`` with ``build/flow/final/fse_table_stage.spef``, on 2026-12-22. ``checks/port_clocks.tcl`` measures each corner and writes ``build/checks_sta/port_clocks_SS.txt``, ``_FF.txt`` and ``_TT.txt``; ``checks/port_clocks.py table`` writes this section from them (``make port-clocks-table``). ``make check-port-clocks`` measures again and fails when a port has no register, the clock has no propagated tree, or a group's mean is more than 10 ps from the figure here.
+Measured on the routed design of run 57, ``build/flow/final/fse_table_stage.def`` with ``build/flow/final/fse_table_stage.spef``, on 2026-12-23. ``checks/port_clocks.tcl`` measures each corner and writes ``build/checks_sta/port_clocks_SS.txt``, ``_FF.txt`` and ``_TT.txt``; ``checks/port_clocks.py table`` writes this section from them (``make port-clocks-table``). ``make check-port-clocks`` measures again and fails when a port has no register, the clock has no propagated tree, or a group's mean is more than 10 ps from the figure here.
 
 .. list-table::
    :header-rows: 1
@@ -263,74 +263,75 @@ Measured on the routed design of run 51, ``build/flow/final/fse_table_stage.def`
    * - ``seq_*`` sequence link
      - core_clk
      - SS
-     - 302.1
-     - 316.6
-     - 332.7
+     - 287.4
+     - 300.4
+     - 324.9
    * - ``seq_*`` sequence link
      - core_clk
      - FF
-     - 180.2
-     - 187.9
-     - 201.2
+     - 169.7
+     - 176.1
+     - 189.6
    * - ``seq_*`` sequence link
      - core_clk
      - TT
-     - 224.6
-     - 234.5
-     - 248.7
+     - 212.6
+     - 220.8
+     - 238.5
    * - ``desc_*`` descriptor
      - core_clk
      - SS
-     - 301.8
-     - 313.0
-     - 332.8
+     - 288.8
+     - 302.4
+     - 324.1
    * - ``desc_*`` descriptor
      - core_clk
      - FF
-     - 180.3
-     - 186.4
-     - 201.4
+     - 172.3
+     - 178.7
+     - 188.8
    * - ``desc_*`` descriptor
      - core_clk
      - TT
-     - 224.2
-     - 232.2
-     - 248.9
+     - 214.6
+     - 223.0
+     - 237.7
    * - ``tbl_*`` table stream
      - core_clk
      - SS
-     - 303.4
-     - 315.7
-     - 322.2
+     - 291.2
+     - 298.0
+     - 301.6
    * - ``tbl_*`` table stream
      - core_clk
      - FF
-     - 181.6
-     - 189.5
-     - 193.6
+     - 174.4
+     - 180.8
+     - 182.8
    * - ``tbl_*`` table stream
      - core_clk
      - TT
-     - 225.6
-     - 235.2
-     - 240.1
+     - 218.7
+     - 223.2
+     - 225.7
    * - ``ring_*`` register ring
      - ring_clk
      - SS
      - 84.4
      - 85.5
-     - 86.3
+     - 86.2
    * - ``ring_*`` register ring
      - ring_clk
      - FF
-     - 51.0
-     - 52.0
-     - 52.9
+     - 50.5
+     - 51.8
+     - 52.5
    * - ``ring_*`` register ring
      - ring_clk
      - TT
-     - 62.9
-     - 64.0
-     - 64.8
+     - 62.8
+     - 63.9
+     - 64.6
 
-Registers measured per group: seq 137, desc 73, tbl 526, ring 85.
+Registers measured per group: seq 137, desc 73, tbl 528, ring 85.
+
