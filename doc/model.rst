@@ -46,4 +46,4 @@ What it leaves out
 
 The model has no notion of cycles. It does not model latency, the admission rule (``pipe_accept``), back-pressure on the descriptor and the table stream, resets, the register ring or the configuration handshake. The testbench brings these in through three parameters of ``run_blocks``. ``accept`` tells whether a split can be made at a given chunk end, and ``decision_delay`` gives the number of sequences taken while a chunk is priced, so that a close in that window keeps the chunk in the closing block. ``cancel_window`` gives the number of sequences after a split decision during which the split stays open (a number, or a function of the block index and the decision's sequence index; 0, the default, confirms every split at once). A closing sequence of either kind inside that window cancels the split: the split block and the next one become one block closed by it, with the sum of their counts, the closing sequence's flags and the split block's index. The split block is built only at its confirmation, so a cancelled one never changes the Repeat_Mode state, and a chunk end inside the window is folded, because the admission rule fails while a split is open. A configuration change is given per block, at the block boundary where the core applies it; a split is no boundary, so the block after a split keeps the split block's configuration.
 
-Two points are taken as follows. The first descriptor after a reset has ``block_index`` 0. In the correction, the largest symbol is the one with the largest normalized count before the correction, the lowest on a tie, as the correction rule states.
+Two points are taken as follows. The first descriptor after a reset has ``block_index`` 0. In the correction, the largest symbol is the one with the largest count, the lowest on a tie (specification, Stage A).
