@@ -178,7 +178,7 @@ Registers
   Address   Name           Access  Reset    Contents
   ========  =============  ======  =======  ===========================================================
   0x00      ID             R       0x5EF7   identification
-  0x01      CHUNK_SIZE     RW      512      [9:0] sequences per chunk, 256 to 512 (written values are clamped)
+  0x01      CHUNK_SIZE     RW      512      [9:0] sequences per chunk, 256 to 512; the written 16-bit value is clamped to 256 to 512
   0x02      TABLE_LOG      RW      0x0899   [3:0] literal-length, [7:4] match-length, [11:8] offset table log limits; 6 to 9, 6 to 9 and 5 to 8, clamped
   0x03      SPLIT_PENALTY  RW      1024     [15:0] bits added to the cost of separate coding
   0x04      CONTROL        RW      1        [0] split enable
