@@ -187,7 +187,7 @@ Registers
   0x11      SPLITS         R       0        descriptors sent with by_split set, modulo 2^16
   0x12      SEQ_LO         R       0        sequences taken, bits [15:0]
   0x13      SEQ_HI         R       0        sequences taken, bits [31:16]
-  0x14      STALLS         R       0        cycles with seq_valid high and seq_ready low, modulo 2^16
+  0x14      STALLS         R       0        cycles with seq_valid high and seq_ready low, modulo 2^16; in a core reset, cycles up to edge E1 + 1 (Resets) are not counted
   0x15      LINK_STATUS    R       0        sticky link flags from release 1.4: [0] ll_code above 35, [1] ml_code above 52, [2] a reserved bit (23 to 19) set
   ========  =============  ======  =======  ===========================================================
 
