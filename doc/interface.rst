@@ -191,7 +191,7 @@ Registers
   0x15      LINK_STATUS    R       0        sticky link flags from release 1.4: [0] ll_code above 35, [1] ml_code above 52, [2] a reserved bit (23 to 19) set
   ========  =============  ======  =======  ===========================================================
 
-Unused bits read as zero. A write to a configuration register (0x01 to 0x04) reaches the core within 8 ring_clk cycles plus 4 core_clk cycles of its data word, and the core applies it at the next block boundary (Ring write against a block boundary). The counters are kept in the core and copied to the ring side by a handshake, so a read returns a value that is a few ring_clk cycles old. A read of SEQ_LO also captures SEQ_HI from the same copy, and a read of SEQ_HI returns the captured value. A core reset clears the counters, and a ring reset clears the ring side's copy until the next handshake.
+Unused bits read as zero. A write to a configuration register (0x01 to 0x04) reaches the core within 8 ring_clk cycles plus 4 core_clk cycles of its data word, and the core applies it at the next block boundary (Ring write against a block boundary). The counters are kept in the core and copied to the ring side by a handshake, so a read returns a value that the core held within the 12 ring_clk cycles before the read's data word arrives. A core reset clears the counters; from edge E0 until 12 ring_clk cycles after edge E1 (Resets) a read may return a value from before the reset. A ring reset clears the ring side's copy; in the 12 ring_clk cycles after edge R1 a read may return zero or a value that the core held before R1. A read of SEQ_LO also captures SEQ_HI from the same copy. A read of SEQ_HI returns the value captured by the last SEQ_LO read, zero after a ring reset until the next SEQ_LO read; a core reset leaves it.
 
 Link status (from release 1.4)
   The sequence link's contract excludes a literal-length code above 35, a match-length code above 52 and a set reserved bit (``seq_data[23:19]``). The core clamps such codes as before, counting them as 35 and 52, and also records them in LINK_STATUS. A sequence taken at a core_clk edge (``seq_valid`` and ``seq_ready`` high) sets bit 0 when ``seq_data[5:0]`` is above 35, bit 1 when ``seq_data[11:6]`` is above 52, and bit 2 when any of ``seq_data[23:19]`` is set. A refused sequence (``seq_valid`` high, ``seq_ready`` low) sets nothing, whatever its bits. A set bit stays set until a core reset, across blocks, frames and ring resets.
