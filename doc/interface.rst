@@ -109,7 +109,7 @@ A block closes in one of three ways:
 * after a sequence with ``mark_128k``;
 * at the end of a chunk, when the splitter finds that coding the chunk as the start of a new block is cheaper (by_split). A split is only made 256 or more sequences after the previous close, and never without room in the table pipeline (below). A split block holds every sequence up to the end of the chunk before the one priced; the priced chunk starts the next block. A closing sequence that follows soon after a split can cancel it (below); the split block then never leaves the table stage.
 
-Latency. For every block, the descriptor is valid (``desc_valid`` rises) at most 400 core_clk cycles after the closing event, provided that the encoder takes each earlier descriptor and table beat in the cycle it is offered. The closing event is the transfer of the closing sequence, or for a split, the split decision. The decision is internal: it follows the pricing of the chunk, at least 55 cycles after the transfer of the chunk's last sequence, so a figure measured from that transfer overstates a split block's latency by the pricing time. The bound holds for a merged block too, counted from its closing sequence.
+Latency. For every block, the descriptor is valid (``desc_valid`` rises) at most 400 core_clk cycles after the closing event, provided that the encoder takes each earlier descriptor and table beat in the cycle it is offered. The closing event is the transfer of the closing sequence, or for a split, the split decision. The decision is internal: it follows the pricing of the chunk, at least 55 and at most 68 cycles after the transfer of the chunk's last sequence, so a figure measured from that transfer overstates a split block's latency by the pricing time. The bound holds for a merged block too, counted from its closing sequence.
 
 Where requests meet
 -------------------
