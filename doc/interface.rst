@@ -96,7 +96,7 @@ For each block, the stream carries one section group for every stream whose mode
 
 #. The FSE table description (RFC 8878, section 4.1.1), as many beats as its length in bytes needs. Byte i of the description is in bits ``[8*(i%16)+7 : 8*(i%16)]`` of beat ``i/16``. Unused bytes of the last beat are zero.
 #. The state table, N/8 beats for a table of N states. Entry i is in bits ``[16*(i%8)+15 : 16*(i%8)]`` of beat ``i/8``. Entry values are defined in the specification (State table).
-#. The symbol transforms, one 34-bit word per symbol of the stream's whole alphabet (36, 53 and 32 words), three to a beat. Word k is in bits ``[34*(k%3)+33 : 34*(k%3)]`` of beat ``k/3``, and bits [127:102] are zero. A word holds deltaFindState in bits [33:22] (two's complement) and deltaNbBits in bits [21:0].
+#. The symbol transforms, one 34-bit word per symbol of the stream's whole alphabet (36, 53 and 32 words), three to a beat. Word k is in bits ``[34*(k%3)+33 : 34*(k%3)]`` of beat ``k/3``. Bits [127:102] are zero, and unused word slots are zero: the third slot, bits [101:68], of the last beat of the match-length and offset transforms. A word holds deltaFindState in bits [33:22] (two's complement) and deltaNbBits in bits [21:0].
 
 The table stream of a block may start before, together with or after its descriptor. The descriptor of a block is never offered before the descriptor of the previous block has been taken, and the stream of a block never starts before the stream of the previous block has ended. The descriptor may run ahead of the stream by at most one block.
 
