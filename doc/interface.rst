@@ -61,7 +61,7 @@ A sequence with ``frame_end`` or ``mark_128k`` set is a closing sequence. A lite
 * during and shortly after a core reset, as given under Resets;
 * for a closing sequence (decoded from ``seq_data`` in the same cycle) while the table pipeline cannot finish one more block within the latency bound and no split is open. The conditions are listed under Closing sequence against a busy pipeline and Closing sequence after a split.
 
-``seq_ready`` is therefore combinational from ``seq_data[18:17]`` and ``seq_valid`` has no effect on it. A sequence that is not a closing sequence is never refused outside reset, so a match finder that offers one sequence per cycle has every one taken, except for the closing sequence of a block that follows the previous one too closely.
+``seq_ready`` is therefore combinational from ``seq_data[18:17]`` and ``seq_valid`` has no effect on it. ``seq_valid`` and ``seq_data`` may change in any cycle, also while a closing sequence is refused; only a transfer counts, and a sequence that is not taken belongs to no block (STALLS counts the cycles in which one is offered and refused). A sequence that is not a closing sequence is never refused outside reset, so a match finder that offers one sequence per cycle has every one taken, except for the closing sequence of a block that follows the previous one too closely.
 
 Block descriptor
 ----------------
