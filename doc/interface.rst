@@ -98,7 +98,7 @@ For each block, the stream carries one section group for every stream whose mode
 #. The state table, N/8 beats for a table of N states. Entry i is in bits ``[16*(i%8)+15 : 16*(i%8)]`` of beat ``i/8``. Entry values are defined in the specification (State table).
 #. The symbol transforms, one 34-bit word per symbol of the stream's whole alphabet (36, 53 and 32 words), three to a beat. Word k is in bits ``[34*(k%3)+33 : 34*(k%3)]`` of beat ``k/3``. Bits [127:102] are zero, and unused word slots are zero: the third slot, bits [101:68], of the last beat of the match-length and offset transforms. A word holds deltaFindState in bits [33:22] (two's complement) and deltaNbBits in bits [21:0].
 
-The table stream of a block may start before, together with or after its descriptor. The descriptor of a block is never offered before the descriptor of the previous block has been taken, and the stream of a block never starts before the stream of the previous block has ended. The descriptor may run ahead of the stream by at most one block.
+The table stream of a block may start before, together with or after its descriptor. A block's stream ends when its ``tbl_last`` beat is transferred; the empty stream of a block without tables ends when the stream of the block before it has ended. The descriptor of a block is never offered before the descriptor of the previous block has been taken, and the stream of a block never starts before the stream of the previous block has ended. The descriptor may run ahead of the stream by at most one block, and every block counts, a block without tables included: the descriptor of a block is offered only after the stream of the block two before it has ended.
 
 Block close
 -----------
