@@ -150,9 +150,11 @@ Resets
 
 Each reset acts on its own clock domain and leaves the other domain running.
 
-Core reset. Let E0 be the first rising edge of ``core_clk`` at which ``core_rst_n`` is sampled low, and E1 the first later edge at which it is sampled high. ``seq_ready``, ``desc_valid`` and ``tbl_valid`` fall just after edge E0 + 1 and stay low until just after edge E1 + 1, so no sequence, descriptor or beat is transferred at edges E0 + 2 to E1 + 1. A transfer at edge E0 + 1 or earlier completes as usual, and its block is then lost with the rest of the core's state. ``seq_ready`` rises just after edge E1 + 1 while nothing refuses, so a sequence offered then is taken at edge E1 + 2. After a core reset the core has no open block, no block in its pipeline, no table in effect for Repeat_Mode, all counters at zero, and the default configuration, until the ring side offers its configuration again (this happens without any ring access, a few ring_clk cycles after E1). Every block boundary from the core reset until that word arrives applies the default configuration; this includes a boundary while the ring side cannot answer because it is held in its own reset. A configuration word that the core received before the core reset is never applied after it. The first word that the ring side offers after the core reset (the registers' value, or the defaults after a ring reset) is applied at the next block boundary after it arrives, as a ring write is.
+Power-up. ``ring_rst_n`` must be low from power-up at least until after the third rising edge of ``ring_clk`` (it is sampled low at the first three edges), so that the ring side's reset has acted before the core takes any configuration word. Both clocks may run from power-up, and either reset may otherwise have any length. The core takes no configuration word while ``ring_rst_n`` is low, nor until it has seen the pin high for three core_clk cycles (its two-flop synchronizer of the pin adds two or three core_clk cycles to each change), so every block boundary until the ring side's word arrives applies the default configuration.
 
-Ring reset. Let R0 be the first rising edge of ``ring_clk`` at which ``ring_rst_n`` is sampled low, and R1 the first later edge at which it is sampled high. ``ring_out_valid`` falls just after edge R0 + 1 and stays low until just after edge R1 + 2 at the earliest; words arriving at ``ring_in`` at edges R0 + 1 to R1 + 1 are dropped, and a word at edge R1 + 2 is passed on as usual. The configuration registers return to their defaults, and the ring side offers the default configuration to the core, which applies it at the next block boundary. The core keeps running throughout.
+Core reset. Let E0 be the first rising edge of ``core_clk`` at which ``core_rst_n`` is sampled low, and E1 the first later edge at which it is sampled high. ``seq_ready``, ``desc_valid`` and ``tbl_valid`` fall just after edge E0 + 1 and stay low until just after edge E1 + 1, so no sequence, descriptor or beat is transferred at edges E0 + 2 to E1 + 1. A transfer at edge E0 + 1 or earlier completes as usual, and its block is then lost with the rest of the core's state. ``seq_ready`` rises just after edge E1 + 1 while nothing refuses, so a sequence offered then is taken at edge E1 + 2. After a core reset the core has no open block, no block in its pipeline, no table in effect for Repeat_Mode, all counters at zero, and the default configuration until it takes the ring side's first offer: every block boundary in between applies the default configuration, including a boundary while the ring side cannot answer because it is held in its own reset. The ring side offers its registers' value again without any ring access. The core takes no offer before edge E1 + 7, because its synchronizer of ``ring_rst_n`` restarts with the core reset, and it holds the value that the registers have at E1 at the latest at the fourth rising edge of ``core_clk`` after the eighth rising edge of ``ring_clk`` after edge E1 + 7: within 8 ring_clk cycles plus 11 core_clk cycles of edge E1. The word waits longest when the offer in flight at E1 holds an earlier word, written over before E1: the core takes that word at E1 + 7, and the registers' word follows as after a handshake in flight (Ring write against a block boundary, Arrival bound), counted from the first ring_clk edge after E1 + 7: 7 ring_clk cycles plus 4 core_clk cycles. A configuration word that the core received before the core reset is never applied after it; each word that it takes after the core reset is applied at the next block boundary after it arrives, as a ring write is.
+
+Ring reset. Let R0 be the first rising edge of ``ring_clk`` at which ``ring_rst_n`` is sampled low, and R1 the first later edge at which it is sampled high. ``ring_out_valid`` falls just after edge R0 + 1 and stays low until just after edge R1 + 2 at the earliest; words arriving at ``ring_in`` at edges R0 + 1 to R1 + 1 are dropped, and a word at edge R1 + 2 is passed on as usual. The configuration registers return to their defaults. The ring side makes its first offer at edge R1 + 5, once its synchronizers have run for three ring_clk cycles after its reset, with the registers' value: the defaults, or a write whose data word arrived before that edge. The core has dropped any acknowledge by then and holds the word at the latest at the fourth rising edge of ``core_clk`` after edge R1 + 5, within 5 ring_clk cycles plus 4 core_clk cycles of edge R1, whatever handshake was in flight at the reset, and applies it at the next block boundary. The core keeps running throughout.
 
 Register ring
 -------------
