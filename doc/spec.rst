@@ -45,7 +45,7 @@ core reset seen            core to ring                 level, two-flop synchron
 core_rst_n, ring_rst_n     pin to own domain            two-flop reset synchronizer
 =========================  ===========================  ====================================================
 
-Configuration handshake. The ring side keeps the configuration registers and a request flop. It raises the request with the registers' value held after any write, after its own reset ends, and whenever the synchronized "core reset seen" level is high. The core side synchronizes the request, takes the word at once and raises the acknowledge, and copies the newest word it has taken into its working configuration while the open block has no sequence, that is, after a close by a closing sequence and before the next sequence. A second write therefore follows the first within a few ring_clk cycles, even while the first waits for a boundary. The ring side drops the request when it sees the acknowledge, and the core side drops the acknowledge when it sees the request low. "Core reset seen" is set by the core reset and cleared when the core takes a word, so a core reset of any length, even one that the ring side never samples, makes the ring side offer its word again. Both request and acknowledge are idle in reset, so a reset of either side alone makes no transfer: a request cut by a ring reset is simply raised again afterwards, and an acknowledge cut by a core reset is answered by a fresh request.
+Configuration handshake. The ring side keeps the configuration registers and a request flop. It raises the request with the registers' value held after any write, after its own reset ends, and whenever the synchronized "core reset seen" level is high. The core side synchronizes the request, takes the word at once and raises the acknowledge, and copies the newest word it has taken into its working configuration at each block boundary: in the cycle in which a closing sequence is in the port register, and in each later cycle until the next block's first sequence enters it, as in each cycle from a core reset until the first sequence. The splitter's close registers take the closing block's table-log limits at the same edge, so the closing block keeps the limits it had, and the next block starts with the new word even when its first sequence follows the closing sequence at once. A second write therefore follows the first within a few ring_clk cycles, even while the first waits for a boundary. The ring side drops the request when it sees the acknowledge, and the core side drops the acknowledge when it sees the request low. "Core reset seen" is set by the core reset and cleared when the core takes a word, so a core reset of any length, even one that the ring side never samples, makes the ring side offer its word again. Both request and acknowledge are idle in reset, so a reset of either side alone makes no transfer: a request cut by a ring reset is simply raised again afterwards, and an acknowledge cut by a core reset is answered by a fresh request.
 
 Counter handshake. The core captures its counters into a held word, raises a request, and the ring side copies the word on the synchronized request and raises its acknowledge. The core starts the next capture when it sees the acknowledge low again.
 
@@ -160,7 +160,7 @@ A closing sequence, of either kind, taken while a split is open cancels it. It i
 * Stage B, if it holds N in cycle t + 1 or takes N over in that cycle, drops it at the end of that cycle: its builders, symbol-transform and description units return to their state after reset, the assembly arrays, state memories and transform memory keep what N wrote, and the buffer turn goes back, so that the merged block takes the buffer that N had. The merged block's build overwrites every word that the stream will read. A block in stage B that is not N (the one before it, whose split, if any, was confirmed before N's split was made) is not touched.
 * The stream is not affected. It sends only blocks that stage B has finished, and N was not finished.
 * Repeat_Mode: for a block closed by a split, the write-back of normalized counts and the update of kinds and table logs wait for the confirmation and start in the cycle after it, instead of at the handover. A cancel drops them, so the merged block is priced, and in Repeat_Mode built, against the stored tables from before N.
-* The configuration does not change: no block boundary lies between N and N + 1, and a word that arrived in between is applied after the merged block's close, as after any close by a closing sequence. The table-log limits that stage A uses are latched by the splitter at each close, so the merged block uses those of its close, which are N's and N + 1's.
+* The configuration does not change: no block boundary lies between N and N + 1, and a word that arrived in between is applied at the merged block's close, for the block after it, as at any close by a closing sequence. The table-log limits that stage A uses are latched by the splitter at each close, so the merged block uses those of its close, which are N's and N + 1's.
 
 A split that is confirmed is final: a closing sequence after it is admitted by the rule, or refused by it while stage B or the stream is too full, as for any block. A split decision that would fall inside an open split cannot be made, because the admission rule fails, so that chunk is folded into N + 1. A core reset during an open split loses N and N + 1, like any block in the pipeline.
 
