@@ -43,11 +43,14 @@ configuration word         ring to core                 held word, four-phase re
 counter snapshot           core to ring                 held word, four-phase request and acknowledge
 core reset seen            core to ring                 level, two-flop synchronizer
 core_rst_n, ring_rst_n     pin to own domain            two-flop reset synchronizer
+ring_rst_n                 pin to core                  level, a second two-flop synchronizer, on core_clk (``config_core``)
 =========================  ===========================  ====================================================
 
-Configuration handshake. The ring side keeps the configuration registers and a request flop. It raises the request with the registers' value held after any write, after its own reset ends, and whenever the synchronized "core reset seen" level is high. The core side synchronizes the request, takes the word at once and raises the acknowledge, and copies the newest word it has taken into its working configuration at each block boundary: in the cycle in which a closing sequence is in the port register, and in each later cycle until the next block's first sequence enters it, as in each cycle from a core reset until the first sequence. The splitter's close registers take the closing block's table-log limits at the same edge, so the closing block keeps the limits it had, and the next block starts with the new word even when its first sequence follows the closing sequence at once. A second write therefore follows the first within a few ring_clk cycles, even while the first waits for a boundary. The ring side drops the request when it sees the acknowledge, and the core side drops the acknowledge when it sees the request low. "Core reset seen" is set by the core reset and cleared when the core takes a word, so a core reset of any length, even one that the ring side never samples, makes the ring side offer its word again. Both request and acknowledge are idle in reset, so a reset of either side alone makes no transfer: a request cut by a ring reset is simply raised again afterwards, and an acknowledge cut by a core reset is answered by a fresh request.
+A held word, the configuration word or the counter snapshot, is loaded at the edge that raises the request and held until the acknowledge returns. The receiving side takes the request through a two-flop synchronizer and samples the word in the cycle after the second flop has it, two or more of its own edges after its first flop has seen the request, so the word has been stable for at least two destination cycles.
 
-Counter handshake. The core captures its counters into a held word, raises a request, and the ring side copies the word on the synchronized request and raises its acknowledge. The core starts the next capture when it sees the acknowledge low again.
+Configuration handshake. The ring side keeps the configuration registers and a request flop. It loads the registers' value into its offer and raises the request after any write, after its own reset ends, and whenever the synchronized "core reset seen" level is high. The core side synchronizes the request, takes the word at once and raises the acknowledge, so a second write follows the first within a few ring_clk cycles, even while the first waits for a boundary. The core copies the newest word it has taken into its working configuration at each block boundary: in the cycle in which a closing sequence is in the port register, and in each later cycle until the next block's first sequence enters it, as in each cycle from a core reset until the first sequence. The splitter's close registers take the closing block's table-log limits at the same edge, so the closing block keeps the limits it had, and the next block starts with the new word even when its first sequence follows the closing sequence at once. The ring side drops the request when it sees the acknowledge, and the core side drops the acknowledge when it sees the request low. "Core reset seen" is set by the core reset and cleared when the core takes a word, so a core reset of any length, even one that the ring side never samples, makes the ring side offer its word again. Both request and acknowledge are idle in reset, so a reset of either side alone makes no transfer: a request cut by a ring reset is simply raised again afterwards, and an acknowledge cut by a core reset is answered by a fresh request. The core side also synchronizes the ``ring_rst_n`` pin and takes an offer only once it has seen the pin high for three core_clk cycles, so with ``ring_rst_n`` low from power-up past the third ring_clk edge, the first request that it takes was raised after the ring side's reset, and an offer made from the ring side's power-up state is never taken (interface document, Resets).
+
+Counter handshake. The core loads its counters into the snapshot at the edge that raises its request, and the ring side copies the snapshot on the synchronized request and raises its acknowledge. The core starts the next capture when it sees the acknowledge low again.
 
 Clock gating
 ~~~~~~~~~~~~
