@@ -52,7 +52,7 @@ Clocks and resets
 
 ``core_clk`` is the buffer fabric's clock: 1066.7 MHz (0.9375 ns) in the faster grade and 800 MHz (1.25 ns) in the other, on the same layout. ``ring_clk`` is the register ring's 100 MHz clock in both grades and is asynchronous to it. The top delivers each clock with its own tree to the north-edge pin. The port budgets count from the mean clock arrival at the block's port registers, which the timing models include as their clock tree paths and which the table at the end of this document gives per corner. The top's clock tree balances its own sinks against that insertion delay.
 
-Each reset is synchronized inside the block, so the top may drive ``core_rst_n`` and ``ring_rst_n`` from any source and assert either alone, with one condition at power-up: ``ring_rst_n`` must be low from power-up at least until after the third rising edge of ``ring_clk`` (it is sampled low at the first three edges), so that the ring side's reset has acted before the core takes any configuration word, and the core applies the default configuration until the ring side's word arrives. Both clocks may run from power-up, and either reset may otherwise have any length (interface document, Resets):
+Each reset is synchronized inside the block, so the top may drive ``core_rst_n`` and ``ring_rst_n`` from any source and assert either alone, with one condition at power-up: ``ring_rst_n`` must be low from power-up at least until after the third rising edge of ``ring_clk`` (it is sampled low at the first three edges), so that the ring side's reset has acted before the core takes any configuration word, and the core applies the default configuration until the ring side's first offer arrives. Both clocks may run from power-up, and either reset may otherwise have any length (interface document, Resets):
 
 * A core reset alone: ``seq_ready``, ``desc_valid`` and ``tbl_valid`` fall just after the second core_clk edge of the reset and stay low until just after the second edge after it ends, so no transfer is made while the core logic is in reset; every block in the pipeline is lost, Repeat_Mode starts with no stored table, and the counters clear, and the LINK_STATUS flags with them (from release 1.4). The ring side keeps its registers and offers its configuration word to the core again, which applies it at the next block boundary.
 * A ring reset alone: the configuration registers return to their defaults, words arriving at ``ring_in`` during the reset are dropped, and ``ring_out_valid`` stays low until the second ring_clk edge after the reset ends. The core keeps running and applies the default configuration at its next block boundary. From release 1.4 the ring side's copy of LINK_STATUS clears too, so a read in the 12 ring_clk cycles after the reset may return zero (interface document, Link status).

@@ -130,7 +130,7 @@ Drain against stream on a table memory
   The state-table memories have one port. Writes of the block being built always win, and the streamer waits. The order of beats on the table stream is unchanged.
 
 Ring write against a block boundary
-  A configuration write on the ring reaches the core by a handshake, and the core applies the newest word it holds at each block boundary. A block boundary is the cycle after the transfer of a closing sequence and each later cycle up to the transfer of the next block's first sequence, so the core applies a word at once while the open block has no sequence. A word that the core holds at an edge before the transfer of the next block's first sequence applies to that block, even when that sequence follows the closing sequence at once; the closing block keeps the configuration it had. Every block uses one configuration from its first sequence to its close. A split never changes the configuration, because the new block already holds the priced chunk, so a word that arrives during a run of split blocks is applied at the next close by a closing sequence. A read of a configuration register returns the value last written, which the core uses from the next block boundary on. After a core reset the core uses the default configuration until the ring side's word arrives (Resets).
+  A configuration write on the ring reaches the core by a handshake, and the core applies the newest word it holds at each block boundary. A block boundary is the cycle after the transfer of a closing sequence and each later cycle up to the transfer of the next block's first sequence, so the core applies a word at once while the open block has no sequence. A word that the core holds at an edge before the transfer of the next block's first sequence applies to that block, even when that sequence follows the closing sequence at once; the closing block keeps the configuration it had. Every block uses one configuration from its first sequence to its close. A split never changes the configuration, because the new block already holds the priced chunk, so a word that arrives during a run of split blocks is applied at the next close by a closing sequence. A read of a configuration register returns the value last written, which the core uses from the next block boundary on. After a core reset the core uses the default configuration until it takes the ring side's first offer (Resets).
 
   Arrival bound. Let W be the rising edge of ``ring_clk`` at which the data word of a configuration write (to CHUNK_SIZE, TABLE_LOG, SPLIT_PENALTY or CONTROL) is sampled at ``ring_in``. The core holds the new word, ready to apply it at the next block boundary, at the latest at the fourth rising edge of ``core_clk`` after edge W + 8: within 8 ring_clk cycles plus 4 core_clk cycles of edge W, provided that neither domain is reset in between. With no handshake in flight the bound is 1 ring_clk cycle plus 4 core_clk cycles. The bounds arise from the stages of the four-phase handshake, at the clocks of this interface, where four core_clk cycles are shorter than one ring_clk cycle:
 
@@ -150,7 +150,7 @@ Resets
 
 Each reset acts on its own clock domain and leaves the other domain running.
 
-Power-up. ``ring_rst_n`` must be low from power-up at least until after the third rising edge of ``ring_clk`` (it is sampled low at the first three edges), so that the ring side's reset has acted before the core takes any configuration word. Both clocks may run from power-up, and either reset may otherwise have any length. The core takes no configuration word while ``ring_rst_n`` is low, nor until it has seen the pin high for three core_clk cycles (its two-flop synchronizer of the pin adds two or three core_clk cycles to each change), so every block boundary until the ring side's word arrives applies the default configuration.
+Power-up. ``ring_rst_n`` must be low from power-up at least until after the third rising edge of ``ring_clk`` (it is sampled low at the first three edges), so that the ring side's reset has acted before the core takes any configuration word. Both clocks may run from power-up, and either reset may otherwise have any length. The core takes no configuration word while ``ring_rst_n`` is low, nor until it has seen the pin high for three core_clk cycles (its two-flop synchronizer of the pin adds two or three core_clk cycles to each change), so every block boundary until the ring side's first offer arrives applies the default configuration.
 
 Core reset. Let E0 be the first rising edge of ``core_clk`` at which ``core_rst_n`` is sampled low, and E1 the first later edge at which it is sampled high. ``seq_ready``, ``desc_valid`` and ``tbl_valid`` fall just after edge E0 + 1 and stay low until just after edge E1 + 1, so no sequence, descriptor or beat is transferred at edges E0 + 2 to E1 + 1. A transfer at edge E0 + 1 or earlier completes as usual, and its block is then lost with the rest of the core's state. ``seq_ready`` rises just after edge E1 + 1 while nothing refuses, so a sequence offered then is taken at edge E1 + 2. After a core reset the core has no open block, no block in its pipeline, no table in effect for Repeat_Mode, all counters at zero, and the default configuration until it takes the ring side's first offer: every block boundary in between applies the default configuration, including a boundary while the ring side cannot answer because it is held in its own reset. The ring side offers its registers' value again without any ring access. The core takes no offer before edge E1 + 7, because its synchronizer of ``ring_rst_n`` restarts with the core reset, and it holds the value that the registers have at E1 at the latest at the fourth rising edge of ``core_clk`` after the eighth rising edge of ``ring_clk`` after edge E1 + 7: within 8 ring_clk cycles plus 11 core_clk cycles of edge E1. The word waits longest when the offer in flight at E1 holds an earlier word, written over before E1: the core takes that word at E1 + 7, and the registers' word follows as after a handshake in flight (Ring write against a block boundary, Arrival bound), counted from the first ring_clk edge after E1 + 7: 7 ring_clk cycles plus 4 core_clk cycles. A configuration word that the core received before the core reset is never applied after it; each word that it takes after the core reset is applied at the next block boundary after it arrives, as a ring write is.
 
