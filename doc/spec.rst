@@ -141,7 +141,7 @@ The table pipeline has three stages, each with one block at a time:
 * Stage B (``table_build``, ``symbol_tt`` and ``table_desc`` for each stream, and the drain side of ``table_buffer``): builds the state table into an assembly array of flip-flops, drains it into the state memories, and writes symbol transforms and descriptions into the transform memory of the block's buffer. Stage B ends with the descriptor valid.
 * The stream (``streamer`` and the read side of ``table_buffer``): sends the tables of each completed block from its buffer.
 
-Blocks take the two table buffers in turn, a block without tables included. A buffer is free once the streamer has made its last read of it, and it drains from that read until its block's ``tbl_last`` beat is transferred. Stage B takes a block into a free buffer and ends no block in a draining one, so the descriptor runs at most one block ahead of the stream (interface document, Table stream). With the encoder taking every beat when it is offered, a buffer's last beats leave within a few cycles of its last read, so the wait lasts a few cycles at most and the latency budget stands.
+Blocks take the two table buffers in turn, a block without tables included. A buffer is free once the streamer has made its last read of it, but the stream of its block ends only when the block's ``tbl_last`` beat is transferred. Stage B takes a block into a free buffer and ends no block in a buffer whose stream has not ended, so the descriptor runs at most one block ahead of the stream (interface document, Table stream). With the encoder taking every beat when it is offered, a buffer's last beats leave within a few cycles of its last read, so the wait lasts a few cycles at most and the latency budget stands.
 
 Admission. A closing sequence is taken, and a split is made, only when stage A is idle, stage B has at most 184 cycles of work left, and the buffer that the block will use is free or is being streamed with at most 118 read cycles left. With stage A at most 140 cycles and stage B at most 212, this keeps every block within 400 cycles of its close, and the stream can lose up to 66 cycles to the drain of the block being built. Stage A idle also means that the closing block's banks have been read, so the next close always finds a free bank. From a split decision until the split block has entered stage A and the rule holds again, the split block counts as occupying stage A. The one exception to the rule is a closing sequence that cancels a split (below): it is always taken.
 
@@ -289,7 +289,7 @@ Bits are put least significant first into bytes in order. The length in bytes go
 Stream
 ------
 
-The streamer sends each completed block's section groups in order (interface document, Table stream). Descriptions and transforms are read from the transform memory one word per cycle and packed four and three to a beat; the state table is read from both memories of its pair in the same cycle, one beat per cycle. The read cycles of a block are its description words, transform words and state beats. The descriptor of a block is offered when stage B ends, if the previous descriptor has been taken. A block without tables has an empty stream: the streamer reads nothing for it and frees its buffer when no stream is draining, that is, once the stream of the block before it has ended.
+The streamer sends each completed block's section groups in order (interface document, Table stream). Descriptions and transforms are read from the transform memory one word per cycle and packed four and three to a beat; the state table is read from both memories of its pair in the same cycle, one beat per cycle. The read cycles of a block are its description words, transform words and state beats. The descriptor of a block is offered when stage B ends, if the previous descriptor has been taken. A block without tables has an empty stream: the streamer reads nothing for it and frees its buffer once the stream of the block before it has ended.
 
 Memory map
 ----------
