@@ -130,7 +130,7 @@ Drain against stream on a table memory
   The state-table memories have one port. Writes of the block being built always win, and the streamer waits. The order of beats on the table stream is unchanged.
 
 Ring write against a block boundary
-  A configuration write on the ring reaches the core by a handshake, and the core applies the newest word it holds at each block boundary. A block boundary is the cycle after the transfer of a closing sequence and each later cycle up to the transfer of the next block's first sequence, so the core applies a word at once while the open block has no sequence. A word that the core holds at an edge before the transfer of the next block's first sequence applies to that block, even when that sequence follows the closing sequence at once; the closing block keeps the configuration it had. Every block uses one configuration from its first sequence to its close. A split never changes the configuration, because the new block already holds the priced chunk, so a word that arrives during a run of split blocks is applied at the next close by a closing sequence. A read of a configuration register returns the value last written, which the core uses from the next block boundary on. After a core reset the core uses the default configuration until it takes the ring side's first offer (Resets).
+  A configuration write on the ring reaches the core by a handshake, and the core applies the newest word it holds at each block boundary. A block boundary is the cycle after the transfer of a closing sequence and each later cycle up to the transfer of the next block's first sequence, as is each cycle from a core reset up to the first sequence; while the open block has no sequence, the core therefore applies a word at once. A word that the core holds at an edge before the transfer of the next block's first sequence applies to that block, even when that sequence follows the closing sequence at once; the closing block keeps the configuration it had. Every block uses one configuration from its first sequence to its close. A split never changes the configuration, because the new block already holds the priced chunk, so a word that arrives during a run of split blocks is applied at the next close by a closing sequence. A read of a configuration register returns the value last written, which the core uses from the next block boundary on. After a core reset the core uses the default configuration until it takes the ring side's first offer (Resets).
 
   Arrival bound. Let W be the rising edge of ``ring_clk`` at which the data word of a configuration write (to CHUNK_SIZE, TABLE_LOG, SPLIT_PENALTY or CONTROL) is sampled at ``ring_in``. The core holds the new word, ready to apply it at the next block boundary, at the latest at the fourth rising edge of ``core_clk`` after edge W + 8: within 8 ring_clk cycles plus 4 core_clk cycles of edge W, provided that neither domain is reset in between. With no handshake in flight the bound is 1 ring_clk cycle plus 4 core_clk cycles. The bounds arise from the stages of the four-phase handshake, at the clocks of this interface, where four core_clk cycles are shorter than one ring_clk cycle:
 
