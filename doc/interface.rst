@@ -61,7 +61,7 @@ A sequence with ``frame_end`` or ``mark_128k`` set is a closing sequence. A lite
 * during and shortly after a core reset, as given under Resets;
 * for a closing sequence (decoded from ``seq_data`` in the same cycle) while the table pipeline cannot finish one more block within the latency bound and no split is open. The conditions are listed under Closing sequence against a busy pipeline and Closing sequence after a split.
 
-``seq_ready`` is therefore combinational from ``seq_data[18:17]`` and ``seq_valid`` has no effect on it. A sequence that is not a closing sequence is never refused outside reset, so a match finder that offers one sequence per cycle has every one taken, except for the closing sequence of a block that follows the previous one too closely.
+``seq_ready`` is therefore combinational from ``seq_data[18:17]`` and ``seq_valid`` has no effect on it. ``seq_valid`` and ``seq_data`` may change in any cycle, also while a closing sequence is refused; only a transfer counts, and a sequence that is not taken belongs to no block (STALLS counts the cycles in which one is offered and refused). A sequence that is not a closing sequence is never refused outside reset, so a match finder that offers one sequence per cycle has every one taken, except for the closing sequence of a block that follows the previous one too closely.
 
 Block descriptor
 ----------------
@@ -96,9 +96,9 @@ For each block, the stream carries one section group for every stream whose mode
 
 #. The FSE table description (RFC 8878, section 4.1.1), as many beats as its length in bytes needs. Byte i of the description is in bits ``[8*(i%16)+7 : 8*(i%16)]`` of beat ``i/16``. Unused bytes of the last beat are zero.
 #. The state table, N/8 beats for a table of N states. Entry i is in bits ``[16*(i%8)+15 : 16*(i%8)]`` of beat ``i/8``. Entry values are defined in the specification (State table).
-#. The symbol transforms, one 34-bit word per symbol of the stream's whole alphabet (36, 53 and 32 words), three to a beat. Word k is in bits ``[34*(k%3)+33 : 34*(k%3)]`` of beat ``k/3``, and bits [127:102] are zero. A word holds deltaFindState in bits [33:22] (two's complement) and deltaNbBits in bits [21:0].
+#. The symbol transforms, one 34-bit word per symbol of the stream's whole alphabet (36, 53 and 32 words), three to a beat. Word k is in bits ``[34*(k%3)+33 : 34*(k%3)]`` of beat ``k/3``. Bits [127:102] are zero, and unused word slots are zero: the third slot, bits [101:68], of the last beat of the match-length and offset transforms. A word holds deltaFindState in bits [33:22] (two's complement) and deltaNbBits in bits [21:0].
 
-The table stream of a block may start before, together with or after its descriptor. The descriptor of a block is never offered before the descriptor of the previous block has been taken, and the stream of a block never starts before the stream of the previous block has ended. The descriptor may run ahead of the stream by at most one block.
+The table stream of a block may start before, together with or after its descriptor. A block's stream ends when its ``tbl_last`` beat is transferred; the empty stream of a block without tables ends when the stream of the block before it has ended. The descriptor of a block is never offered before the descriptor of the previous block has been taken, and the stream of a block never starts before the stream of the previous block has ended. The descriptor may run ahead of the stream by at most one block, and every block counts, a block without tables included: the descriptor of a block is offered only after the stream of the block two before it has ended.
 
 Block close
 -----------
@@ -109,7 +109,7 @@ A block closes in one of three ways:
 * after a sequence with ``mark_128k``;
 * at the end of a chunk, when the splitter finds that coding the chunk as the start of a new block is cheaper (by_split). A split is only made 256 or more sequences after the previous close, and never without room in the table pipeline (below). A split block holds every sequence up to the end of the chunk before the one priced; the priced chunk starts the next block. A closing sequence that follows soon after a split can cancel it (below); the split block then never leaves the table stage.
 
-Latency. For every block, the descriptor is valid (``desc_valid`` rises) at most 400 core_clk cycles after the closing event, provided that the encoder takes each earlier descriptor and table beat in the cycle it is offered. The closing event is the transfer of the closing sequence, or for a split, the split decision. The decision is internal: it follows the pricing of the chunk, at least 55 cycles after the transfer of the chunk's last sequence, so a figure measured from that transfer overstates a split block's latency by the pricing time. The bound holds for a merged block too, counted from its closing sequence.
+Latency. For every block, the descriptor is valid (``desc_valid`` rises) at most 400 core_clk cycles after the closing event, provided that the encoder takes each earlier descriptor and table beat in the cycle it is offered. The closing event is the transfer of the closing sequence, or for a split, the split decision. The decision is internal: it follows the pricing of the chunk, at least 55 and at most 68 cycles after the transfer of the chunk's last sequence, so a figure measured from that transfer overstates a split block's latency by the pricing time. The bound holds for a merged block too, counted from its closing sequence.
 
 Where requests meet
 -------------------
@@ -130,7 +130,7 @@ Drain against stream on a table memory
   The state-table memories have one port. Writes of the block being built always win, and the streamer waits. The order of beats on the table stream is unchanged.
 
 Ring write against a block boundary
-  A configuration write on the ring reaches the core by a handshake, and the core applies the new configuration at the next block boundary (after the close of the open block, before the first sequence of the next one), or at once while the open block has no sequence. Every block uses one configuration from its first sequence to its close. A split never changes the configuration, because the new block already holds the priced chunk, so a word that arrives during a run of split blocks is applied after the next close by a closing sequence. A read of a configuration register returns the value last written, which the core uses from the next block boundary on. After a core reset the core uses the default configuration until the ring side's word arrives (Resets).
+  A configuration write on the ring reaches the core by a handshake, and the core applies the newest word it holds at each block boundary. A block boundary is the cycle after the transfer of a closing sequence and each later cycle up to the transfer of the next block's first sequence, as is each cycle from a core reset up to the first sequence; while the open block has no sequence, the core therefore applies a word at once. A word that the core holds at an edge before the transfer of the next block's first sequence applies to that block, even when that sequence follows the closing sequence at once; the closing block keeps the configuration it had. Every block uses one configuration from its first sequence to its close. A split never changes the configuration, because the new block already holds the priced chunk, so a word that arrives during a run of split blocks is applied at the next close by a closing sequence. A read of a configuration register returns the value last written, which the core uses from the next block boundary on. After a core reset the core uses the default configuration until it takes the ring side's first offer (Resets).
 
   Arrival bound. Let W be the rising edge of ``ring_clk`` at which the data word of a configuration write (to CHUNK_SIZE, TABLE_LOG, SPLIT_PENALTY or CONTROL) is sampled at ``ring_in``. The core holds the new word, ready to apply it at the next block boundary, at the latest at the fourth rising edge of ``core_clk`` after edge W + 8: within 8 ring_clk cycles plus 4 core_clk cycles of edge W, provided that neither domain is reset in between. With no handshake in flight the bound is 1 ring_clk cycle plus 4 core_clk cycles. The bounds arise from the stages of the four-phase handshake, at the clocks of this interface, where four core_clk cycles are shorter than one ring_clk cycle:
 
@@ -150,9 +150,11 @@ Resets
 
 Each reset acts on its own clock domain and leaves the other domain running.
 
-Core reset. Let E0 be the first rising edge of ``core_clk`` at which ``core_rst_n`` is sampled low, and E1 the first later edge at which it is sampled high. ``seq_ready``, ``desc_valid`` and ``tbl_valid`` fall just after edge E0 + 1 and stay low until just after edge E1 + 1, so no sequence, descriptor or beat is transferred at edges E0 + 2 to E1 + 1. A transfer at edge E0 + 1 or earlier completes as usual, and its block is then lost with the rest of the core's state. ``seq_ready`` rises just after edge E1 + 1 while nothing refuses, so a sequence offered then is taken at edge E1 + 2. After a core reset the core has no open block, no block in its pipeline, no table in effect for Repeat_Mode, all counters at zero, and the default configuration, until the ring side offers its configuration again (this happens without any ring access, a few ring_clk cycles after E1). Every block boundary from the core reset until that word arrives applies the default configuration; this includes a boundary while the ring side cannot answer because it is held in its own reset. A configuration word that the core received before the core reset is never applied after it. The first word that the ring side offers after the core reset (the registers' value, or the defaults after a ring reset) is applied at the next block boundary after it arrives, as a ring write is.
+Power-up. ``ring_rst_n`` must be low from power-up at least until after the third rising edge of ``ring_clk`` (it is sampled low at the first three edges), so that the ring side's reset has acted before the core takes any configuration word. Both clocks may run from power-up, and either reset may otherwise have any length. The core takes no configuration word while ``ring_rst_n`` is low, nor until it has seen the pin high for three core_clk cycles (its two-flop synchronizer of the pin adds two or three core_clk cycles to each change), so every block boundary until the ring side's first offer arrives applies the default configuration.
 
-Ring reset. Let R0 be the first rising edge of ``ring_clk`` at which ``ring_rst_n`` is sampled low, and R1 the first later edge at which it is sampled high. ``ring_out_valid`` falls just after edge R0 + 1 and stays low until just after edge R1 + 2 at the earliest; words arriving at ``ring_in`` at edges R0 + 1 to R1 + 1 are dropped, and a word at edge R1 + 2 is passed on as usual. The configuration registers return to their defaults, and the ring side offers the default configuration to the core, which applies it at the next block boundary. The core keeps running throughout.
+Core reset. Let E0 be the first rising edge of ``core_clk`` at which ``core_rst_n`` is sampled low, and E1 the first later edge at which it is sampled high. ``seq_ready``, ``desc_valid`` and ``tbl_valid`` fall just after edge E0 + 1 and stay low until just after edge E1 + 1, so no sequence, descriptor or beat is transferred at edges E0 + 2 to E1 + 1. A transfer at edge E0 + 1 or earlier completes as usual, and its block is then lost with the rest of the core's state. ``seq_ready`` rises just after edge E1 + 1 while nothing refuses, so a sequence offered then is taken at edge E1 + 2. After a core reset the core has no open block, no block in its pipeline, no table in effect for Repeat_Mode, all counters at zero, and the default configuration until it takes the ring side's first offer: every block boundary in between applies the default configuration, including a boundary while the ring side cannot answer because it is held in its own reset. The ring side offers its registers' value again without any ring access. The core takes no offer before edge E1 + 7, because its synchronizer of ``ring_rst_n`` restarts with the core reset, and it holds the value that the registers have at E1 at the latest at the fourth rising edge of ``core_clk`` after the eighth rising edge of ``ring_clk`` after edge E1 + 7: within 8 ring_clk cycles plus 11 core_clk cycles of edge E1. The word waits longest when the offer in flight at E1 holds an earlier word, written over before E1: the core takes that word at E1 + 7, and the registers' word follows as after a handshake in flight (Ring write against a block boundary, Arrival bound), counted from the first ring_clk edge after E1 + 7: 7 ring_clk cycles plus 4 core_clk cycles. A configuration word that the core received before the core reset is never applied after it; each word that it takes after the core reset is applied at the next block boundary after it arrives, as a ring write is.
+
+Ring reset. Let R0 be the first rising edge of ``ring_clk`` at which ``ring_rst_n`` is sampled low, and R1 the first later edge at which it is sampled high. ``ring_out_valid`` falls just after edge R0 + 1 and stays low until just after edge R1 + 2 at the earliest; words arriving at ``ring_in`` at edges R0 + 1 to R1 + 1 are dropped, and a word at edge R1 + 2 is passed on as usual. The configuration registers return to their defaults. The ring side makes its first offer at edge R1 + 5, once its synchronizers have run for three ring_clk cycles after its reset, with the registers' value: the defaults, or a write whose data word arrived before that edge. The core has dropped any acknowledge by then and holds the word at the latest at the fourth rising edge of ``core_clk`` after edge R1 + 5, within 5 ring_clk cycles plus 4 core_clk cycles of edge R1, whatever handshake was in flight at the reset, and applies it at the next block boundary. The core keeps running throughout.
 
 Register ring
 -------------
@@ -178,7 +180,7 @@ Registers
   Address   Name           Access  Reset    Contents
   ========  =============  ======  =======  ===========================================================
   0x00      ID             R       0x5EF7   identification
-  0x01      CHUNK_SIZE     RW      512      [9:0] sequences per chunk, 256 to 512 (written values are clamped)
+  0x01      CHUNK_SIZE     RW      512      [9:0] sequences per chunk, 256 to 512; the written 16-bit value is clamped to 256 to 512
   0x02      TABLE_LOG      RW      0x0899   [3:0] literal-length, [7:4] match-length, [11:8] offset table log limits; 6 to 9, 6 to 9 and 5 to 8, clamped
   0x03      SPLIT_PENALTY  RW      1024     [15:0] bits added to the cost of separate coding
   0x04      CONTROL        RW      1        [0] split enable
@@ -187,11 +189,11 @@ Registers
   0x11      SPLITS         R       0        descriptors sent with by_split set, modulo 2^16
   0x12      SEQ_LO         R       0        sequences taken, bits [15:0]
   0x13      SEQ_HI         R       0        sequences taken, bits [31:16]
-  0x14      STALLS         R       0        cycles with seq_valid high and seq_ready low, modulo 2^16
+  0x14      STALLS         R       0        cycles with seq_valid high and seq_ready low, modulo 2^16; in a core reset, cycles up to edge E1 + 1 (Resets) are not counted
   0x15      LINK_STATUS    R       0        sticky link flags from release 1.4: [0] ll_code above 35, [1] ml_code above 52, [2] a reserved bit (23 to 19) set
   ========  =============  ======  =======  ===========================================================
 
-Unused bits read as zero. A write to a configuration register (0x01 to 0x04) reaches the core within 8 ring_clk cycles plus 4 core_clk cycles of its data word, and the core applies it at the next block boundary (Ring write against a block boundary). The counters are kept in the core and copied to the ring side by a handshake, so a read returns a value that is a few ring_clk cycles old. A read of SEQ_LO also captures SEQ_HI from the same copy, and a read of SEQ_HI returns the captured value. A core reset clears the counters, and a ring reset clears the ring side's copy until the next handshake.
+Unused bits read as zero. A write to a configuration register (0x01 to 0x04) reaches the core within 8 ring_clk cycles plus 4 core_clk cycles of its data word, and the core applies it at the next block boundary (Ring write against a block boundary). The counters are kept in the core and copied to the ring side by a handshake, so a read returns a value that the core held within the 12 ring_clk cycles before the read's data word arrives. A core reset clears the counters; from edge E0 until 12 ring_clk cycles after edge E1 (Resets) a read may return a value from before the reset. A ring reset clears the ring side's copy; in the 12 ring_clk cycles after edge R1 a read may return zero or a value that the core held before R1. A read of SEQ_LO also captures SEQ_HI from the same copy. A read of SEQ_HI returns the value captured by the last SEQ_LO read, zero after a ring reset until the next SEQ_LO read; a core reset leaves it.
 
 Link status (from release 1.4)
   The sequence link's contract excludes a literal-length code above 35, a match-length code above 52 and a set reserved bit (``seq_data[23:19]``). The core clamps such codes as before, counting them as 35 and 52, and also records them in LINK_STATUS. A sequence taken at a core_clk edge (``seq_valid`` and ``seq_ready`` high) sets bit 0 when ``seq_data[5:0]`` is above 35, bit 1 when ``seq_data[11:6]`` is above 52, and bit 2 when any of ``seq_data[23:19]`` is set. A refused sequence (``seq_valid`` high, ``seq_ready`` low) sets nothing, whatever its bits. A set bit stays set until a core reset, across blocks, frames and ring resets.

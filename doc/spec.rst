@@ -43,11 +43,14 @@ configuration word         ring to core                 held word, four-phase re
 counter snapshot           core to ring                 held word, four-phase request and acknowledge
 core reset seen            core to ring                 level, two-flop synchronizer
 core_rst_n, ring_rst_n     pin to own domain            two-flop reset synchronizer
+ring_rst_n                 pin to core                  level, a second two-flop synchronizer, on core_clk (``config_core``)
 =========================  ===========================  ====================================================
 
-Configuration handshake. The ring side keeps the configuration registers and a request flop. It raises the request with the registers' value held after any write, after its own reset ends, and whenever the synchronized "core reset seen" level is high. The core side synchronizes the request, takes the word at once and raises the acknowledge, and copies the newest word it has taken into its working configuration while the open block has no sequence, that is, after a close by a closing sequence and before the next sequence. A second write therefore follows the first within a few ring_clk cycles, even while the first waits for a boundary. The ring side drops the request when it sees the acknowledge, and the core side drops the acknowledge when it sees the request low. "Core reset seen" is set by the core reset and cleared when the core takes a word, so a core reset of any length, even one that the ring side never samples, makes the ring side offer its word again. Both request and acknowledge are idle in reset, so a reset of either side alone makes no transfer: a request cut by a ring reset is simply raised again afterwards, and an acknowledge cut by a core reset is answered by a fresh request.
+A held word, the configuration word or the counter snapshot, is loaded at the edge that raises the request and held until the acknowledge returns. The receiving side takes the request through a two-flop synchronizer and samples the word in the cycle after the second flop has it, two or more of its own edges after its first flop has seen the request, so the word has been stable for at least two destination cycles.
 
-Counter handshake. The core captures its counters into a held word, raises a request, and the ring side copies the word on the synchronized request and raises its acknowledge. The core starts the next capture when it sees the acknowledge low again.
+Configuration handshake. The ring side keeps the configuration registers and a request flop. It loads the registers' value into its offer and raises the request after any write, after its own reset ends, and whenever the synchronized "core reset seen" level is high. The core side synchronizes the request, takes the word at once and raises the acknowledge, so a second write follows the first within a few ring_clk cycles, even while the first waits for a boundary. The core copies the newest word it has taken into its working configuration at each block boundary: in the cycle in which a closing sequence is in the port register, and in each later cycle until the next block's first sequence enters it, as in each cycle from a core reset until the first sequence. The splitter's close registers take the closing block's table-log limits at the same edge, so the closing block keeps the limits it had, and the next block starts with the new word even when its first sequence follows the closing sequence at once. The ring side drops the request when it sees the acknowledge, and the core side drops the acknowledge when it sees the request low. "Core reset seen" is set by the core reset and cleared when the core takes a word, so a core reset of any length, even one that the ring side never samples, makes the ring side offer its word again. Both request and acknowledge are idle in reset, so a reset of either side alone makes no transfer: a request cut by a ring reset is simply raised again afterwards, and an acknowledge cut by a core reset is answered by a fresh request. The core side also synchronizes the ``ring_rst_n`` pin and takes an offer only once it has seen the pin high for three core_clk cycles, so with ``ring_rst_n`` low from power-up past the third ring_clk edge, the first request that it takes was raised after the ring side's reset, and an offer made from the ring side's power-up state is never taken (interface document, Resets).
+
+Counter handshake. The core loads its counters into the snapshot at the edge that raises its request, and the ring side copies the snapshot on the synchronized request and raises its acknowledge. The core starts the next capture when it sees the acknowledge low again.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -138,7 +141,7 @@ The table pipeline has three stages, each with one block at a time:
 * Stage B (``table_build``, ``symbol_tt`` and ``table_desc`` for each stream, and the drain side of ``table_buffer``): builds the state table into an assembly array of flip-flops, drains it into the state memories, and writes symbol transforms and descriptions into the transform memory of the block's buffer. Stage B ends with the descriptor valid.
 * The stream (``streamer`` and the read side of ``table_buffer``): sends the tables of each completed block from its buffer.
 
-Blocks take the two table buffers in turn. Stage B waits until its buffer has been streamed completely.
+Blocks take the two table buffers in turn, a block without tables included. A buffer is free once the streamer has made its last read of it, but the stream of its block ends only when the block's ``tbl_last`` beat is transferred. Stage B takes a block into a free buffer and ends no block in a buffer whose stream has not ended, so the descriptor runs at most one block ahead of the stream (interface document, Table stream). With the encoder taking every beat when it is offered, a buffer's last beats leave within a few cycles of its last read, so the wait lasts a few cycles at most and the latency budget stands.
 
 Admission. A closing sequence is taken, and a split is made, only when stage A is idle, stage B has at most 184 cycles of work left, and the buffer that the block will use is free or is being streamed with at most 118 read cycles left. With stage A at most 140 cycles and stage B at most 212, this keeps every block within 400 cycles of its close, and the stream can lose up to 66 cycles to the drain of the block being built. Stage A idle also means that the closing block's banks have been read, so the next close always finds a free bank. From a split decision until the split block has entered stage A and the rule holds again, the split block counts as occupying stage A. The one exception to the rule is a closing sequence that cancels a split (below): it is always taken.
 
@@ -160,7 +163,7 @@ A closing sequence, of either kind, taken while a split is open cancels it. It i
 * Stage B, if it holds N in cycle t + 1 or takes N over in that cycle, drops it at the end of that cycle: its builders, symbol-transform and description units return to their state after reset, the assembly arrays, state memories and transform memory keep what N wrote, and the buffer turn goes back, so that the merged block takes the buffer that N had. The merged block's build overwrites every word that the stream will read. A block in stage B that is not N (the one before it, whose split, if any, was confirmed before N's split was made) is not touched.
 * The stream is not affected. It sends only blocks that stage B has finished, and N was not finished.
 * Repeat_Mode: for a block closed by a split, the write-back of normalized counts and the update of kinds and table logs wait for the confirmation and start in the cycle after it, instead of at the handover. A cancel drops them, so the merged block is priced, and in Repeat_Mode built, against the stored tables from before N.
-* The configuration does not change: no block boundary lies between N and N + 1, and a word that arrived in between is applied after the merged block's close, as after any close by a closing sequence. The table-log limits that stage A uses are latched by the splitter at each close, so the merged block uses those of its close, which are N's and N + 1's.
+* The configuration does not change: no block boundary lies between N and N + 1, and a word that arrived in between is applied at the merged block's close, for the block after it, as at any close by a closing sequence. The table-log limits that stage A uses are latched by the splitter at each close, so the merged block uses those of its close, which are N's and N + 1's.
 
 A split that is confirmed is final: a closing sequence after it is admitted by the rule, or refused by it while stage B or the stream is too full, as for any block. A split decision that would fall inside an open split cannot be made, because the admission rule fails, so that chunk is folded into N + 1. A core reset during an open split loses N and N + 1, like any block in the pipeline.
 
@@ -286,7 +289,7 @@ Bits are put least significant first into bytes in order. The length in bytes go
 Stream
 ------
 
-The streamer sends each completed block's section groups in order (interface document, Table stream). Descriptions and transforms are read from the transform memory one word per cycle and packed four and three to a beat; the state table is read from both memories of its pair in the same cycle, one beat per cycle. The read cycles of a block are its description words, transform words and state beats. The descriptor of a block is offered when stage B ends, if the previous descriptor has been taken.
+The streamer sends each completed block's section groups in order (interface document, Table stream). Descriptions and transforms are read from the transform memory one word per cycle and packed four and three to a beat; the state table is read from both memories of its pair in the same cycle, one beat per cycle. The read cycles of a block are its description words, transform words and state beats. The descriptor of a block is offered when stage B ends, if the previous descriptor has been taken. A block without tables has an empty stream: the streamer reads nothing for it and frees its buffer once the stream of the block before it has ended.
 
 Memory map
 ----------
