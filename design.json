@@ -43,14 +43,14 @@
     "plusargs": [
       "+test=workload +seed=1 +period_ns=1.25",
       "+test=ml53 +seed=1 +period_ns=1.25",
-      "+test=close_together +seed=1 +period_ns=1.25",
+      "+test=close_together +seed=1 +also=config_back_to_back +period_ns=1.25",
       "+test=chunk_edges +seed=1 +period_ns=1.25",
       "+test=repeat +seed=1 +also=of_lowprob_repeat +period_ns=1.25",
       "+test=rle +seed=1 +period_ns=1.25",
       "+test=lowprob +seed=1 +period_ns=1.25",
-      "+test=backpressure +seed=1 +period_ns=1.25",
-      "+test=resets +seed=1 +also=reset_boundary +period_ns=1.25",
-      "+test=ring_config +seed=1 +also=link_status +period_ns=1.25",
+      "+test=backpressure +seed=1 +also=descriptor_lead +period_ns=1.25",
+      "+test=resets +seed=1 +power_up=held +also=reset_boundary +period_ns=1.25",
+      "+test=ring_config +seed=1 +power_up=release +also=link_status +period_ns=1.25",
       "+test=split_pressure +seed=1 +period_ns=1.25",
       "+test=mark_after_split +seed=1 +period_ns=1.25"
     ]
