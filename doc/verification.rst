@@ -1,14 +1,14 @@
 Verification of the table stage
 ===============================
 
-The table stage is verified at its ports by one self-checking testbench, ``tb/fse_table_stage_tb.sv`` (top ``fse_table_stage_tb``), written from the interface document and the specification without reference to the RTL. Two checks, which ``make bench`` builds in, look inside the design (Checks inside the design). The bench plays the match finder on the sequence link, the encoder on the descriptor and table stream, and the previous and next nodes of the register ring. A reference model in ``tb/fse_table_model.sv`` recomputes every block that the design reports, and the bench compares every descriptor field and every table beat exactly.
+The table stage is verified at its ports by one self-checking testbench, ``tb/fse_table_stage_tb.sv`` (top ``fse_table_stage_tb``), written from the interface document and the specification without reference to the RTL. Two checks, which ``make bench`` builds in, look inside the design, and the power-up start sets two of its flops at time 0 (Checks inside the design). The bench plays the match finder on the sequence link, the encoder on the descriptor and table stream, and the previous and next nodes of the register ring. A reference model in ``tb/fse_table_model.sv`` recomputes every block that the design reports, and the bench compares every descriptor field and every table beat exactly.
 
 The SRAM macros inside the design are simulated with the project's models in ``tb/models/``.
 
 Testbench
 ---------
 
-``core_clk`` runs at the period given by ``+period_ns`` (1.25 ns by default) and ``ring_clk`` at 10 ns, started 3.37 ns late so that the two clocks never share an edge. Both resets are applied at the start of every run.
+``core_clk`` runs at the period given by ``+period_ns`` (1.25 ns by default) and ``ring_clk`` at 10 ns, started 3.37 ns late so that the two clocks never share an edge. Both resets are low from power-up in every run; the usual start releases ``core_rst_n`` at 23.3 ns and ``ring_rst_n`` at 41.2 ns, and the power-up start of resets and ring_config releases them as Runs gives.
 
 * The sequence driver offers a queue of sequences, one per cycle unless the run inserts idle cycles, and holds each one with its data until it is taken.
 * The descriptor and table stream sinks drive ``desc_ready`` and ``tbl_ready`` from a programmable pattern: always high, held low, or low at random in a given share of cycles.
@@ -67,7 +67,12 @@ latency                                 desc_valid at most 400 cycles after the 
                                         block with no back-pressure between its close and its descriptor;
                                         for a split, the event is taken 55 cycles after its priced chunk's
                                         last sequence, the earliest decision
-stream order                            a descriptor waits for the stream of the block two before it
+stream order                            a descriptor waits for the stream of the block two before it;
+                                        at the ports, descriptor N is first offered at a later edge
+                                        than the tbl_last transfer that ends block N - 2's stream,
+                                        counted as tbl_last transfers against descriptors with tables
+                                        since the core reset, so a block without tables ends with the
+                                        stream before it
 seq_ready                               low only for a closing sequence or in a core reset
 handshakes                              desc_valid and tbl_valid stay high with stable data until taken
 core reset window                       no transfer at edges E0 + 2 to E1 + 1;
@@ -89,21 +94,23 @@ histogram read after write-back         no stage A read of a symbol of the LL, M
 Checks inside the design
 ------------------------
 
-Two checks read signals inside the design through hierarchical references. ``make bench`` builds the bench with ``BENCH_PROBES`` defined, which turns them on in every run. Sign-off builds the same bench without it, at the ports alone, as it requires of a bench that also runs on gate netlists, so its runs make neither check and print neither figure. Both checks sample their signals in the middle of a clock cycle.
+Two checks read signals inside the design through hierarchical references, and the power-up start writes two flops (below). ``make bench`` builds the bench with ``BENCH_PROBES`` defined, which turns them on in every run. Sign-off builds the same bench without it, at the ports alone, as it requires of a bench that also runs on gate netlists, so its runs make neither check and print neither figure. Both checks sample their signals in the middle of a clock cycle.
 
-* Ring write arrival (interface document, Ring write against a block boundary). For every configuration write that the ring monitor sees this engine take, the bench counts core_clk edges from the ring_clk edge that samples the write's data word at ``ring_in`` to the core_clk edge at which the core's received word (in ``u_cfg_core``, loaded where ``take`` is high) loads an offer that holds the write. An offer holds the writes sampled before the ring_clk edge at which the ring side's offer register loads (in ``u_ring.u_config_ring``, where ``load`` is high). The measurement is exact to the edge, at the core-side register; the first block that uses a word would only bound its arrival. A write is left out when a reset of either domain comes before its arrival. A write slower than 8 ring_clk cycles plus 4 core_clk cycles (68 core_clk cycles at 1.25 ns) fails the run, as does one that never arrives, and at every take outside a ring reset the core's word must equal the ring side's registers. Runs with a configuration write print ``FIGURE ring_write_arrival_max_core_cycles``, the slowest arrival in core_clk cycles. A write with no handshake in flight arrives in 11 core_clk cycles, 1 ring_clk cycle plus 3 core_clk cycles. In ring_config three writes with their words back to back and a fourth one idle ring_clk cycle later arrive in 11, 43, 27 and 51 core_clk cycles: the fourth meets the ring side loading the words before it at its own data word's edge and waits for the whole round trip, 6 ring_clk cycles plus 3 core_clk cycles, the worst case without the synchronizers' uncertainty, which the simulation does not model. ring_config requires a write slower than the bound with no handshake in flight (12 core_clk cycles). The slowest write takes 19 core_clk cycles in resets and 11 in ml53, lowprob, split_pressure and mark_after_split; the other runs make no configuration write.
+* Ring write arrival (interface document, Ring write against a block boundary). For every configuration write that the ring monitor sees this engine take, the bench counts core_clk edges from the ring_clk edge that samples the write's data word at ``ring_in`` to the core_clk edge at which the core's received word (in ``u_cfg_core``, loaded where ``take`` is high) loads an offer that holds the write. An offer holds the writes sampled before the ring_clk edge at which the ring side's offer register loads (in ``u_ring.u_config_ring``, where ``load`` is high). The measurement is exact to the edge, at the core-side register; the first block that uses a word would only bound its arrival. A write is left out when a reset of either domain comes before its arrival. A write slower than 8 ring_clk cycles plus 4 core_clk cycles (68 core_clk cycles at 1.25 ns) fails the run, as does one that never arrives, and at every take outside a ring reset the core's word must equal the ring side's registers. Runs with a configuration write print ``FIGURE ring_write_arrival_max_core_cycles``, the slowest arrival in core_clk cycles. A write with no handshake in flight arrives in 11 core_clk cycles, 1 ring_clk cycle plus 3 core_clk cycles. In ring_config three writes with their words back to back and a fourth one idle ring_clk cycle later arrive in 11, 43, 27 and 51 core_clk cycles: the fourth meets the ring side loading the words before it at its own data word's edge and waits for the whole round trip, 6 ring_clk cycles plus 3 core_clk cycles, the worst case without the synchronizers' uncertainty, which the simulation does not model. ring_config requires a write slower than the bound with no handshake in flight (12 core_clk cycles). The slowest write takes 19 core_clk cycles in resets and 11 in ml53, close_together, lowprob, backpressure, split_pressure and mark_after_split (14 at 0.9375 ns); workload, chunk_edges, repeat and rle make no configuration write.
 * Histogram read after write-back (specification, Repeat_Mode: the next block's pass reads each symbol at least 12 cycles after its write). Each block_hist forwards the normalized count to a stage A read of a symbol whose write-back it takes in the same cycle, or took in the cycle before while its write register holds the word for the memory. In every cycle the bench takes each of the three instances' stage A read (``rd_valid``, ``rd_sym``) and write-back (``wb_valid`` with ``wb_en``, ``wb_sym``), and for each read the distance in cycles from the last write-back of its symbol at or before it. A distance of 0 or 1, the forwarding window, fails the run. Every run prints ``FIGURE hist_read_after_writeback_min_cycles``, the closest distance over the three histograms, and a note with each histogram's. The pricing and chunk passes share the memory's read port and come 0 and 1 cycles after a write-back of their symbol in six of the twelve runs, but they read only the count fields and never use the forwarded value, so the check counts stage A's reads alone.
 
-The closest distances are 17 cycles for LL and ML and 19 for OF, all in mark_after_split; the other runs print 21 (close_together), 42 (ml53), 52 (ring_config), 152 (split_pressure), 235 (backpressure), 339 (workload), 435 (repeat), 467 (chunk_edges), 518 (lowprob) and 535 (rle, resets).
+The closest distances are 17 cycles for LL and ML and 19 for OF, all in mark_after_split; the other runs print 21 (close_together), 35 (backpressure in descriptor_lead, resets and ring_config in the power-up start), 42 (ml53), 152 (split_pressure), 339 (workload), 435 (repeat), 467 (chunk_edges), 518 (lowprob) and 535 (rle).
 
 Each check has a self-test through a plusarg that exists only for it. ``+ring_arrival_limit=50`` sets the arrival bound to 50 core_clk cycles, and ring_config then fails on its fourth back-to-back write: "ring write 14 (register 04, data 0001) reached the core 51 core_clk cycles after its data word at ring_in, above the bound of 50 (8 ring_clk plus 4 core_clk cycles)". ``+hist_window=20`` widens the forwarding window to 20 cycles, and mark_after_split then fails on the first read 17 cycles after its write-back: "LL histogram read of symbol 52 17 cycles after its write-back, within the forwarding window of 20". The eleven other runs pass with that window, their reads coming 21 cycles or more after a write-back; at 21 cycles close_together fails as well.
+
+Power-up state (interface document, Resets). With ``+power_up``, the bench also writes two flops of the ring side at time 0, as a power-up may leave them before that side's reset acts: the request (``u_ring.u_config_ring.request``) to 1 and the offer (``offer``) to chunk size 3 and table log limits 15/15/15. Built without ``BENCH_PROBES``, the start runs from whatever state the design powers up in, as on a gate netlist, and its checks at the ports are the same.
 
 Runs
 ----
 
 Every run prints ``FIGURE cycles`` and, once it has closed a block, ``FIGURE close_to_desc_cycles`` (the longest close-to-descriptor time among blocks without back-pressure; a split block counts from 55 cycles after its priced chunk's last sequence, a merged block from its closing sequence). Built by ``make bench``, every run also prints ``FIGURE hist_read_after_writeback_min_cycles``, and a run with a configuration write ``FIGURE ring_write_arrival_max_core_cycles`` (Checks inside the design). The last line is ``BENCH PASS`` or ``BENCH FAIL`` with the first failure.
 
-Sign-off allows twelve runs, and the twelve are taken, so a test added after release 1.1 runs as a phase of an existing run: after the run's own test and before its end, chosen by ``+also=NAME`` among the run's plusargs (``design.json`` and ``make bench`` pass the same ones). The run's own test is unchanged up to its end. The phase's blocks are checked like every other block, against the reference model with the configuration and Repeat_Mode state that the bench follows, and the phase prints no figure of its own: the run's ``FIGURE cycles`` grows, and the checks inside the design, the histogram read after write-back and the ring write arrival, watch the phase too, so their figures take in its reads and writes. workload, whose figures are recorded, rle, which gives the smallest cycle count, and mark_after_split, close to the mutant check's limit of CPU time, take no phase.
+Sign-off allows twelve runs, and the twelve are taken, so a test added after release 1.1 runs as a phase of an existing run: after the run's own test and before its end, chosen by ``+also=NAME`` among the run's plusargs (``design.json``, ``design_1067.json`` and ``make bench`` pass the same ones; a comma-separated list runs several phases in order). A test that must start at power-up replaces the run's start instead, chosen by ``+power_up=held`` or ``+power_up=release``; the run's own test then follows unchanged. The run's own test is unchanged up to its end. The phase's blocks are checked like every other block, against the reference model with the configuration and Repeat_Mode state that the bench follows, and the phase prints no figure of its own: the run's ``FIGURE cycles`` grows, and the checks inside the design, the histogram read after write-back and the ring write arrival, watch the phase too, so their figures take in its reads and writes. workload, whose figures are recorded, rle, which gives the smallest cycle count, and mark_after_split, close to the mutant check's limit of CPU time, take no phase.
 
 ==================  ==================================================================  ==============================
 Run                 What it checks                                                      Specification rule
@@ -118,6 +125,12 @@ ml53                blocks using every LL, ML and OF code at the largest table l
                     ML codes above 52 and reserved bits set, counted as 35 and 52
 close_together      16 short frames back to back, and a mark 1 and 10 sequences after   Admission, Split decision
                     a priced chunk, both during the pricing and after the split         against a close
+                    Phase ``config_back_to_back``: a TABLE_LOG write of limits 6/6/5    Ring write against a block
+                    after 100 sequences of a 300-sequence block, its data word 200      boundary
+                    idle cycles and 200 sequences before the frame end; the next
+                    block of 300 starts in the cycle after the closing sequence. LL
+                    20 to 35, ML 30 to 52, OF 18 to 31: the first block must use
+                    9/9/8 (table logs 7/7/7), the second 6/6/5
 chunk_edges         frame ends 1, 20 and 100 sequences after a chunk end, during a      Block counts at a close
                     first-chunk write, a pricing and a fold, and on the last cycles
                     of a first-chunk write and of a fold; seq_ready never falls
@@ -140,6 +153,15 @@ lowprob             5,601 sequences with ML codes 0 to 29 186 times and 30 to 50
                     reduces changes on the way
 backpressure        desc_ready and tbl_ready held low for 2,500 cycles each, then       Descriptor and table stream
                     random back-pressure, while sequences keep coming                   back-pressure
+                    Phase ``descriptor_lead``: CONTROL 0 (no split), tbl_ready high in  Table stream
+                    one cycle in ten at random; blocks of 1,000 and 100 sequences
+                    with an offset table alone (LL 1, ML 2, OF 0 to 31), then 25
+                    sequences of RLE in all streams, closed while the first block's
+                    45 beats still stream, whose descriptor must wait for that
+                    block's last beat; then 24 blocks of 150 sequences, each with an
+                    offset table, with tbl_ready held low for 60 to 400 cycles and
+                    high for 2 to 40 (the stream order check fires on each early
+                    descriptor)
 resets              core reset and ring reset alone in mid-traffic after a ring write,  Resets, configuration
                     an access right after each; a core reset while a descriptor is      handshake, Ring write
                     held and a table stream runs with tbl_ready high; a 5 ns core       against a block boundary
@@ -150,7 +172,17 @@ resets              core reset and ring reset alone in mid-traffic after a ring 
                     must be taken at E1 + 2, and its block of 1,100 sequences must
                     use the default configuration, never the word received before
                     the reset; then a write at R1 + 2, the first ring edge that
-                    takes a word, which the next block must use
+                    takes a word, which the next block must use. Start
+                    ``+power_up=held``: both resets low from power-up, the ring side's
+                    request and offer set as a power-up may leave them (Checks inside
+                    the design), ``core_rst_n`` up after 8 core_clk cycles, before
+                    the ring side's reset synchronizer has asserted its reset, and
+                    ``ring_rst_n`` after 120 ring_clk cycles; 40 cycles after the
+                    core reset, while the ring side is in reset, two blocks of 100
+                    sequences over the whole alphabets, each closed by frame_end,
+                    must use the default configuration, each closing sequence taken
+                    within 800 cycles of its offer and each descriptor valid within
+                    400 cycles of it
 ring_config         register reads, writes and clamps during traffic, read-only and     Register ring, Ring write
                     unused addresses, other engines' words, limits taking effect at     against a block boundary
                     the next block, counters during traffic and at rest; then three
@@ -159,7 +191,9 @@ ring_config         register reads, writes and clamps during traffic, read-only 
                     must arrive within the bound; prints ``FIGURE
                     ring_write_arrival_max_core_cycles`` (51). Phase                    Link status (from release 1.4)
                     ``link_status``, in release 1.4's bench: LINK_STATUS and
-                    REVISION (Release 1.4: link status, below)
+                    REVISION (Release 1.4: link status, below). Start
+                    ``+power_up=release``: as in resets, with ``ring_rst_n`` up after
+                    8 ring_clk cycles and the two blocks offered as it rises
 split_pressure      chunk size 256 with the mix changing every chunk, tbl_ready low     Admission, Closing sequence
                     for 3,200 cycles, where the frame end cancels the split made at     after a split
                     the start of the held traffic; splits only when admitted, no
@@ -300,6 +334,30 @@ description packer, and ``u_block_of.u_hist.rd_addr[5]`` stuck at 0. One mutant 
 No new survivor stands, so no test waits for a job that may change the bench. The gate simulation of the
 synthesized netlist passes every run from three random starts and from all ones at both periods.
 
+Configuration at back-to-back blocks, stream order and power-up
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three rules of the interface document are checked at the ports by tests of their own, written from the document: a configuration applied at the boundary between blocks that follow each other with no idle cycle (Ring write against a block boundary), the descriptor at most one block ahead of the stream, a block without tables counted (Table stream), and the default configuration at every boundary after a power-up until the ring side's word arrives, while the ring side is held in reset too (Resets). They run as the phases ``config_back_to_back`` of close_together and ``descriptor_lead`` of backpressure, as the power-up starts of resets (``+power_up=held``) and ring_config (``+power_up=release``), and as the stream order check of every run (Checks in every run).
+
+On the RTL of commit 4d62144 the four runs fail at both periods, and the eight others pass:
+
+* close_together: "close_together block 27 (sequences 300, config chunk 512 limits 6/6/5 penalty 1024 split 1): LL table log expected 6, got 7", with ML and OF 7 against 6 and 5: the block after the boundary keeps the old limits.
+* backpressure: "descriptor of block 14 offered before the table stream of block 12 ended: 12 of the 13 table groups up to it sent", block 14 being the block without tables; in the part with long stretches of tbl_ready low the same check fires on nine blocks from 17 to 36, all with tables.
+* resets and ring_config: "resets block 0 (sequences 100, config chunk 512 limits 9/9/8 penalty 1024 split 1): OF field expected 19, got 17" (ring_config the same at cycle 294), with the offset description and state table of both power-up blocks wrong; the blocks of the run's own test then fail as well. Built without ``BENCH_PROBES``, where the flops are not set, both runs pass on that RTL.
+
+On the RTL of commit a0dbea2 the twelve runs pass in ``make bench`` at 1.25 ns and at 0.9375 ns, 61 s together at either period, and in ``make bench-sim`` at both periods with the same cycle counts (21 to 27 s); resets and ring_config also pass in the event simulator with ``BENCH_PROBES`` defined. Built without ``BENCH_PROBES``, the four runs pass in the cycle-based simulator from all-zero, all-ones and random start states, and in the event simulator from unknown ones. The eight other runs print the same figures as before, mark_after_split aside, whose cycle count moves with the RTL (166,260 to 166,116 at 1.25 ns), and every run prints a note of the descriptor offers that the stream order check saw. Cycle counts and run times of ``make bench-NAME``, alone on the machine, against the runs before these tests:
+
+==============  ==========================  ==========================  ==========================
+Run             cycles at 1.25 ns           cycles at 0.9375 ns         seconds at 1.25 / 0.9375 ns
+==============  ==========================  ==========================  ==========================
+close_together  9,994 to 11,558             10,015 to 11,607            1.7 to 2.5 / 1.8 to 2.9
+backpressure    10,596 to 22,558            10,615 to 22,567            1.9 to 4.6 / 2.0 to 4.8
+resets          21,307 to 22,267            21,506 to 22,743            4.0 to 4.3 / 3.7 to 4.6
+ring_config     16,378 to 17,026            17,629 to 18,184            3.0 to 3.4 / 3.3 to 4.1
+==============  ==========================  ==========================  ==========================
+
+The power-up starts meet the condition under which the RTL of commit a0dbea2 ignores the ring side's power-up state: ``ring_rst_n`` low from power-up until after the third rising edge of ``ring_clk`` (here after 120 and 8 ring_clk cycles). The interface document does not state that condition.
+
 Project checks
 --------------
 
@@ -358,6 +416,9 @@ The bench takes these readings where the documents leave room, and reports a des
 * A split block's latency counts from its decision, which the ports do not show. The bench counts from 55 cycles after the transfer of the priced chunk's last sequence, the earliest decision the interface document allows, so its figure is never below the true one; on the RTL the decision comes about 68 cycles after that transfer (the last distance at which a close still dropped the pricing before the cancel was added).
 * A split stays open until the cycle of its confirmation, and a closing sequence in that cycle is taken by the rule, not as a cancel ("the first cycle in which a closing sequence would be taken without a cancel"). The bench's bounds keep a margin of several cycles on either side, so this reading changes no check.
 * Stage B ends with the descriptor valid, so "stage B has at most 184 cycles of work left" is read as the descriptor of the previous block being offered at most 184 cycles later. The bench allows 8 cycles either way for the design's own count of the work. Stage B takes at least N/4 cycles to build and N/8 cycles to drain its largest table of N states, so the previous block is taken to be in stage B, and stage A idle, from 3N/8 cycles before its descriptor.
+
+* The stream order counts a descriptor offered at the edge of the tbl_last transfer that ends the stream of the block two before it as offered before that stream ended, as the scoreboard's check of the same rule does: the descriptor must first be seen valid at a later edge.
+* After a power-up, the descriptor latency of a block is counted as for any block, from the transfer of its closing sequence; a closing sequence refused for 800 cycles (two latency bounds) fails the start, as does a descriptor later than 400 cycles, and the run then ends, since the design has lost a block.
 
 Not checked
 -----------
