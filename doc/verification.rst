@@ -356,7 +356,7 @@ resets          21,307 to 22,267            21,506 to 22,743            4.0 to 4
 ring_config     16,378 to 17,026            17,629 to 18,184            3.0 to 3.4 / 3.3 to 4.1
 ==============  ==========================  ==========================  ==========================
 
-The power-up starts meet the condition under which the RTL of commit a0dbea2 ignores the ring side's power-up state: ``ring_rst_n`` low from power-up until after the third rising edge of ``ring_clk`` (here after 120 and 8 ring_clk cycles). The interface document does not state that condition.
+The power-up starts meet the power-up condition under which the RTL of commit a0dbea2 ignores the ring side's power-up state, which the interface document gives with that RTL (Resets, Power-up): ``ring_rst_n`` low from power-up until after the third rising edge of ``ring_clk`` (here after 120 and 8 ring_clk cycles).
 
 Project checks
 --------------
