@@ -358,6 +358,8 @@ ring_config     16,378 to 17,026            17,629 to 18,184            3.0 to 3
 
 The power-up starts meet the power-up condition under which the RTL of commit a0dbea2 ignores the ring side's power-up state, which the interface document gives with that RTL (Resets, Power-up): ``ring_rst_n`` low from power-up until after the third rising edge of ``ring_clk`` (here after 120 and 8 ring_clk cycles).
 
+Sign-off's function checks on this bench and the RTL of commit a0dbea2 (run 59, the 1066.7 MHz configuration) pass: the bench check's runs, gate simulation from three random starts and from all ones, coverage of 2,034 of 2,034 lines and 896 of 897 branches (the streamer's else arm left as before), and the mutant check with 26 of 30 over all modules and 20 of 20 in control logic, against bars of 26 and 14. The survivors are release 1.1's three that no test at the ports can see (Mutants of release 1.1) and ``u_cfg_core.ring_up[0]`` stuck at 1, which makes the core take an offer after two core_clk cycles of ``ring_rst_n`` seen high instead of three. Under the power-up condition the ring side's request stays low around that moment, so the power-up starts cannot see it; a test that times the first sequence after a core reset against a request that the ring side holds high before E1 could (interface document, Resets: the core takes no offer before edge E1 + 7), and no run has one.
+
 Project checks
 --------------
 

@@ -55,3 +55,7 @@ run,date,rtl,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,ce
 54,2026-12-22,35ee9b7 (0.9375 ns),whole sign-off of run 51 at 1066.7 MHz with --record: SIGNOFF PASS (29 checks); 42.31 mW; IR 0.81% and 1.19%; own checks 16 of 16; DRC draws 384 of 580 windows,74.0,0.0,16.7,,0,137202,24111,53.9,runs/43_release_2_0.rst
 55,2026-12-22,e6a203d clean clone (0.9375 ns),release run of the 1066.7 MHz configuration beside run 56: killed by the machine's memory after 12 checks had passed; own checks 16 of 16,,,,,,137202,24111,53.9,runs/43_release_2_0.rst
 56,2026-12-22,e6a203d clean clone (1.25 ns),release run of the 800 MHz configuration: SIGNOFF PASS with --release (30 checks; record comparison passed),166.9,0.0,16.7,,0,137202,24111,53.9,runs/43_release_2_0.rst
+57,2026-12-23,a0dbea2 (0.9375 ns),layout of release 2.1: the three mends at the ports laid out with release 2.0's flow; final +48.5 ps on the through arc and +73.8 ps on register paths; 6377 hold buffers; spare-cell check passes,48.5,0.0,16.9,,,140256,24392,54.4,runs/57_release_2_1.rst
+58,2026-12-23,a0dbea2 with 7e49310 (0.9375 ns),whole sign-off of run 57 at 1066.7 MHz with --record: SIGNOFF PASS (29 checks); 42.19 mW; IR 0.80% and 1.28%; mutants 26 of 30 and 20 of 20,77.9,0.0,16.9,,0,140256,24392,54.4,runs/57_release_2_1.rst
+59,2026-12-23,d5cee34 (0.9375 ns),bench gatesim coverage and mutants with --record on the final bench: 4 of 4 checks passed; coverage 2034 of 2034 lines and 896 of 897 branches; mutants 26 of 30 and 20 of 20,,,,,,,,,runs/57_release_2_1.rst
+60,2026-12-23,d5cee34 (1.25 ns),sign-off checks of the 800 MHz configuration that give figures with --record (15 checks passed; drc lvs equiv rtl gatesim coverage mutants and crossings left to the release run); 38.93 mW; IR 0.75% and 1.16%,188.0,0.0,16.9,,,140256,24392,54.4,runs/57_release_2_1.rst

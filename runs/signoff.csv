@@ -5,38 +5,38 @@ fse_table_stage,bench_frame_end_after_split_last_cancel,152
 fse_table_stage,bench_mark_after_split_last_cancel,152
 fse_table_stage,bench_mark_after_split_stalls,0
 fse_table_stage,bench_seq_per_kcycle,1000
-fse_table_stage,cell_area_um2,24111.2
+fse_table_stage,cell_area_um2,24391.6
 fse_table_stage,core_area_um2,55725.3
 fse_table_stage,die_area_um2,55829.5
-fse_table_stage,excepted_endpoints,524
+fse_table_stage,excepted_endpoints,532
 fse_table_stage,exceptions,12
-fse_table_stage,hold_slack_ns,0.016661
+fse_table_stage,hold_slack_ns,0.016881
 fse_table_stage,max_delays_ns,1.25
 fse_table_stage,period_ns,1.25
-fse_table_stage,power_mw,39.0297
-fse_table_stage,setup_slack_ns,0.166873
-fse_table_stage,synth_cells,118799
-fse_table_stage,timed_endpoints,136024
-fse_table_stage,wire_length_um,918445
+fse_table_stage,power_mw,38.9341
+fse_table_stage,setup_slack_ns,0.188017
+fse_table_stage,synth_cells,121569
+fse_table_stage,timed_endpoints,136048
+fse_table_stage,wire_length_um,919873
 fse_table_stage_1067,bench_close_to_desc_cycles,238
 fse_table_stage_1067,bench_cycles,8292
 fse_table_stage_1067,bench_frame_end_after_split_last_cancel,152
 fse_table_stage_1067,bench_mark_after_split_last_cancel,152
 fse_table_stage_1067,bench_mark_after_split_stalls,0
 fse_table_stage_1067,bench_seq_per_kcycle,1000
-fse_table_stage_1067,cell_area_um2,24111.2
+fse_table_stage_1067,cell_area_um2,24391.6
 fse_table_stage_1067,core_area_um2,55725.3
 fse_table_stage_1067,die_area_um2,55829.5
-fse_table_stage_1067,excepted_endpoints,524
+fse_table_stage_1067,excepted_endpoints,532
 fse_table_stage_1067,exceptions,12
-fse_table_stage_1067,hold_slack_ns,0.016661
+fse_table_stage_1067,hold_slack_ns,0.016881
 fse_table_stage_1067,max_delays_ns,0.9375
 fse_table_stage_1067,period_ns,0.9375
-fse_table_stage_1067,power_mw,42.3051
-fse_table_stage_1067,setup_slack_ns,0.074049
-fse_table_stage_1067,synth_cells,118799
-fse_table_stage_1067,timed_endpoints,136024
-fse_table_stage_1067,wire_length_um,918445
+fse_table_stage_1067,power_mw,42.1855
+fse_table_stage_1067,setup_slack_ns,0.077851
+fse_table_stage_1067,synth_cells,121569
+fse_table_stage_1067,timed_endpoints,136048
+fse_table_stage_1067,wire_length_um,919873
 fse_table_stage_eco,bench_close_to_desc_cycles,238
 fse_table_stage_eco,bench_cycles,8271
 fse_table_stage_eco,bench_frame_end_after_split_last_cancel,152
