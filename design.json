@@ -49,7 +49,7 @@
       "+test=rle +seed=1 +period_ns=1.25",
       "+test=lowprob +seed=1 +period_ns=1.25",
       "+test=backpressure +seed=1 +also=descriptor_lead +period_ns=1.25",
-      "+test=resets +seed=1 +power_up=held +also=reset_boundary +period_ns=1.25",
+      "+test=resets +seed=1 +power_up=held +also=reset_boundary,reset_first_take +period_ns=1.25",
       "+test=ring_config +seed=1 +power_up=release +also=link_status +period_ns=1.25",
       "+test=split_pressure +seed=1 +period_ns=1.25",
       "+test=mark_after_split +seed=1 +period_ns=1.25"

@@ -172,7 +172,14 @@ resets              core reset and ring reset alone in mid-traffic after a ring 
                     must be taken at E1 + 2, and its block of 1,100 sequences must
                     use the default configuration, never the word received before
                     the reset; then a write at R1 + 2, the first ring edge that
-                    takes a word, which the next block must use. Start
+                    takes a word, which the next block must use. Phase
+                    ``reset_first_take``: limits 6/6/5 in use, the core held in reset
+                    for 30 ring_clk cycles with the ring side running, so that its
+                    request is up at E1; a block of 1,100 sequences whose first
+                    sequence is taken at edge E1 + 7 must use the default
+                    configuration, and after a second such reset one taken at E1 + 8
+                    the word taken at E1 + 7; the block after each uses that word.
+                    Start
                     ``+power_up=held``: both resets low from power-up, the ring side's
                     request and offer set as a power-up may leave them (Checks inside
                     the design), ``core_rst_n`` up after 8 core_clk cycles, before
@@ -357,6 +364,13 @@ ring_config     16,378 to 17,026            17,629 to 18,184            3.0 to 3
 ==============  ==========================  ==========================  ==========================
 
 The power-up starts meet the power-up condition under which the RTL of commit a0dbea2 ignores the ring side's power-up state, which the interface document gives with that RTL (Resets, Power-up): ``ring_rst_n`` low from power-up until after the third rising edge of ``ring_clk`` (here after 120 and 8 ring_clk cycles).
+
+First take after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface document (Resets) fixes the first edge at which the core takes an offer after a core reset: none before edge E1 + 7, and an offer in flight at E1 at E1 + 7, applied at the next block boundary (Ring write against a block boundary). The phase ``reset_first_take`` of run resets programs limits 6/6/5 (TABLE_LOG 0x0566), holds ``core_rst_n`` low for 30 ring_clk cycles with the ring side running, so that the ring side offers its word again and holds its request at E1, and offers the first sequence of a block of 1,100 sequences, every code in use, so that it is taken at edge E1 + 7; the scoreboard is told that the word applies to no block whose first sequence comes before E1 + 8 and to every one from then on, so that block must use the default configuration (table logs 9/9/8). A second core reset repeats this with the first sequence at E1 + 8, whose block must use the word (6/6/5), and the block after each uses it. Built with ``BENCH_PROBES``, the phase also checks that the ring side's request is up at E1 and that the core's first take comes at E1 + 7. On the RTL the take comes at E1 + 7 in both cases, as the document gives, at both periods; resets grows from 22,743 to 31,503 cycles at 0.9375 ns (22,267 to 30,852 at 1.25 ns), 3.9 to 5.2 s at 0.9375 ns and 4.1 to 5.2 s at 1.25 ns in ``make bench-resets``, and the other eleven runs print the same lines as before.
+
+The mutant ``u_cfg_core.ring_up`` bit 0 stuck at 1 survived every earlier run: the count of core_clk cycles with the synchronized ``ring_rst_n`` high reaches 3 two edges early, so the core takes the ring side's offer at E1 + 5, and no run had a block start between that edge and E1 + 7. This phase catches it at both periods: "resets block 0 (sequences 1100, config chunk 512 limits 9/9/8 penalty 1024 split 1): LL table log expected 9, got 6", then "the block whose first sequence was taken at edge E1 + 7 does not match the default configuration (interface document, Resets)"; built with ``BENCH_PROBES`` the first failure is "the core took its first offer after the core reset at edge E1 + 5, expected E1 + 7".
 
 Project checks
 --------------
