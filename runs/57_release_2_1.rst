@@ -143,3 +143,23 @@ Project checks
 ``make own-checks OWN_CHECKS=signoff`` on run 57's layout: 16 of 16 passed, among them the SLVT share (8,284 of
 140,256 logic cells, 5.91%), the port clocks against the regenerated table, the views with 0 mismatches, the outline
 and the spare cells.
+
+Runs 61 and 62: cut off
+-----------------------
+
+Run 61 was ``make signoff`` in a clean clone of commit d2f352a with an empty build folder, started alone; run 62
+was ``signoff run signoff/fse_table_stage_1067.toml -j 3 --only bench,gatesim,coverage,mutants`` at commit
+6f7a390 (the bench with the phase ``reset_first_take``). The machine shut down during both: run 61 had passed its
+checks up to the SDC check, run 62 its bench, coverage and gate simulation, and neither gave a verdict. Their
+build folders were lost with the machine's scratch disk, so the release runs below start again from empty
+folders.
+
+The bench after run 60
+----------------------
+
+Commit b0e83ca adds the phase ``reset_first_take`` to run resets (verification plan, First take after a core
+reset): the core held in reset while the ring side runs, so that its request is up at E1, and a block whose first
+sequence is taken at edge E1 + 7 must use the default configuration, one taken at E1 + 8 the word offered. It
+catches the mutant ``u_cfg_core.ring_up[0]`` stuck at 1, which survived runs 58 and 59, at both periods. It moves
+none of the recorded figures: the workload run is unchanged, and the phase lengthens only run resets. The release
+commit is the first to hold it, so the release runs' mutant figures are the bench's with it.
