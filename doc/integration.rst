@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The table stage is delivered as one hard macro, ``fse_table_stage``, which the controller top places four times, once for each compression engine. All four copies come from one GDS and differ only in the value tied to ``engine_id``. Release 2.0 delivers one layout for two clock grades: it is closed at 1066.7 MHz (``core_clk`` at 0.9375 ns, the CK of LPDDR5X-8533) and signed off at 800 MHz as well, so the same GDS serves the controller's 1066.7 MHz grade and its 800 MHz grade (specification, Release 2.0). Against release 1.4 the ports, pin order, outline, supply pins and feed points, memory map and latencies in cycles stay; REVISION still reads 1 and LINK_STATUS is part of the design (interface document, Registers and Link status). The layout is new: a new netlist, placement, clock tree and routing, with the scan chains ordered by clock leaf (Test), so release 1.4's chain map, timing models and abstract do not fit it. Every figure below names the layout and the run that made it; the layout of release 2.0 is run 51's.
+The table stage is delivered as one hard macro, ``fse_table_stage``, which the controller top places four times, once for each compression engine. All four copies come from one GDS and differ only in the value tied to ``engine_id``. Release 2.1 delivers one layout for two clock grades: it is closed at 1066.7 MHz (``core_clk`` at 0.9375 ns, the CK of LPDDR5X-8533) and signed off at 800 MHz as well, so the same GDS serves the controller's 1066.7 MHz grade and its 800 MHz grade (specification, Release 2.0). Against release 2.0 the ports, pin order, outline, supply pins and feed points, memory map and latencies in cycles stay, and REVISION still reads 1; the RTL mends three behaviours at the ports (interface document, Ring write against a block boundary, Table stream and Resets), and the top must hold ``ring_rst_n`` low from power-up until after the third rising edge of ``ring_clk`` (Clocks and resets). The layout is new: a new netlist, placement, clock tree and routing, so release 2.0's chain map, timing models and abstract do not fit it. Every figure below names the layout and the run that made it; the layout of release 2.1 is run 57's.
 
 Hand-off views
 --------------
@@ -104,28 +104,28 @@ The block's supply pins are M9 straps over the whole height: 18 for VDD and 18 f
 
 The block's static IR drop figure assumes these feed points, which the controller top must provide for the figure to hold: bump-like pads 16 um wide, one every 43.2 um across and every 50 um up for each rail, the first VDD pad centred at x = 12.9 um, y = 30 um, and the VSS pads offset from the VDD pads by 10.8 um across and 25 um up. Each pad joins every M9 strap of its net that lies under it, with three feed points 6 um apart along each strap. On the die that gives 180 VDD points (6 columns of pads) and 60 VSS points (4 columns). ``flow/power_sources.py`` writes the points from the final DEF into the sign-off configuration.
 
-Release 2.0 keeps release 1.4's supply pins, grid and feed points. With 2.5 mW for each SRAM macro (an estimate from the requirements) and the workload run's activity, the whole sign-off of run 51's layout measures a static drop of 0.81% on VDD (5.70 mV, at the ML histogram macro's supply pins) and 1.19% on VSS (8.34 mV, at the LL even state-table macro) at 1066.7 MHz (run 54) and of 0.76% on VDD (5.33 mV, at the ML histogram macro's supply pins) and 1.16% on VSS (8.10 mV, at the LL even state-table macro on the south edge) at 800 MHz (run 53), against the limit of 3% per rail (release 1.4: 0.76% and 1.15%). Both figures are estimates, since the macros' power is assumed. The drop in the top's grid, from the bumps to these points, adds to the block's; the block takes that share of the chip's drop limit, and the top keeps its own drop within what remains.
+Release 2.1 keeps release 1.4's supply pins, grid and feed points. With 2.5 mW for each SRAM macro (an estimate from the requirements) and the workload run's activity, sign-off of run 57's layout measures a static drop of 0.80% on VDD (5.6 mV, at the ML histogram macro's supply pins) and 1.28% on VSS (8.96 mV, at a core_clk leaf buffer) at 1066.7 MHz (run 58) and of 0.75% on VDD (5.25 mV, at the ML histogram macro's supply pins) and 1.16% on VSS (8.10 mV, at the LL even state-table macro on the south edge) at 800 MHz (run 60), against the limit of 3% per rail (release 2.0: 0.81% and 1.19% at 1066.7 MHz). Both figures are estimates, since the macros' power is assumed. The drop in the top's grid, from the bumps to these points, adds to the block's; the block takes that share of the chip's drop limit, and the top keeps its own drop within what remains.
 
 Power
 -----
 
-On the bench's workload run at the typical corner, with 100% of the pins annotated with activity, the whole sign-off of run 51's layout measures (``scripts/power_breakdown.py``, ``scripts/leakage_by_vt.py``):
+On the bench's workload run at the typical corner, with 100% of the pins annotated with activity, sign-off of run 57's layout measures (``scripts/leakage_by_vt.py`` on each run's ``power/instances.tsv``):
 
-======================================  =====================  ===================  ======================
-Figure                                  1066.7 MHz (run 54)    800 MHz (run 53)     Release 1.4, 800 MHz
-======================================  =====================  ===================  ======================
-total                                   42.31 mW               39.03 mW             38.70 mW
-the four copies                         169.2 mW               156.1 mW             154.8 mW
+======================================  =====================  ===================  ========================
+Figure                                  1066.7 MHz (run 58)    800 MHz (run 60)     Release 2.0, 1066.7 MHz
+======================================  =====================  ===================  ========================
+total                                   42.19 mW               38.93 mW             42.31 mW
+the four copies                         168.7 mW               155.7 mW             169.2 mW
 assumed for the 11 macros               27.50 mW               27.50 mW             27.50 mW
-macros' clock power (Liberty, gated)    5.27 mW                4.31 mW              4.3 mW
-standard cells                          9.54 mW                7.22 mW              6.9 mW
-leakage, cells and macros               1.61 mW                1.61 mW              (not split)
-SLVT cells: count, leakage              10,222; 0.123 mW       10,222; 0.123 mW     0
-LVT cells: count, leakage               19,238; 0.048 mW       19,238; 0.048 mW     (not split)
-RVT cells: count, leakage               107,742; 0.018 mW      107,742; 0.018 mW    (not split)
-======================================  =====================  ===================  ======================
+macros' clock power (Liberty, gated)    5.27 mW                4.31 mW              5.27 mW
+standard cells                          9.42 mW                7.12 mW              9.54 mW
+leakage, cells and macros               1.58 mW                1.58 mW              1.61 mW
+SLVT cells: count, leakage              8,284; 0.099 mW        8,284; 0.099 mW      10,222; 0.123 mW
+LVT cells: count, leakage               19,299; 0.048 mW       19,299; 0.048 mW     19,238; 0.048 mW
+RVT cells: count, leakage               112,673; 0.018 mW      112,673; 0.018 mW    107,742; 0.018 mW
+======================================  =====================  ===================  ========================
 
-The limit at 1066.7 MHz is 45.4 mW (specification, Release 2.0, Power target), and the same layout is held to release 1.4's 40.0 mW at 800 MHz; both are met. The block's own share (standard cells and the macros' Liberty clock power) is 14.81 mW at 1066.7 MHz, 13.9 pJ a sequence, against 14.0 pJ for release 1.4 at 800 MHz. Leakage is part of each total. Glitch power is left out, since the activity comes from a run without cell delays. The macros' share rests on the assumed 2.5 mW each and on their typical-only views, so the figures are estimates.
+The limit at 1066.7 MHz is 45.4 mW (specification, Release 2.0, Power target), and the same layout is held to 40.0 mW at 800 MHz; both are met. The block's own share (standard cells and the macros' Liberty clock power) is 14.69 mW at 1066.7 MHz, 13.8 pJ a sequence, and 11.43 mW at 800 MHz, 14.3 pJ a sequence. Leakage is part of each total. Glitch power is left out, since the activity comes from a run without cell delays. The macros' share rests on the assumed 2.5 mW each and on their typical-only views, so the figures are estimates.
 
 Memory map
 ----------

@@ -603,30 +603,28 @@ SLVT share                             28% of cells or less
 
 Where three different, well-founded attempts miss a target, the best figure, what limits it and the three attempts' records stand here and in the README's open items, with a pending row.
 
-Results. The whole sign-off runs of run 51's layout with ``--record``, run 54 at 1066.7 MHz and run 53 at 800 MHz (run record of release 2.0), and the DRC draws and own checks beside them:
+Results. Release 2.1's layout (run 57, the RTL of release 2.1, the same flow and constraints) is signed off with ``--release`` from a clean clone of commit 70fcd34 at 1066.7 MHz (run 63) and at 800 MHz (run 64). The timing, power and IR figures are those of the runs with ``--record`` on the same layout (runs 58 to 60), which the release runs matched within the record bars; the mutant figures are the release runs', on the release commit's bench; the DRC draws and own checks ran beside them (run record of release 2.1):
 
 =============================  =============================  =========================  ========
 Figure                         1066.7 MHz                     800 MHz, same layout       Result
 =============================  =============================  =========================  ========
-sign-off with ``--record``     SIGNOFF PASS, 29 checks        SIGNOFF PASS, 29 checks    met
-setup at SS, register paths    +74.0 ps                       +283.6 ps                  met
-setup at SS, through arc       +79.4 ps                       +166.9 ps                  met
-hold at FF                     +16.7 ps                       +16.7 ps                   met
-port register skew             15.0 ps (limit 46.9 ps)        15.0 ps (limit 62.5 ps)    met
-workload power at TT           42.31 mW (target 45.4)         39.03 mW (target 40.0)     met
-IR drop, VDD and VSS           0.81%, 1.19%                   0.76%, 1.16%               met
+sign-off with ``--release``    SIGNOFF PASS, 30 checks        SIGNOFF PASS, 30 checks    met
+setup at SS, register paths    +77.9 ps                       +332.6 ps                  met
+setup at SS, through arc       +100.5 ps                      +188.0 ps                  met
+hold at FF                     +16.9 ps                       +16.9 ps                   met
+port register skew             19.5 ps (limit 46.9 ps)        19.5 ps (limit 62.5 ps)    met
+workload power at TT           42.19 mW (target 45.4)         38.93 mW (target 40.0)     met
+IR drop, VDD and VSS           0.80%, 1.28%                   0.75%, 1.16%               met
 close to descriptor            386 worst, 238 workload        386 worst, 238 workload    met
 throughput                     1,000 per kcycle               1,000 per kcycle           met
-coverage, lines                2,025 of 2,025                 2,025 of 2,025             met
-coverage, branches             890 of 891                     890 of 891                 met
+coverage, lines                2,034 of 2,034                 2,034 of 2,034             met
+coverage, branches             896 of 897                     896 of 897                 met
 mutants                        27 of 30, 20 of 20             27 of 30, 20 of 20         met
-DRC draws                      384 of 580 windows             (same layout)              met
-SLVT share                     7.45% of 137,202 cells         (same layout)              met
-hold buffers                   5,678 (release 1.4: 14,306)    (same layout)              --
+DRC draws                      396 of 580 windows             (same layout)              met
+SLVT share                     5.91% of 140,256 cells         (same layout)              met
+hold buffers                   6,377 (release 2.0: 5,678)     (same layout)              --
 own checks                     16 of 16                       (same layout)              met
 =============================  =============================  =========================  ========
-
-From a clean clone of commit e6a203d, the 800 MHz configuration gave SIGNOFF PASS with ``--release`` (run 56). The 1066.7 MHz release run beside it (run 55) was killed by the machine's memory after its first twelve checks had passed, so that release run stays open, to be run alone; the README lists it.
 
 Sizes
 -----
@@ -735,5 +733,7 @@ RTL freeze
 The RTL was frozen at commit d933fec: the files under ``rtl/`` as that commit holds them are what runs 9 and 10 lay out and sign off. From run 11 on, the layouts carry the RTL of commit 4883b29, which holds the one change below; release 1.0 is built from it. A later RTL change needs a reason from a report, a review or a failing test, and the run record of its layout names that reason. Two such changes have been made. The first is the cancel of a split by a closing sequence that follows it while the split block is still in the table pipeline (Cancelling a split). Its reasons are the bench run ``mark_after_split``, which measured 163 cycles with ``seq_ready`` low when a 128 KiB mark followed a split within stage A's time, and the design review (second review, case 5). The same change guards the two reads that could pass the end of a vector (the chunk counters' read select and the description packer's count select), so that the equivalence reference holds no unknown values. The run record of the layout that carries the change names both reasons. The second is the clock gating of release 1.1 (Clock gating). Its reason is the power and cell report of release 1.0's layout in the run record of run 16, which shows 15.07 mW in the 16,070 flip-flops that are clocked on every edge and 10,678 flip-flops with a hold select; the function, ports, memory map, latencies and outline do not change.
 
 Release 2.0 takes two more. The first is the fold of release 1.4's link status registers into the RTL (Release 2.0: the 1066.7 MHz grade, Function), whose reason is release 1.4 itself: its patch, signed off in run 41, enters ``rtl/`` unchanged but for the file list. The second is the splitter's four terms on the sequence link, formed for both values of ``take_close`` with ``take_close`` as the last select (Release 2.0, RTL changes). Its reasons are the measurement of run 43, in which the closing flags' paths are the worst port inputs (+61.5 ps at SS after the tree, at 0.9375 ns) on a path that can't gain a cycle, and the plan's review (G2), which reads the same path at about -50 ps on release 1.4's timing model. No cycle count changes.
+
+Release 2.1 takes three more, each with a test at the ports that fails without it as its reason (verification plan, Configuration at back-to-back blocks, stream order and power-up; run record of release 2.1): the block boundary in the cycle of a closing sequence (Configuration handshake), the end of a buffer's stream at its ``tbl_last`` beat (Table pipeline), and the ring reset pin's synchronizer in the core (Clocks, resets and modes). No cycle count of an earlier test changes.
 
 The outline is fixed with the RTL. The die and the core are one rectangle, 192.888 um wide and 289.440 um tall (aspect 1.5006, long edge west, 1,072 rows of 0.270 um, 55,830 um2). The frozen netlist fills it to 54% at the start of global placement: 30,071 um2 of cells, taps and macros over the core (24,179 um2 of cells after the scan swap, 5,666 um2 of macros, the rest taps). After the clock tree and timing repair the cells fill 56.4% (run 9). The floorplan script derives this outline from the placed cell area of run 8 and the 54% target, and stops if it would give another one. After release 1.0 the core was inset by one row at the north and south edges of the same die, so that the row rails and their vias stay inside the outline: 1,070 rows and 55,725 um2 of core, over which the same start reads 54.1% (run 17).

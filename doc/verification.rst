@@ -374,6 +374,8 @@ The interface document (Resets) fixes the first edge at which the core takes an 
 
 The mutant ``u_cfg_core.ring_up`` bit 0 stuck at 1 survived every earlier run: the count of core_clk cycles with the synchronized ``ring_rst_n`` high reaches 3 two edges early, so the core takes the ring side's offer at E1 + 5, and no run had a block start between that edge and E1 + 7. This phase catches it at both periods: "resets block 0 (sequences 1100, config chunk 512 limits 9/9/8 penalty 1024 split 1): LL table log expected 9, got 6", then "the block whose first sequence was taken at edge E1 + 7 does not match the default configuration (interface document, Resets)"; built with ``BENCH_PROBES`` the first failure is "the core took its first offer after the core reset at edge E1 + 5, expected E1 + 7".
 
+On the release commit's bench, the release run of the 1066.7 MHz configuration (run 63) catches 27 of 30 mutants over all modules and 20 of 20 in control logic; the survivors are release 1.1's three that no test at the ports can see (Mutants of release 1.1), and coverage stays at 2,034 of 2,034 lines and 896 of 897 branches.
+
 Project checks
 --------------
 

@@ -44,8 +44,7 @@ Commit a0dbea2:
   power-up past the third ring_clk edge, which the interface document now requires (Resets, Power-up), the ring
   side's reset has acted by then, so an offer made from its power-up state is never taken.
 
-The tests (commits f15ad33, efd4cc9, 11fbed2) were written from the interface document by a bench author who did
-not write the mends: a stream order check at the ports in every run, the phases ``config_back_to_back`` (in
+The tests (commits f15ad33, efd4cc9, 11fbed2) follow the interface document, not the mended RTL: a stream order check at the ports in every run, the phases ``config_back_to_back`` (in
 close_together) and ``descriptor_lead`` (in backpressure), and the power-up starts ``+power_up=held`` (resets)
 and ``+power_up=release`` (ring_config), with the ring side's request and offer written at time 0 under
 ``BENCH_PROBES``. On the RTL of 4d62144 each fails, at 1.25 ns and at 0.9375 ns:
@@ -163,3 +162,35 @@ sequence is taken at edge E1 + 7 must use the default configuration, one taken a
 catches the mutant ``u_cfg_core.ring_up[0]`` stuck at 1, which survived runs 58 and 59, at both periods. It moves
 none of the recorded figures: the workload run is unchanged, and the phase lengthens only run resets. The release
 commit is the first to hold it, so the release runs' mutant figures are the bench's with it.
+
+Run 63: release run at 1066.7 MHz from a clean clone
+----------------------------------------------------
+
+A clean clone of commit 70fcd34 with an empty build folder and the locked limits beside it, alone on the machine:
+``make signoff`` (``--release``, eight threads) in 61 minutes 30 seconds. The flow rebuilt run 57's layout byte
+for byte (DEF SHA-256 ce672e9ec5931e9c), and sign-off gave **SIGNOFF PASS**, 30 checks passed (frozen, antenna,
+levels and faults not applicable), the record comparison among them (21 of 21 figures within 2% of
+``runs/signoff.csv``), in 55 minutes. Its figures equal run 58's: setup at SS +77.9 ps, hold at FF +16.9 ps, shift
+mode setup +606.0 ps, port register skew 19.5 ps, workload power at TT 42.19 mW (leakage 1.58 mW), IR drop 1.28% on
+VSS (8.96 mV), DRC 0 violations on its 116 windows, equivalence and LVS passed, crossings 9 of 9 items (134
+crossings), and the rtl check with 104 of 99,059 compare points on random cycles. On the release commit's bench
+coverage is 2,034 of 2,034 lines and 896 of 897 branches (``rtl/streamer.v`` line 79, the else arm, as before),
+and the mutant check catches 27 of 30 over all modules and 20 of 20 in control logic: the survivors are release
+1.1's three (``u_block_ml.s1_forward_value[9]`` stuck at 0, ``u_stage_b.u_ctrl.build[0]`` stuck at 1 and
+``u_block_of.u_hist.rd_addr[5]`` stuck at 0), and ``u_cfg_core.ring_up[0]`` stuck at 1 is caught by the phase
+``reset_first_take``. The project's own checks after it passed 16 of 16, among them the SLVT share (8,284 of
+140,256 logic cells, 5.91%), the port clocks, the views with 0 mismatches, the outline and the spare cells (94
+clusters, 1.49%, 23.44 um at most).
+
+Run 64: release run at 800 MHz from the same clone
+--------------------------------------------------
+
+After run 63, in the same clone and build folder: ``make signoff-800`` (``--release``, eight threads), which finds
+the layout and views up to date and signs off the 800 MHz configuration: **SIGNOFF PASS**, 30 checks passed
+(frozen, antenna, levels and faults not applicable), the record comparison among them (21 of 21 figures), in 54
+minutes. Its figures equal run 60's: setup at SS +188.0 ps, hold at FF +16.9 ps, shift mode setup +918.5 ps, port
+register skew 19.5 ps (limit 62.5 ps), workload power at TT 38.93 mW (leakage 1.58 mW), IR drop 0.75% on VDD
+(5.25 mV at the ML histogram macro) and 1.16% on VSS (8.1 mV at the LL even state-table macro), DRC 0 violations
+on its 116 windows. Coverage is 2,034 of 2,034 lines and 896 of 897 branches, and the mutant check catches 27 of
+30 over all modules and 20 of 20 in control logic, with release 1.1's three survivors. The checks that run 60 left
+out (drc, lvs, equiv, rtl, crossings, structure, gatesim, coverage and mutants) passed here at this configuration.

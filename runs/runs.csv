@@ -59,3 +59,7 @@ run,date,rtl,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,ce
 58,2026-12-23,a0dbea2 with 7e49310 (0.9375 ns),whole sign-off of run 57 at 1066.7 MHz with --record: SIGNOFF PASS (29 checks); 42.19 mW; IR 0.80% and 1.28%; mutants 26 of 30 and 20 of 20,77.9,0.0,16.9,,0,140256,24392,54.4,runs/57_release_2_1.rst
 59,2026-12-23,d5cee34 (0.9375 ns),bench gatesim coverage and mutants with --record on the final bench: 4 of 4 checks passed; coverage 2034 of 2034 lines and 896 of 897 branches; mutants 26 of 30 and 20 of 20,,,,,,,,,runs/57_release_2_1.rst
 60,2026-12-23,d5cee34 (1.25 ns),sign-off checks of the 800 MHz configuration that give figures with --record (15 checks passed; drc lvs equiv rtl gatesim coverage mutants and crossings left to the release run); 38.93 mW; IR 0.75% and 1.16%,188.0,0.0,16.9,,,140256,24392,54.4,runs/57_release_2_1.rst
+61,2026-12-23,d2f352a clean clone (0.9375 ns),release run of the 1066.7 MHz configuration: cut off when the machine shut down after its checks up to sdc had passed; no verdict,,,,,,,,,runs/57_release_2_1.rst
+62,2026-12-23,6f7a390 (0.9375 ns),bench gatesim coverage and mutants on the bench with reset_first_take: cut off when the machine shut down before mutants; no verdict,,,,,,,,,runs/57_release_2_1.rst
+63,2026-12-23,70fcd34 clean clone (0.9375 ns),release run of the 1066.7 MHz configuration: SIGNOFF PASS with --release (30 checks; record comparison passed); layout rebuilt byte for byte; mutants 27 of 30 and 20 of 20; own checks 16 of 16,77.9,0.0,16.9,,0,140256,24392,54.4,runs/57_release_2_1.rst
+64,2026-12-23,70fcd34 clean clone (1.25 ns),release run of the 800 MHz configuration after run 63: SIGNOFF PASS with --release (30 checks; record comparison passed); mutants 27 of 30 and 20 of 20,188.0,0.0,16.9,,0,140256,24392,54.4,runs/57_release_2_1.rst
