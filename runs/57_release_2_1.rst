@@ -1,4 +1,4 @@
-Runs 57 to 62: three defects at the ports, and release 2.1
+Runs 57 to 64: three defects at the ports, and release 2.1
 ==========================================================
 
 Release 2.1 mends three rules of the interface document that the RTL of release 2.0 (main at 4d62144) broke at
@@ -194,3 +194,11 @@ register skew 19.5 ps (limit 62.5 ps), workload power at TT 38.93 mW (leakage 1.
 on its 116 windows. Coverage is 2,034 of 2,034 lines and 896 of 897 branches, and the mutant check catches 27 of
 30 over all modules and 20 of 20 in control logic, with release 1.1's three survivors. The checks that run 60 left
 out (drc, lvs, equiv, rtl, crossings, structure, gatesim, coverage and mutants) passed here at this configuration.
+
+CI
+--
+
+``.ci/run`` with an empty HOME on a clean clone of commit 70fcd34 (no build link, so its build folder started
+empty), alone on the machine after run 64: 8 of 8 steps passed in 15 minutes 52 seconds (model, model fault,
+bench at 0.9375 ns, sign-off function checks, flow through global placement, own checks 13 of 13 on its netlist,
+equivalence, early sign-off).
