@@ -47,7 +47,7 @@
       "+test=chunk_edges +seed=1 +period_ns=1.25",
       "+test=repeat +seed=1 +also=of_lowprob_repeat +period_ns=1.25",
       "+test=rle +seed=1 +period_ns=1.25",
-      "+test=lowprob +seed=1 +period_ns=1.25",
+      "+test=lowprob +seed=1 +also=of_log5_majority +period_ns=1.25",
       "+test=backpressure +seed=1 +also=descriptor_lead +period_ns=1.25",
       "+test=resets +seed=1 +power_up=held +also=reset_boundary,reset_first_take +period_ns=1.25",
       "+test=ring_config +seed=1 +power_up=release +also=link_status +period_ns=1.25",
