@@ -151,6 +151,12 @@ lowprob             5,601 sequences with ML codes 0 to 29 186 times and 30 to 50
                     limits 6/6/5, 7/7/6 and 8/8/7, so that every stream takes the
                     pass loop for 8 to 47 passes and the number of symbols a pass
                     reduces changes on the way
+                    Phase ``of_log5_majority``: three blocks with a new offset table    Table log, Normalization,
+                    of log 5 and one offset symbol just above half the block: 100 and   Correction
+                    128 sequences with codes 0 to 15 at the limits in use (excess D of
+                    0 and 3), and 992 sequences at limits 9/9/5 with all 32 codes (the
+                    pass loop); each checks the table log, the symbol's final count
+                    (17, 13 and 1) and the correction's path
 backpressure        desc_ready and tbl_ready held low for 2,500 cycles each, then       Descriptor and table stream
                     random back-pressure, while sequences keep coming                   back-pressure
                     Phase ``descriptor_lead``: CONTROL 0 (no split), tbl_ready high in  Table stream
@@ -375,6 +381,19 @@ The interface document (Resets) fixes the first edge at which the core takes an 
 The mutant ``u_cfg_core.ring_up`` bit 0 stuck at 1 survived every earlier run: the count of core_clk cycles with the synchronized ``ring_rst_n`` high reaches 3 two edges early, so the core takes the ring side's offer at E1 + 5, and no run had a block start between that edge and E1 + 7. This phase catches it at both periods: "resets block 0 (sequences 1100, config chunk 512 limits 9/9/8 penalty 1024 split 1): LL table log expected 9, got 6", then "the block whose first sequence was taken at edge E1 + 7 does not match the default configuration (interface document, Resets)"; built with ``BENCH_PROBES`` the first failure is "the core took its first offer after the core reset at edge E1 + 5, expected E1 + 7".
 
 On the release commit's bench, the release run of the 1066.7 MHz configuration (run 63) catches 27 of 30 mutants over all modules and 20 of 20 in control logic; the survivors are release 1.1's three that no test at the ports can see (Mutants of release 1.1), and coverage stays at 2,034 of 2,034 lines and 896 of 897 branches.
+
+Offset table log 5 with a majority symbol
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At table log 5 the normalizer rounds the top six bits of the 10-bit scaled count, and the top bit of the six is set only for a symbol above half the block, whose scaled count is 16 cells or more before rounding (specification, Stage A, Table log and Normalization). Only the offset stream reaches log 5, since its limit may be 5 and the other two are at least 6. A one-line fault in ``rtl/normalizer.v`` that keeps that bit low (the default arm of the shift by the log taking ``scaled9[8:4]`` in place of ``scaled9[9:4]``) passed every run of the bench of commit 131bb58: built into the RTL, it left every block of the twelve runs equal to the reference model. The fault takes 16 cells from the majority symbol before rounding. The correction then moves the largest symbol, which is that symbol, by -D, so where the symbol keeps a positive count and the correction stays simple, the 16 cells come back and the table is the one the specification gives; and where the pass loop takes every symbol but the majority one down to a single cell, as in lowprob's exact blocks at limit 5 with 30 or 31 rare codes, both loops end at the same table. A test needs a symbol whose scaled count lies within one cell above 16, which the fault makes a low-probability symbol (-1), so that the correction starts two cells short, or a pass loop in which other symbols keep more than one cell.
+
+The phase ``of_log5_majority`` of run lowprob sends three blocks, each closed by a frame end so that no offset table can repeat, with one literal-length and one match-length code (RLE) and a new offset table of log 5 whose largest symbol lies just above half the block:
+
+* 100 sequences, offset codes 3 and 9 counted 52 and 48 (16.6 and 15.4 cells): log 5 from the block's size and largest code at any limit, D = 0, symbol 3 at 17 cells;
+* 128 sequences, code 1 counted 66 (16.5 cells less a fraction), codes 0 and 2 to 11 counted 4 and 3 (one cell each) and codes 12 to 15 counted 7 (two cells each): D = 3 and 2D below 16, so symbol 1 ends at 13;
+* 992 sequences after a TABLE_LOG write of limits 9/9/5, code 0 counted 500 (16.1 cells) and the other 31 codes 15 or 16 each (one cell each): D = 15 and 2D at least 16, so the pass loop takes symbol 0 down to one cell.
+
+For each block the phase checks that the reference model gave the offset stream a new table of log 5, the majority symbol's final count and the correction's path (loop or not), and the scoreboard compares the descriptor and every table beat as in every run. With the fault built into the RTL, lowprob fails at both periods on each of the three blocks, and the other eleven runs pass: "lowprob block 12: beat 0 (OF description 0) expected 0000000000000000000000001f719410, got 0000000000000000000000001d718410", the design's description decoded to "symbol 3 has 15, expected 17"; block 13 with "symbol 1 has 11, expected 13" in a description that is not a complete table; and block 14 with "symbol 0 has -1, expected 1". Without the fault, the twelve runs pass in ``make bench`` at 0.9375 ns and at 1.25 ns; lowprob grows from 18,289 to 20,387 cycles at 0.9375 ns (18,200 to 20,283 at 1.25 ns) and from 12 to 15 blocks, its ``FIGURE hist_read_after_writeback_min_cycles`` falls from 518 to 247 with the phase's short blocks, its other figures stay, and the other eleven runs print the same lines as on the bench of commit 131bb58. lowprob with the phase also passes in the event simulator at both periods, with the same cycle counts.
 
 Project checks
 --------------
