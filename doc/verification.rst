@@ -395,6 +395,8 @@ The phase ``of_log5_majority`` of run lowprob sends three blocks, each closed by
 
 For each block the phase checks that the reference model gave the offset stream a new table of log 5, the majority symbol's final count and the correction's path (loop or not), and the scoreboard compares the descriptor and every table beat as in every run. With the fault built into the RTL, lowprob fails at both periods on each of the three blocks, and the other eleven runs pass: "lowprob block 12: beat 0 (OF description 0) expected 0000000000000000000000001f719410, got 0000000000000000000000001d718410", the design's description decoded to "symbol 3 has 15, expected 17"; block 13 with "symbol 1 has 11, expected 13" in a description that is not a complete table; and block 14 with "symbol 0 has -1, expected 1". Without the fault, the twelve runs pass in ``make bench`` at 0.9375 ns and at 1.25 ns; lowprob grows from 18,289 to 20,387 cycles at 0.9375 ns (18,200 to 20,283 at 1.25 ns) and from 12 to 15 blocks, its ``FIGURE hist_read_after_writeback_min_cycles`` falls from 518 to 247 with the phase's short blocks, its other figures stay, and the other eleven runs print the same lines as on the bench of commit 131bb58. lowprob with the phase also passes in the event simulator at both periods, with the same cycle counts.
 
+The same fault was then tried in the other arms of the shift, each keeping the top bit of the scaled count low at its own log (``scaled9[8:0]`` at log 9, ``scaled9[8:1]`` at log 8, ``scaled9[8:2]`` at log 7, ``scaled9[8:3]`` at log 6), one at a time, on the bench with the phase. At log 6 lowprob fails on its own test (block 6, the literal-length description). At logs 7, 8 and 9 the twelve runs pass at 0.9375 ns and at 1.25 ns, which by the reasoning above means that no block of the bench has, at those logs, a symbol whose scaled count lies less than one cell above half the table (a count less than 1/N of the block above half, N the table size), nor a pass loop in which a symbol other than the majority one keeps more than one cell. The three are weaknesses of the bench, listed in the README; a block of that kind at each log would be the test each needs.
+
 Project checks
 --------------
 
