@@ -63,3 +63,5 @@ run,date,rtl,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,ce
 62,2026-12-23,6f7a390 (0.9375 ns),bench gatesim coverage and mutants on the bench with reset_first_take: cut off when the machine shut down before mutants; no verdict,,,,,,,,,runs/57_release_2_1.rst
 63,2026-12-23,70fcd34 clean clone (0.9375 ns),release run of the 1066.7 MHz configuration: SIGNOFF PASS with --release (30 checks; record comparison passed); layout rebuilt byte for byte; mutants 27 of 30 and 20 of 20; own checks 16 of 16,77.9,0.0,16.9,,0,140256,24392,54.4,runs/57_release_2_1.rst
 64,2026-12-23,70fcd34 clean clone (1.25 ns),release run of the 800 MHz configuration after run 63: SIGNOFF PASS with --release (30 checks; record comparison passed); mutants 27 of 30 and 20 of 20,188.0,0.0,16.9,,0,140256,24392,54.4,runs/57_release_2_1.rst
+65,2026-12-24,053595c clean clone (0.9375 ns),release run of the 1066.7 MHz configuration for release 2.2 (bench phase of_log5_majority): SIGNOFF PASS with --release (30 checks; record comparison passed); layout rebuilt byte for byte; mutants 27 of 30 and 20 of 20; own checks 16 of 16,77.9,0.0,16.9,,0,140256,24392,54.4,runs/65_release_2_2.rst
+66,2026-12-24,053595c clean clone (1.25 ns),release run of the 800 MHz configuration after run 65: SIGNOFF PASS with --release (30 checks; record comparison passed); mutants 27 of 30 and 20 of 20,188.0,0.0,16.9,,0,140256,24392,54.4,runs/65_release_2_2.rst
